@@ -1,0 +1,192 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+==============================
+Mevagissey-RFE: design review
+==============================
+
+1 Findings on the first plan
+============================
+
+The plan was worked through by reviewers who had no part in it and read only
+the requirements and the plan. Each finding below gives the failing case, its
+severity, the change to the plan and the bench run or layout run that covers
+it. Bench runs are named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - F = 0.02, P wraps from 0.99 to 0.01. With unheld interpolator stages
+       the boundary pair is lost and the pair from the wrapped phase, 0.04
+       samples after its predecessor, enters the equalizer.
+     - serious
+     - The hold freezes P, F and every register from the interpolator's
+       first phase-dependent stage onward. P does not advance in the hold
+       cycle, so the wrapped-phase pair is never formed.
+     - ``test=hold``, ``test=workload`` (bit-exact over many holds)
+   * - DR-2
+     - A register on the east hold copy stalls the east end one edge late;
+       one error sign is lost and another used twice.
+     - serious
+     - No register on the hold beyond its regional copy. Only samples and
+       error signs are pipelined, with matched depth.
+     - ``test=hold``; placed timing of carry to copy and copy to gate
+   * - DR-3
+     - Two samples per cycle with partial sums moving one tap per cycle
+       space taps two samples apart. An impulse on the even sample with
+       only c1 set comes out a cycle late.
+     - serious
+     - Two neighbouring taps per stage, even and odd partial sums.
+     - ``test=impulse``
+   * - DR-4
+     - Two resolved 10x8 products and a resolved sum do not fit one cycle at
+       SS (about 800 ps against 666.7 ps), and SLVT for the whole array
+       breaks the 35% cap.
+     - serious
+     - Partial sums stay in carry-save form and are resolved once in the row
+       sum.
+     - placed timing at SS with scan, gates, OCV; Vt-mix count
+   * - DR-5
+     - A reader phase of 0.75 cycle must interpolate at 2c + 1.5 samples;
+       indexing the table with the top five fraction bits gives 2c + 0.75.
+     - serious
+     - Phases are in cycles. The bit of weight 1/2 selects the base sample
+       and the next five bits index the table.
+     - ``test=phase``
+   * - DR-6
+     - A read response inserted into an empty ring slot needs the next slot
+       for its data, which holds another node's header.
+     - serious
+     - Nodes never create words. A read is a request and a later fetch whose
+       data word the node fills.
+     - ``test=ring``
+   * - DR-7
+     - A ring reset in mid-traffic drops a data word, so the next node parses
+       a header as data.
+     - serious
+     - A header bit beside every word. Forwarding, hop decrement and header
+       bit take no reset, so a node in reset forwards and takes nothing.
+     - ``test=reset_ring``
+   * - DR-8
+     - Writes every two ring cycles against a handshake of four to five lose
+       writes silently.
+     - serious
+     - One request held at a time, every request answered in its header
+       status, BUSY retried by the master.
+     - ``test=ring``
+   * - DR-9
+     - A core reset during the handshake clears ack before the ring samples
+       it, and a reset request synchronizer reads as request low, so a
+       request runs twice or the node hangs.
+     - serious
+     - The core's request synchronizer takes no reset. A synchronized
+       core-reset flag makes the ring side lower the request, mark it failed
+       and wait for ack low. The minimum core reset is five ``clk_ring``
+       periods.
+     - ``test=reset_core``
+   * - DR-10
+     - The first rising servo-gate edge after a core reset writes reset taps
+       over a programmed data entry.
+     - serious
+     - Write-back only of taps loaded from a data entry since the reset.
+       After a core reset nothing is loaded until CTRL.ENABLE, and the
+       controller compares gate levels, so no edge is invented.
+     - ``test=switch``
+   * - DR-11
+     - 0x7FC0 plus two steps of 32 wraps the accumulator to 0x8000, and the
+       write-back stores it.
+     - serious
+     - The accumulator saturates at 0x7FFF and 0x8000.
+     - ``test=lms``
+   * - DR-12
+     - A falling edge three cycles after a rising one reads the data entry
+       before its write-back.
+     - minor
+     - A switch finishes its read and write-back before the next one
+       starts. The 8-cycle bound holds for gate levels of at least 7 cycles.
+     - ``test=switch``
+   * - DR-13
+     - F = 1311/65536 gives a hold interval of 49 every 94th hold.
+     - minor
+     - F is limited to 1310, which is 1/50 rounded down.
+     - ``test=hold``
+   * - DR-14
+     - The typical-only macro views need about 63 ps of hold at FF against
+       37 ps of clock-to-output, on about 950 macro input pins.
+     - minor
+     - Channels beside the macro pins keep room for 1,000 to 2,000 hold
+       buffers, counted in the area estimate.
+     - hold at FF in the first routed sign-off run (not run yet)
+   * - DR-15
+     - The case counted the whole clock insertion delay of the west registers
+       against the 65% output budget.
+     - not adopted
+     - Budgets count from the mean register arrival, so insertion delay
+       cancels. Port registers must lie within 30 ps of the mean.
+     - clock check of the sign-off run (not run yet)
+
+2 Findings on the revised plan
+==============================
+
+A second reading of the plan, with nothing run, gave the cases below. Each
+was checked against the specification as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Node A takes a request that arrives with hop count 0 and forwards it
+       still at 0, so neighbour B, the other actuator's node, takes the same
+       write. A node in reset forwards it at 0 too.
+     - serious
+     - Every node decrements the hop count of every header, the target and a
+       node in reset included, with 0 wrapping to 63. A request is taken
+       only where it arrives as 0. A ring has at most 64 nodes.
+     - ``test=ring`` (two nodes in series)
+   * - SR-2
+     - After power-up the controller loads band 5's data entry from
+       unprogrammed SRAM and arms the write-back. Firmware then programs the
+       entries, and the next servo wedge writes the random taps over them.
+     - serious
+     - Nothing is loaded before CTRL.ENABLE is set. A ring write to the tap
+       words of the data entry in use disarms its write-back.
+     - ``test=switch``
+   * - SR-3
+     - With the read gate low for a whole data wedge, LMS adapts on noise
+       and the write-back saves the result as the band's context.
+     - serious
+     - LMS runs only with the read gate high and the servo gate low; the
+       timing loops only with one of the gates high.
+     - ``test=lms``
+   * - SR-4
+     - Port budgets count from the mean register arrival while the AFE is
+       told that ports are timed at the block edge, so 200 ps of insertion
+       delay is counted twice.
+     - serious
+     - One reference, the mean register arrival. Its insertion delay at SS
+       and FF is published, and the hand-off timing views carry it in every
+       port arc.
+     - not built yet: the routed run publishes the figures and the hand-off
+       views are checked against them
+   * - SR-5
+     - A hold in the cycle of ``fmt_servo_valid`` or ``fmt_sam_found``
+       stretches the strobe over two cycles, so the formatter takes one
+       result twice.
+     - minor
+     - Both strobes are port registers that are not held and load the strobe
+       condition ANDed with the inverse of the hold.
+     - ``test=hold``

@@ -1,0 +1,226 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and register-ring protocol
+.. ===========================================================================
+
+===============================================
+Mevagissey-RFE read front end: interface
+===============================================
+
+1 Ports
+=======
+
+All ports are synchronous to the clock in the last column except the clocks
+and resets. Budgets are for ``func`` and count from the mean clock arrival at
+the block's port registers. In ``shift`` every port has 5 ns of input and
+output delay against its test clock.
+
+====== ========================= ===== ===== ========= ==============================
+Edge   Port                      Dir   Width Clock     Budget
+====== ========================= ===== ===== ========= ==============================
+West   ``clk_core``              in    1
+West   ``afe_adc_a``             in    14    clk_core  65% input (433 ps)
+West   ``afe_adc_b``             in    14    clk_core  65% input
+West   ``afe_gain_a``            out   8     clk_core  65% output
+West   ``afe_gain_b``            out   8     clk_core  65% output
+West   ``afe_offset_a``          out   8     clk_core  65% output
+West   ``afe_offset_b``          out   8     clk_core  65% output
+East   ``det_data``              out   16    clk_core  45% output (300 ps)
+East   ``det_valid``             out   1     clk_core  45% output
+North  ``fmt_servo_gate``        in    1     clk_core  50% input (333 ps)
+North  ``fmt_read_gate``         in    1     clk_core  50% input
+North  ``fmt_band``              in    7     clk_core  50% input
+North  ``fmt_pes``               out   16    clk_core  40% output (267 ps)
+North  ``fmt_track_id``          out   16    clk_core  40% output
+North  ``fmt_servo_valid``       out   1     clk_core  40% output
+North  ``fmt_sam_found``         out   1     clk_core  40% output
+South  ``clk_ring``              in    1
+South  ``rst_core_n``            in    1     async
+South  ``rst_ring_n``            in    1     async
+South  ``ring_in_valid``         in    1     clk_ring  2.5 ns input
+South  ``ring_in_header``        in    1     clk_ring  2.5 ns input
+South  ``ring_in_data``          in    32    clk_ring  2.5 ns input
+South  ``ring_out_valid``        out   1     clk_ring  2.5 ns output
+South  ``ring_out_header``       out   1     clk_ring  2.5 ns output
+South  ``ring_out_data``         out   32    clk_ring  2.5 ns output
+South  ``scan_en``               in    1     both      ``shift`` only
+South  ``scan_in``               in    16    both      ``shift`` only
+South  ``scan_out``              out   16    both      ``shift`` only
+====== ========================= ===== ===== ========= ==============================
+
+Every input is registered at the port and every output comes from a
+register. ``afe_adc_*`` carry the earlier sample in bits 6:0 and
+``det_data`` carries the earlier sample in bits 7:0. ``scan_in[14:0]`` and
+``scan_out[14:0]`` are the ``clk_core`` chains and ``scan_in[15]`` and
+``scan_out[15]`` the ``clk_ring`` chain. In ``func`` ``scan_en`` is 0.
+
+1.1 Outputs in normal operation
+-------------------------------
+
+``det_valid`` is 1 in every cycle except the cycle after a hold cycle, in
+which ``det_data`` repeats its previous value, and except while the core is
+in reset. Over a long run at frequency ``F`` the block sends
+``2 * (1 - F / 65536)`` samples per cycle, at least 1.96. The strobes
+``fmt_sam_found`` and ``fmt_servo_valid`` are high for exactly one cycle per
+event and never in the cycle after a hold cycle. ``fmt_pes`` and
+``fmt_track_id`` keep their values until the next servo result.
+``afe_gain_*`` and ``afe_offset_*`` change at most once per cycle as the
+loops of the datasheet's section 5.3 run.
+
+1.2 Outputs in reset
+--------------------
+
+While the core reset is active, every core output register is zero, so
+``det_valid``, the strobes and the codes are 0. The ring outputs follow the
+ring inputs one ``clk_ring`` cycle later from the first ``clk_ring`` edge,
+whatever the state of either reset (section 3.1).
+
+2 Control registers
+===================
+
+The registers below are reached over the ring (section 3). The core
+registers reset with the core. A write takes effect at the core edge at
+which the handshake's acknowledge rises.
+
+======= ========== ====== ========== ===========================================
+Address Name       Access Reset      Fields
+======= ========== ====== ========== ===========================================
+0x2000  EQ_CTRL    rw     0x00402004 7:0 MU (LMS step), 14:8 TH (slicer
+                                     threshold), 22:16 TA (target level)
+0x2001  LOOP_CTRL  rw     0x000011C8 3:0 SP (phase shift), 7:4 SF (frequency
+                                     shift), 11:8 GAIN_STEP, 15:12 OFFSET_STEP
+0x2002  CTRL       rw     0x00000000 0 ENABLE (contexts)
+0x2003  STATUS     ro     0x00000000 7:0 entry in use, 8 a context is in use,
+                                     9 write-back armed, 10 switch busy,
+                                     26:16 F
+0x3000  NODE       r/w1c  0x00000000 0 WRITE_LOST (ring domain), 1 core in reset
+======= ========== ====== ========== ===========================================
+
+Unnamed bits read as 0 and ignore writes. A write to STATUS is done and has
+no effect. NODE is in the ``clk_ring`` domain and is reached without a
+handshake. Its WRITE_LOST bit is set when a taken write fails because the
+core reset came while it was pending, and a write of 1 clears it.
+
+Context words are at ``base + 2 * entry + half`` for the macros of the
+datasheet's section 7.1, with half 0 the bits 31:0 and half 1 the bits 63:32.
+A write to half 0 only loads a ring-side staging register. A write to half 1
+writes the whole 64-bit word, ``{data, staging}``, into the macro. A read of
+either half reads the macro. Tap macros past ``ceil(2 * EQ_TAPS / 6) - 1``
+and every other address are unmapped.
+
+3 Register ring
+===============
+
+3.1 Words and forwarding
+------------------------
+
+The ring carries a 32-bit word with a valid bit and a header bit in each
+``clk_ring`` cycle. A transaction is a header word followed, in the very
+next cycle, by its data word. The node forwards every word one cycle later,
+never creates one, and changes only the hop count and status bits of a
+header and the data word of a fetch that it answers.
+
+===== ========= ================================================================
+Bits  Field     Meaning
+===== ========= ================================================================
+31:30 CMD       0 write, 1 read, 2 fetch, 3 unused (answered with ERROR)
+29:24 HOP       nodes still to pass; taken where it arrives as 0
+23    TAKEN     set by the target when it accepts the request
+22    BUSY      set by the target when it holds another request; retry
+21    ERROR     set by the target: unmapped address, core in reset, fetch
+                without a read, or a read that failed
+20    READY     set with TAKEN on a fetch whose data word the node fills
+19:16 --        forwarded unchanged
+15:0  ADDR      word address in the node
+===== ========= ================================================================
+
+Every node decrements HOP at every header that passes, including the node
+that takes the request and a node in reset, with 0 wrapping to 63. A node
+takes a request only when HOP arrives as 0, so only the addressed node takes
+it. A ring has at most 64 nodes, so no header reaches 0 twice. The status
+bits are ORed into the header. The master clears them when it sends a
+header.
+
+3.2 Requests
+------------
+
+The node is idle, holds a request, or holds a read result. Its answer to a
+header that arrives with HOP 0 and the node out of ring reset is given in
+the table below. A node in ring reset answers nothing.
+
+================== ======================== =====================================
+Command            Node state               Answer and action
+================== ======================== =====================================
+write, read        idle, mapped address     TAKEN; the request is held
+write, read        idle, core in reset      ERROR (core addresses only)
+write, read        not idle                 BUSY
+any                unmapped address         ERROR
+fetch              read result held         TAKEN, READY; data word filled
+fetch              read failed              ERROR; node becomes idle
+fetch              read still pending       BUSY
+fetch              otherwise                ERROR
+unused command     any                      ERROR
+================== ======================== =====================================
+
+A taken write takes its data from the following data word. Writes to
+staging and to NODE complete at once. A taken read of NODE holds its result
+at once. Every other request crosses to the core (datasheet section 8.3),
+and the node stays busy until the acknowledge has been seen low again. A
+read's result is held until fetched. A write whose handshake fails because
+of a core reset sets NODE.WRITE_LOST; a read that fails is answered with
+ERROR at its fetch.
+
+3.3 Handshake time
+------------------
+
+A request reaches the core two to three ``clk_core`` cycles after ``req``
+rises. A control-register access is acknowledged at the next core edge and
+a macro access two core edges later, plus up to nine cycles if a context
+switch is in progress. The acknowledge is seen by the ring side two to three
+``clk_ring`` cycles later, and its fall takes the same again. A request
+therefore holds the node for about six ``clk_ring`` cycles, and a master
+that sends requests more often is answered BUSY and retries.
+
+4 Ordering and shared resources
+===============================
+
+The cases below are the ones in which two requests can meet on one address
+or resource. Each gives the outcome.
+
+============================== ================================================
+Case                           Outcome
+============================== ================================================
+Ring write and write-back on   The ring write wins. A write before the switch
+the data entry in use          disarms the write-back; one that arrives during
+                               the switch waits until the write-back is done.
+Ring access during a switch    It waits until the switch has written back
+                               (edge 9) and then goes ahead unchanged.
+Ring access in the cycle a     The switch goes first; the access waits.
+switch starts
+Servo-gate edges closer than   The switch in progress finishes. The controller
+the switch                     then compares the gate with the kind in use and
+                               switches again only if they differ. The 8-cycle
+                               bound holds for levels of at least 7 cycles.
+Ring write to a context entry  The macro holds the ring's word. The taps in use
+that is in use                 are not reloaded until the next switch.
+Two ring requests              One is held; the other is answered BUSY.
+Core reset during a handshake  The ring side lowers ``req``. A read is answered
+                               ERROR at its fetch, a write sets WRITE_LOST.
+                               A write that the core had already done stays
+                               done.
+Ring reset during a handshake  The ring side forgets the request and waits for
+                               the acknowledge to fall. An access that the core
+                               has already started is completed in the core.
+Both resets together           Both sides start from reset; the ring side waits
+                               for the acknowledge to be low.
+============================== ================================================
+
+5 Reset behaviour
+=================
+
+The reset lengths and the first edge after a core reset are in the
+datasheet's section 2.3. After a core reset the node answers core requests
+with ERROR until the synchronized flag clears, two to three ``clk_ring``
+cycles after the core reset ends. A request that arrives in the first
+``clk_ring`` cycle after that is taken. After a ring reset the node answers
+nothing until the ring reset ends, and then takes requests once the
+acknowledge is low.

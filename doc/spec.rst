@@ -1,0 +1,612 @@
+.. ===========================================================================
+.. spec.rst : block specification of the read front end
+.. ===========================================================================
+
+=========================================
+Mevagissey-RFE read front end: datasheet
+=========================================
+
+1 Overview
+==========
+
+The read front end serves one actuator of a two-reader TDMR hard-disk SoC.
+Two readers on the same track each deliver two 7-bit two's-complement ADC
+samples per ``clk_core`` cycle. The block aligns the readers down-track,
+interpolates both streams onto the symbol grid, recovers timing with coupled
+loops, combines both readers in one adaptive equalizer and demodulates the
+servo fields. Every cycle that is not a hold cycle it sends two equalized
+8-bit samples to the detector. Each servo wedge gives a PES and a track ID to
+the formatter. The SoC holds two copies of the block.
+
+The block is one flat level named ``rfe`` on ASAP7. The parameter
+``EQ_TAPS`` sets the equalizer taps per reader, from 8 to 20. Section 9 gives
+the value chosen from the first synthesis count. The ports, registers and
+the register ring are given in the interface specification, which is part of
+this datasheet.
+
+Throughout, a sample is a signed integer, shifts of signed values are
+arithmetic, ``sat_n(v)`` clips ``v`` to the range of an ``n``-bit two's-
+complement number, and ``sgn(v)`` is +1 for ``v >= 0`` and -1 otherwise.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clock domains, listed in the table below.
+
+========== ====================== =========== ============================
+Clock      ``func``               ``shift``   Source
+========== ====================== =========== ============================
+clk_core   0.6667 ns (1.5 GHz)    10 ns       AFE sample clock divided by 2
+clk_ring   5.0 ns (200 MHz)       10 ns       SoC register ring
+========== ====================== =========== ============================
+
+The divider is in the AFE, so ``clk_core`` arrives divided. The two clocks
+are asynchronous. Only the register-ring handshake and the reset flags cross
+between them (section 8).
+
+2.2 Timing reference at the ports
+---------------------------------
+
+Every port budget counts from one reference: the mean arrival of
+``clk_core`` (or ``clk_ring``) at the block's port registers. The block
+publishes this insertion delay from the clock pin at SS and FF in the
+integration notes, and its hand-off timing views carry it in every port arc.
+The SoC must launch and capture the block's port signals against a clock that
+reaches its own neighbouring registers at that same arrival. Every port
+register of the block lies within 30 ps of the mean arrival.
+
+2.3 Resets
+----------
+
+Each domain has an active-low asynchronous reset input. Each passes through
+a two-stage synchronizer clocked by its own domain and then acts as a
+synchronous reset, because the ASAP7 scan flip-flops have no asynchronous
+reset. The core synchronizer's output is called the core reset below and the
+ring synchronizer's output the ring reset.
+
+Core timing after reset is counted from edge E3. Let E1 be the first
+``clk_core`` rising edge at which ``rst_core_n`` is sampled high and E2 the
+next one. The core reset is inactive from E2, and E3, the edge after E2, is
+the first edge at which a core register leaves its reset value. Every core
+register has a synchronous reset to zero unless this datasheet gives another
+value. The exceptions are the SRAM contents and the handshake's request
+synchronizer (section 8.3).
+
+A reset of one domain leaves the other running. The minimum assertion of
+each reset is five ``clk_ring`` periods (25 ns), for the following reasons.
+
+- ``rst_core_n`` must clear the core pipeline (two synchronizer stages and
+  one reset edge, 2 ns) and the handshake: the ring side sees the
+  synchronized core-reset flag after two ``clk_ring`` edges, lowers its
+  request on the third, and the core's request synchronizer must see the
+  request low before the core leaves reset. Five ``clk_ring`` periods cover
+  this with two periods to spare.
+- ``rst_ring_n`` must reach the ring's internal reset (two synchronizer
+  stages and one reset edge) and leave the ring side waiting for the core's
+  acknowledge to fall (section 8.3). Five periods cover the three that are
+  needed.
+
+Both resets may be asserted and released together or in any order.
+
+3 Data flow
+===========
+
+The units are listed in data-flow order, with their floorplan regions.
+
+================ ================== =========================================== =======
+Unit             Module             Function                                    Region
+================ ================== =========================================== =======
+Input capture    ``rfe_capture``    ADC registers, alignment delay, gain and    West
+                                    DC-offset loops
+Interpolator     ``rfe_interp``     4-tap, 32-phase interpolation per reader    West
+Timing loops     ``rfe_timing``     NCO, frequency and reader phases, hold      West
+Joint equalizer  ``rfe_eq``         two transposed rows, LMS, row sums,         Centre,
+                                    rounding, slicer, timing error              east end
+Servo            ``rfe_servo``      SAM, track ID, bursts, PES                  North
+Context          ``rfe_context``    nine context macros, switch, write-back,    South,
+                                    core side of the ring handshake             centre
+Ring node        ``rfe_ring``       ring stop, ring side of the handshake       South
+================ ================== =========================================== =======
+
+The per-reader timing error uses that reader's row output and the joint
+decision, so each reader phase is steered by its own reader while both share
+the frequency register.
+
+4 The hold
+==========
+
+The NCO phase ``P`` (16-bit unsigned fraction of a ``clk_core`` cycle)
+advances by the frequency register ``F`` in every cycle that is not a hold
+cycle. The registered carry out of ``P + F`` is the hold ``H``:
+
+- if ``H`` is 0: ``P <= (P + F) mod 65536`` and ``H <= carry(P + F)``;
+- if ``H`` is 1: ``P`` keeps its value and ``H <= 0``.
+
+A cycle in which ``H`` is 1 is a hold cycle. At the edge that ends a hold
+cycle, every held register keeps its value. The held registers are ``P``,
+``F``, both reader phases, and every register from the interpolator's first
+phase-dependent stage onward: the interpolator stages, the equalizer with its
+broadcast, partial sums, coefficients and sign delay lines, the row sums, the
+decision stage, the timing-error and loop-filter stages and the servo
+demodulator. The ADC registers, the alignment delay, the sample window, the
+gain and offset loops, the context controller, the ring node and the port
+valid and strobe registers are not held. A context load (section 7.2) writes
+its registers even at the end of a hold cycle.
+
+``H`` is kept in one copy per floorplan region, each loaded from the same
+carry, and each copy drives the enables of the clock gates in its region.
+No register stands on the hold beyond its copy, so every region stalls on
+the same edge. The pair that would be computed from the wrapped phase is
+never formed, and ``P`` does not advance in the hold cycle.
+
+``F`` is limited to 0 to 1310, which is 1/50 of a cycle rounded down in
+steps of 2^-16. Two holds are therefore at least 50 cycles apart
+(65536 / 1310 = 50.03).
+
+5 Datapath
+==========
+
+5.1 Stages
+----------
+
+The stages below are counted from the edge that loads a sample pair into the
+sample window (stage W, edge 0). Each stage is one register rank. Held
+stages skip an edge in a hold cycle, so each hold adds one cycle to the
+count for data that is in a held stage at that time.
+
+===== ===== ================================================== =========
+Edge  Stage Content                                            Held
+===== ===== ================================================== =========
+0     W     capture output pair into the sample window          no
+1     I1    selected samples and coefficient row per output     yes
+2     I2    sixteen interpolation products                      yes
+3     I3    interpolated pair per reader                        yes
+4     B1    broadcast source: even, odd and previous odd        yes
+5     B2    broadcast at each tap group                         yes
+6     S     partial sums of the tap stages (stage 0 at east)    yes
+7     R     resolved row outputs and joint sums                 yes
+8     D1    detector output, decisions, error signs, yq         yes
+9     D2    timing errors; servo demodulator input              yes
+10    L1    loop filter: error sum                              yes
+11    L2    loop filter: shifted increments                     yes
+12    U     update of F and the reader phases                   yes
+===== ===== ================================================== =========
+
+The interpolator input register is stage W. From a pair's loading into W to
+the phase update that it causes is 12 cycles, plus one for each hold in
+between, which makes at most 13. The specification's limit is 14.
+
+5.2 Input capture
+-----------------
+
+Each reader ``r`` (a, b) has an ADC register that loads ``afe_adc_r`` at
+every edge. The pair that it loads at edge E3 + i is pair ``i``, holding
+samples ``x_r[2i]`` (bits 6:0) and ``x_r[2i+1]`` (bits 13:7). Samples of
+negative index are zero.
+
+The alignment delay ``D_r`` (0 to 1023 samples) is split into a coarse part
+``c = D_r >> 3`` and a fine part ``f = D_r & 7``. The capture works in groups
+of four cycles. Group ``g`` holds pairs ``4g`` to ``4g+3``, and its eight
+samples form word ``w(g) = x[8g .. 8g+7]``, written into the delay macro at
+address ``g mod 128`` at edge E3 + 4g + 4. ``w(g)`` is zero for ``g < 0``.
+
+For output group ``G``, let ``c_G`` and ``f_G`` be the parts of the delay
+register's value after edge E3 + 4G - 4. The 16-sample window of the group is
+``V_G[0..7] = w(G - 3 - c_(G-1))`` and ``V_G[8..15] = w(G - 2 - c_G)``. At
+edge E3 + 4G + k + 1 (k = 0 to 3) the capture output register loads, as
+samples j = 0 and 1,
+
+    s_r[j] = V_G[8 + 2k + j - f_G]
+
+With a steady delay ``D``, the pair loaded at edge E3 + m therefore holds
+``x[2m - 18 - D + j]``, a base latency of 18 samples. After a change of
+delay, the first group uses the older word of the previous coarse value, as
+the formula gives. The delay register loads only with a context (section
+7.2) and resets to 0.
+
+5.3 Gain and offset loops
+-------------------------
+
+Each reader has a 16-bit unsigned gain accumulator ``GA`` and a 16-bit signed
+offset accumulator ``OA``, updated at every edge from the two samples in the
+ADC register (``x0``, ``x1``) and the reader's target amplitude ``T``
+(7 bits, from the context):
+
+    GA <= clip(GA + gain_step * (e(x0) + e(x1)), 0, 65535)
+
+    OA <= clip(OA - offset_step * (s(x0) + s(x1)), -32768, 32767)
+
+where ``e(x)`` is +1 if ``|x| < T``, -1 if ``|x| > T`` and 0 otherwise, and
+``s(x)`` is +1, 0 or -1 for a positive, zero or negative ``x``. The steps
+come from LOOP_CTRL. A context load sets ``GA = {gain, 8'h00}`` and
+``OA = {offset, 8'h00}``. The port registers ``afe_gain_r`` and
+``afe_offset_r`` load ``GA[15:8]`` and ``OA[15:8]`` at every edge.
+
+5.4 Interpolator
+----------------
+
+The sample window holds the last five capture pairs of each reader, that is
+samples ``s[2q-8 .. 2q+1]`` when pair ``q`` is the newest. The phase of
+reader ``r`` is
+
+    theta_r = P + PH_r
+
+in steps of 2^-16 cycle, where ``PH_r`` is the reader phase (17-bit signed,
+-65536 to 65535). The sample offset is ``k = floor(theta_r / 32768)``
+(-2 to 3) and the table index is ``mu = (theta_r mod 32768) >> 10``
+(0 to 31). Output ``j`` (0, 1) is
+
+    acc_j = sum over i = 0..3 of h[mu][i] * s[2q - 6 + k + j + i]
+
+    y_j = sat_8((acc_j + 16) >> 5)
+
+Stage I1 takes ``P``, ``PH_r`` and the window as they are after the same edge
+and registers the four selected samples per output and the table row. I2
+registers the sixteen products and I3 the rounded, saturated pair.
+
+The table is the cubic Lagrange interpolator at ``mu / 32``, scaled by 64 and
+rounded to nearest with ties away from zero. It is generated by the script
+beside this document (interp_table.py) and reproduced here.
+
+   ===== ===== ===== ===== =====
+   mu    h0    h1    h2    h3
+   ===== ===== ===== ===== =====
+   0     0     64    0     0
+   1     -1    63    2     0
+   2     -1    62    4     -1
+   3     -2    60    6     -1
+   4     -2    59    8     -1
+   5     -3    58    11    -2
+   6     -3    56    13    -2
+   7     -3    54    15    -2
+   8     -4    53    18    -3
+   9     -4    51    20    -3
+   10    -4    49    22    -3
+   11    -4    47    24    -3
+   12    -4    45    27    -3
+   13    -4    43    29    -4
+   14    -4    40    31    -4
+   15    -4    38    34    -4
+   16    -4    36    36    -4
+   17    -4    34    38    -4
+   18    -4    31    40    -4
+   19    -4    29    43    -4
+   20    -3    27    45    -4
+   21    -3    24    47    -4
+   22    -3    22    49    -4
+   23    -3    20    51    -4
+   24    -3    18    53    -4
+   25    -2    15    54    -3
+   26    -2    13    56    -3
+   27    -2    11    58    -3
+   28    -1    8     59    -2
+   29    -1    6     60    -2
+   30    -1    4     62    -1
+   31    0     2     63    -1
+   ===== ===== ===== ===== =====
+
+5.5 Joint equalizer
+-------------------
+
+Each reader has one row of ``N = EQ_TAPS`` taps in transposed form. Tap
+``i`` holds a 16-bit signed accumulator ``A_i`` whose upper ten bits are the
+coefficient ``c_i = A_i >> 6``. A row has ``M = ceil(N/2)`` stages. Stage
+``m`` holds taps ``2m`` and ``2m+1``; with ``N`` odd the last stage has only
+tap ``2m``, and a missing tap contributes nothing. Stage 0 is at the east
+(output) end.
+
+B1 registers the interpolated pair (``xe``, ``xo``) and the odd sample of the
+previous pair (``xp``). B2 is a second rank with the same content, placed at
+each group of tap stages, so every stage sees the samples after the same
+two edges. The partial sums, at every edge that is not held, are
+
+    SE[m] <= SE[m+1] + c_(2m) * xe + c_(2m+1) * xp
+
+    SO[m] <= SO[m+1] + c_(2m) * xo + c_(2m+1) * xe
+
+with ``SE[M] = SO[M] = 0`` and ``xe``, ``xo``, ``xp`` from B2. The values are
+exact integers. The implementation keeps them in carry-save form and
+resolves them once, in stage R, which registers each row's ``ye = SE[0]``
+and ``yo = SO[0]`` and the joint sums ``ze = ye_a + ye_b`` and
+``zo = yo_a + yo_b``. No width can overflow at ``EQ_TAPS`` up to 20.
+
+Stage D1 registers, for each of the two samples (``z`` = ``ze`` or ``zo``):
+
+- the detector sample ``d = sat_8(sign(z) * ((|z| + 64) >> 7))``, that is
+  ``z / 128`` rounded to nearest with ties away from zero and saturated,
+  where ``sign(z)`` is -1 for negative ``z`` and +1 otherwise;
+- the ternary decision ``a`` = +1 if ``z >= 128 * TH``, -1 if
+  ``z <= -128 * TH``, else 0;
+- the error sign ``se = sgn(z - 128 * TA * a)``;
+- per reader, ``yq = sat_9(y >> 7)`` of that reader's row output.
+
+``TH`` and ``TA`` are the slicer threshold and target level from EQ_CTRL.
+``det_data`` is the D1 detector pair, the earlier sample in bits 7:0.
+
+5.6 Sign-sign LMS
+-----------------
+
+The error signs of D1 are broadcast back along each row through two
+registers (E1 at the source, E2 at each tap group), like the samples. Each
+stage ``m`` delays the sign bits of its B2 samples by ``m + 5`` stage updates,
+so that the error of an output pair meets the samples that formed it. Let
+``ee`` and ``eo`` be the error signs in E2 and ``ve``, ``vo``, ``vp`` the
+signs of ``xe``, ``xo``, ``xp`` from ``m + 5`` updates earlier. At every
+edge that is not held, with ``LMS`` enabled:
+
+    A_(2m)   <= clip(A_(2m)   - mu_step * (ee * ve + eo * vo), -32768, 32767)
+
+    A_(2m+1) <= clip(A_(2m+1) - mu_step * (ee * vp + eo * ve), -32768, 32767)
+
+``mu_step`` is the 8-bit step from EQ_CTRL. ``LMS`` is enabled when the
+formatter input registers, in the cycle before the edge, hold read gate 1
+and servo gate 0. A context load sets ``A_i = {c_i, 6'b0}`` and wins over
+the update. The sign delay lines, E1 and E2 reset to zero, that is sign +1.
+
+5.7 Timing error and loop filter
+--------------------------------
+
+Stage D2 registers, per reader, the Mueller and Muller error of the pair in
+D1 (``yqe``, ``yqo``, ``ae``, ``ao``) and the odd values of the previous D1
+pair (``yqp``, ``ap``):
+
+    e_r = yqe * ap - yqp * ae + yqo * ae - yqe * ao
+
+L1 registers ``e_a``, ``e_b`` and their sum. L2 registers
+``dPH_r = e_r >> SP`` and ``dF = (e_a + e_b) >> SF``. At edge U, if the loop
+is enabled,
+
+    PH_r <= clip(PH_r + dPH_r, -65536, 65535)
+
+    F <= clip(F + dF, 0, 1310)
+
+The loop is enabled when the formatter input registers, in the cycle before
+the edge, hold read gate 1 or servo gate 1. ``SP`` and ``SF`` come from
+LOOP_CTRL. A context load sets ``PH_r`` and ``F`` and wins over the update.
+
+6 Servo demodulator
+===================
+
+The servo demodulator takes the D1 pair at every edge that is not held, in
+the states idle, search, track ID, bursts, result, output and done. Below,
+"the gate" is the formatter's servo gate register in the cycle before the
+edge. At any edge that is not held and at which the gate is 0, the state
+becomes idle. From idle with the gate at 1 it becomes search. The data-bit
+shift register and the saved odd sums of section 6.2 update at every edge
+that is not held, in every state.
+
+6.1 Servo address mark
+----------------------
+
+A 16-bit shift register ``SR`` takes the data bits ``b = (d >= 0)`` of each
+pair, even sample first, newest bit in bit 0. At an edge in search, with
+``be`` and ``bo`` the bits of the D1 pair, the mark is found when
+``{SR[13:0], be, bo}`` equals the SAM pattern of the servo parameters (the
+mark ends on the odd sample, checked first) or when ``{SR[14:0], be}`` equals
+it (the mark ends on the even sample). The D1 pair at that edge is pair
+``c``. The state becomes track ID, and ``fmt_sam_found`` is high in the single
+cycle after that edge. The search is not repeated until the state has been
+idle again.
+
+6.2 Track ID
+------------
+
+Sixteen Manchester bits follow the mark, each two samples long, with the
+first bit the Gray code's most significant. The soft metric of a bit whose
+samples are ``u0`` and ``u1`` is
+``(yq_a[u0] + yq_b[u0]) - (yq_a[u1] + yq_b[u1])``, and the bit is 1 when the
+metric is not negative. When the mark ended on an odd sample the bits are the
+pairs ``c+1`` to ``c+16``; when it ended on an even sample, bit ``n`` is the
+odd sample of pair ``c+n-1`` and the even sample of pair ``c+n``, for
+``n`` = 1 to 16. For this the demodulator keeps ``yq_a + yq_b`` of the odd
+sample of the previous pair. The track ID is the 16-bit Gray code converted
+to binary. After the edge that takes bit 16 the state becomes bursts.
+
+6.3 Bursts and PES
+------------------
+
+The bursts A, B, C and D are pairs ``c+17`` to ``c+24``, ``c+25`` to ``c+32``,
+``c+33`` to ``c+40`` and ``c+41`` to ``c+48``. Each reader's burst amplitude
+is the sum of ``|yq|`` over its 16 samples. Then, per reader,
+``N_r = A_r - B_r`` and ``Q_r = C_r - D_r``, and
+
+    N = (WA * N_a + WB * N_b) >> 6
+
+    Q = (WA * Q_a + WB * Q_b) >> 6
+
+    PES = sat_16(((KN * N) >> 4) + ((KQ * Q) >> 4) + PO)
+
+with ``WA``, ``WB``, ``KN``, ``KQ`` 8-bit signed and ``PO`` 16-bit signed
+from the servo parameters. After the edge that takes pair ``c+48`` the state
+is result. ``N`` and ``Q`` are registered at the next edge that is not held
+(state output), and ``fmt_pes`` and ``fmt_track_id`` at the one after (state
+done). ``fmt_servo_valid`` is high in the single cycle after that edge. The
+demodulator stays in done until the gate is 0.
+
+The strobes ``fmt_sam_found`` and ``fmt_servo_valid`` are port registers that
+are not held. Each loads the strobe condition ANDed with the inverse of the
+hold, so it is never high in two cycles for one event.
+
+7 Contexts
+==========
+
+7.1 Entries and macros
+----------------------
+
+A context entry covers one radial band (0 to 127) and one field kind (data 0,
+servo 1). Its index is ``kind * 128 + band``. Each of the nine 256x64 macros
+holds one 64-bit word of every entry.
+
+============ =============== =======================================================
+Macro        Ring base       Word content
+============ =============== =======================================================
+Tap 0 to 5   0x0000 + 0x200n coefficients of combined taps 6n to 6n+5, tap 6n+q in
+                             bits 10q+9 to 10q; bits 63:60 zero
+Reader a     0x1000          reader a timing, gain, offset, delay; F
+Reader b     0x1200          reader b timing, gain, offset, delay
+Servo        0x1400          PES weights and linearization, SAM pattern
+============ =============== =======================================================
+
+The combined tap index is ``i`` for tap ``i`` of reader a and
+``EQ_TAPS + i`` for reader b. The tap macro count is
+``ceil(2 * EQ_TAPS / 6)``, six at 18 taps, and combined indices past
+``2 * EQ_TAPS - 1`` are unused. The reader words are laid out as follows.
+
+======== ======== ============================================================
+Bits     Field    Use
+======== ======== ============================================================
+16:0     PH       reader phase, 17-bit signed
+26:17    D        alignment delay, 0 to 1023
+34:27    GAIN     initial gain code
+42:35    OFFSET   initial offset code, signed
+49:43    T        target amplitude of the gain loop
+60:50    F        frequency, reader a only; loaded as min(F, 1310)
+63:61    --       unused
+======== ======== ============================================================
+
+The servo word holds ``WA`` (7:0), ``WB`` (15:8), ``KN`` (23:16), ``KQ``
+(31:24), ``PO`` (47:32) and the SAM pattern (63:48).
+
+7.2 Switch
+----------
+
+After a core reset no context is in use, and the controller holds every
+context register at its reset value until CTRL.ENABLE is set over the ring,
+so nothing is loaded from an unprogrammed macro. In every cycle in which it
+is idle and enabled, the controller compares the formatter's servo gate
+register with the kind of the context in use. When no context is in use or
+the two differ, a switch starts at the next edge, which registers the entry
+index from the servo gate and band registers of that cycle. A band change
+alone does not start a switch.
+
+The switch below starts at edge 1. When it follows a gate change, edge 0 is
+the edge that registered the new gate.
+
+==== ===========================================================================
+Edge Action
+==== ===========================================================================
+1    entry index ``{gate, band}`` registered; write-back decision taken
+2    all nine macros read at that index
+3    macro outputs registered
+4    first distribution stage
+5    second distribution stage
+6    every tap and loop register loads the new context; the data taps in use
+     are captured for write-back
+7    first gather stage
+8    second gather stage
+9    write-back of the six tap words to the data entry in use, if decided
+==== ===========================================================================
+
+From the gate's registration to the new context in every tap and loop
+register is 6 cycles against the specification's 8. The controller is busy
+from edge 1 to edge 9 and compares again in the cycle after edge 9, so an
+edge that comes while it is busy is acted on then, and a level that returns
+before then causes no second switch. The 8-cycle bound holds when the
+servo gate stays at each level for at least 7 cycles. The loaded registers
+are the tap accumulators, ``PH_a``, ``PH_b``, ``F``, ``GA``, ``OA``, ``T``
+and ``D`` of each reader, and the servo parameters.
+
+7.3 Write-back
+--------------
+
+The write-back is armed when a data context is loaded and disarmed when a
+servo context is loaded, on a core reset, and by a ring write to a tap macro
+at the data entry in use. A switch that starts while the write-back is armed
+writes the captured taps to the data entry in use at edge 9. A ring write to
+the taps of the data entry in use therefore always wins: a write before the
+switch disarms the write-back, and a write that arrives during the switch
+waits until edge 9 has passed.
+
+8 Register ring
+===============
+
+The node's ring protocol, address map and ordering rules are given in the
+interface specification. This section gives the clock-crossing structure.
+
+8.1 Forwarding
+--------------
+
+The forwarding registers (``ring_out_*``) have no reset and load at every
+``clk_ring`` edge, so the ring keeps working for other nodes while this
+node is in reset. A header's hop count is decremented at every node,
+including the node that takes the request and a node in reset.
+
+8.2 Ring-side states
+--------------------
+
+The ring side holds one request at a time in the states idle, write data,
+request, drop, read done and read error. The ring reset leaves it in drop,
+waiting for the core's acknowledge to be low.
+
+8.3 Handshake
+-------------
+
+Requests cross to ``clk_core`` by a four-phase handshake. The ring side
+raises ``req`` with the command, address and 64-bit write data already
+stable, and keeps them stable until the acknowledge has been seen low again.
+The core side synchronizes ``req`` through two flip-flops that have no reset,
+executes the access, loads the read data and raises ``ack`` at the same edge,
+and lowers ``ack`` once the synchronized ``req`` is low. The ring side
+synchronizes ``ack`` through two flip-flops that have no reset, and the core
+reset through two more, which give the core-reset flag. If the flag is set
+while ``req`` is high, the ring side lowers ``req``, marks the request as
+failed and waits for ``ack`` to be low.
+
+9 Size and physical plan
+========================
+
+9.1 Sizing parameter
+--------------------
+
+The first synthesis count sets ``EQ_TAPS``. The counts and the choice are
+recorded in the run records.
+
+9.2 Memories
+------------
+
+The block holds 11 macros at ``EQ_TAPS`` = 18, each behind a wrapper:
+two ``fakeregfile_128x64`` (1R1W, 8.36 x 33.60 um) for the alignment delays
+behind ``rfe_sram_128x64_1r1w``, and nine ``fakeram_256x64`` (1RW,
+16.72 x 42.00 um) behind ``rfe_sram_256x64``. Both macro kinds have only a
+typical timing view (218 ps clock to output), so every figure that rests on
+them is an estimate. Both clock pins of the 1R1W macro take ``clk_core``.
+
+9.3 Floorplan
+-------------
+
+The core is a 1.6:1 rectangle, long west to east, at 63% utilization. Data
+flows west to east. The regions are listed below.
+
+======== ======================================================================
+Region   Contents
+======== ======================================================================
+West     AFE pins in the middle of the west edge, the 1R1W macros in the
+         north-west and south-west corners, capture, interpolators, NCO, the
+         two reader context macros
+Centre   the two interleaved tap rows, tap 0 at the east end; the six tap
+         macros along the south edge, each under the taps it holds
+East     row sums, rounding, slicer, error signs, the detector registers and
+         the ``det_`` pins
+North    servo demodulator, the servo context macro, ``fmt_`` pins
+South    ring node, handshake, control registers, ``ring_`` and ``scan_`` pins
+======== ======================================================================
+
+The error sign travels east to west along the array and the samples west to
+east, each through two register ranks of equal depth to every tap group.
+The hold copies take the carry directly. The macro pins need hold padding at
+FF from the typical-only views, so the channels beside them keep room for
+1,000 to 2,000 hold buffers. Signals use M1 to M7 and the power grid M1
+rails with M8 and M9 straps. The static drop is at most 3% per rail. SLVT
+cells are at most 35% of cells, LVT is the base flavour.
+
+9.4 Scan and clock gating
+-------------------------
+
+Every flip-flop is a muxed-D scan flip-flop, stitched by placement into 15
+chains in ``clk_core`` and one (``scan_in[15]``) in ``clk_ring``, so no chain
+crosses a domain. No chain ends on the first stage of a synchronizer. Clock
+gates are ASAP7 ICG cells behind ``rfe_clock_gate``, whose test enable is
+``scan_en``. Groups of 8 to 64 flip-flops share a gate.
