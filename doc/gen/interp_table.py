@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-# Generates the interpolator coefficient table of the specification (section 5.3).
+# ============================================================================
+# interp_table.py : interpolator coefficient table generator
+# ============================================================================
+
+# Prints the table of section 5.4 of the datasheet in reStructuredText.
 from fractions import Fraction
 
 
