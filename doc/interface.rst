@@ -29,10 +29,10 @@ East   ``det_valid``             out   1     clk_core  45% output
 North  ``fmt_servo_gate``        in    1     clk_core  50% input (333 ps)
 North  ``fmt_read_gate``         in    1     clk_core  50% input
 North  ``fmt_band``              in    7     clk_core  50% input
-North  ``fmt_pes``               out   16    clk_core  40% output (267 ps)
-North  ``fmt_track_id``          out   16    clk_core  40% output
-North  ``fmt_servo_valid``       out   1     clk_core  40% output
-North  ``fmt_sam_found``         out   1     clk_core  40% output
+North  ``fmt_pes``               out   16    clk_core  270 ps output (40%)
+North  ``fmt_track_id``          out   16    clk_core  270 ps output
+North  ``fmt_servo_valid``       out   1     clk_core  270 ps output
+North  ``fmt_sam_found``         out   1     clk_core  270 ps output
 South  ``clk_ring``              in    1
 South  ``rst_core_n``            in    1     async
 South  ``rst_ring_n``            in    1     async
@@ -58,8 +58,9 @@ register. ``afe_adc_*`` carry the earlier sample in bits 6:0 and
 
 ``det_valid`` is 1 in every cycle except the cycle after a hold cycle, in
 which ``det_data`` repeats its previous value, and except while the core is
-in reset. Over a long run at frequency ``F`` the block sends
-``2 * (1 - F / 65536)`` samples per cycle, at least 1.96. The strobes
+in reset. Over a long run at frequency ``F`` one cycle in ``65536 / F + 1``
+is a hold, so the block sends ``2 * 65536 / (65536 + F)`` samples per
+cycle, at least 1.9608. The strobes
 ``fmt_sam_found`` and ``fmt_servo_valid`` are high for exactly one cycle per
 event and never in the cycle after a hold cycle. ``fmt_pes`` and
 ``fmt_track_id`` keep their values until the next servo result.
@@ -96,7 +97,8 @@ Address Name       Access Reset      Fields
 ======= ========== ====== ========== ===========================================
 
 Unnamed bits read as 0 and ignore writes. A write to STATUS is done and has
-no effect. NODE is in the ``clk_ring`` domain and is reached without a
+no effect. Control-register accesses never wait for a switch, so STATUS can
+show bit 10 set. NODE is in the ``clk_ring`` domain and is reached without a
 handshake. Its WRITE_LOST bit is set when a taken write fails because the
 core reset came while it was pending, and a write of 1 clears it.
 
@@ -145,37 +147,49 @@ header.
 
 The node is idle, holds a request, or holds a read result. Its answer to a
 header that arrives with HOP 0 and the node out of ring reset is given in
-the table below. A node in ring reset answers nothing.
+the table below, where the first row that applies wins. A node in ring reset
+answers nothing. A fetch's ADDR is not compared.
 
 ================== ======================== =====================================
 Command            Node state               Answer and action
 ================== ======================== =====================================
-write, read        idle, mapped address     TAKEN; the request is held
-write, read        idle, core in reset      ERROR (core addresses only)
-write, read        not idle                 BUSY
-any                unmapped address         ERROR
-fetch              read result held         TAKEN, READY; data word filled
+unused command     any                      ERROR
+fetch              read result held         TAKEN, READY; data word filled;
+                                            node becomes idle
 fetch              read failed              ERROR; node becomes idle
 fetch              read still pending       BUSY
 fetch              otherwise                ERROR
-unused command     any                      ERROR
+write, read        unmapped address         ERROR
+write, read        core address, core-reset ERROR
+                   flag set
+write, read        not idle                 BUSY
+write, read        idle                     TAKEN; the request is held
 ================== ======================== =====================================
 
 A taken write takes its data from the following data word. Writes to
 staging and to NODE complete at once. A taken read of NODE holds its result
 at once. Every other request crosses to the core (datasheet section 8.3),
 and the node stays busy until the acknowledge has been seen low again. A
-read's result is held until fetched. A write whose handshake fails because
-of a core reset sets NODE.WRITE_LOST; a read that fails is answered with
-ERROR at its fetch.
+read's result is held until fetched. A request succeeds when the ring side
+sees the acknowledge high, even if the core-reset flag is set in the same
+cycle. It fails when the flag is seen set before the acknowledge. A write
+that fails sets NODE.WRITE_LOST, and a read that fails is answered with
+ERROR at its fetch. The flag follows ``rst_core_n`` through two ``clk_ring``
+flip-flops, so a request that arrives in the first two or three ``clk_ring``
+cycles of a core reset is taken and then fails in this way.
 
 3.3 Handshake time
 ------------------
 
 A request reaches the core two to three ``clk_core`` cycles after ``req``
-rises. A control-register access is acknowledged at the next core edge and
-a macro access two core edges later, plus up to nine cycles if a context
-switch is in progress. The acknowledge is seen by the ring side two to three
+rises. The core edges are as follows. When the synchronized ``req`` is high
+and ``ack`` low in a cycle, the next edge captures the command, address and
+data. A control-register access is done at the edge after that, which also
+raises ``ack``. A macro access is issued at the first edge, from that same
+edge on, that follows a cycle in which the controller is idle and starts no
+switch. A ring write to a macro is done at that edge, and ``ack`` rises at
+the next, with the read data for a read. When the synchronized ``req`` is low
+in a cycle with ``ack`` high, the next edge lowers ``ack``. The acknowledge is seen by the ring side two to three
 ``clk_ring`` cycles later, and its fall takes the same again. A request
 therefore holds the node for about six ``clk_ring`` cycles, and a master
 that sends requests more often is answered BUSY and retries.
@@ -189,12 +203,14 @@ or resource. Each gives the outcome.
 ============================== ================================================
 Case                           Outcome
 ============================== ================================================
-Ring write and write-back on   The ring write wins. A write before the switch
-the data entry in use          disarms the write-back; one that arrives during
-                               the switch waits until the write-back is done.
-Ring access during a switch    It waits until the switch has written back
-                               (edge 9) and then goes ahead unchanged.
-Ring access in the cycle a     The switch goes first; the access waits.
+Ring write and write-back on   The ring write wins. A write that reaches the
+the data entry in use          macro before the switch starts disarms the
+                               write-back; one that arrives later waits until
+                               the write-back is done.
+Macro access during a switch   It waits until the switch has written back
+                               (edge 9) and then goes ahead unchanged, unless
+                               another switch starts first.
+Macro access in the cycle a    The switch goes first; the access waits.
 switch starts
 Servo-gate edges closer than   The switch in progress finishes. The controller
 the switch                     then compares the gate with the kind in use and
@@ -218,7 +234,9 @@ Both resets together           Both sides start from reset; the ring side waits
 =================
 
 The reset lengths and the first edge after a core reset are in the
-datasheet's section 2.3. After a core reset the node answers core requests
+datasheet's section 2.3. A ring reset clears the ring-side state, the
+staging register and NODE.WRITE_LOST. NODE bit 1 always shows the
+synchronized core-reset flag. After a core reset the node answers core requests
 with ERROR until the synchronized flag clears, two to three ``clk_ring``
 cycles after the core reset ends. A request that arrives in the first
 ``clk_ring`` cycle after that is taken. After a ring reset the node answers

@@ -73,10 +73,13 @@ next one. The core reset is inactive from E2, and E3, the edge after E2, is
 the first edge at which a core register leaves its reset value. Every core
 register has a synchronous reset to zero unless this datasheet gives another
 value. The exceptions are the SRAM contents and the handshake's request
-synchronizer (section 8.3).
+synchronizer and read-data register (section 8.3). The read data has no
+reset so that a core reset cannot change it after the acknowledge has been
+raised.
 
 A reset of one domain leaves the other running. The minimum assertion of
-each reset is five ``clk_ring`` periods (25 ns), for the following reasons.
+each reset is five ``clk_ring`` periods (25 ns in ``func``, 50 ns in
+``shift``), for the following reasons.
 
 - ``rst_core_n`` must clear the core pipeline (two synchronizer stages and
   one reset edge, 2 ns) and the handshake: the ring side sees the
@@ -169,15 +172,20 @@ Edge  Stage Content                                            Held
 6     S     partial sums of the tap stages (stage 0 at east)    yes
 7     R     resolved row outputs and joint sums                 yes
 8     D1    detector output, decisions, error signs, yq         yes
-9     D2    timing errors; servo demodulator input              yes
+9     D2    timing errors; servo registers take the D1 pair     yes
 10    L1    loop filter: error sum                              yes
 11    L2    loop filter: shifted increments                     yes
 12    U     update of F and the reader phases                   yes
 ===== ===== ================================================== =========
 
-The interpolator input register is stage W. From a pair's loading into W to
-the phase update that it causes is 12 cycles, plus one for each hold in
-between, which makes at most 13. The specification's limit is 14.
+The interpolator input registers are the capture output register, which is
+rank W0 of the sample window, and the ranks W1 to W4 behind it (section
+5.4). The loop latency is counted from the edge that loads the window rank
+that I1 reads to the edge at which the update that it causes reaches a
+phase register: 12 cycles to the reader phases at U, and 13 to ``P``
+through ``F``, plus one for each hold in between. Holds are at least 50
+cycles apart, so the latency is at most 14, which is the specification's
+limit.
 
 5.2 Input capture
 -----------------
@@ -222,14 +230,15 @@ ADC register (``x0``, ``x1``) and the reader's target amplitude ``T``
 where ``e(x)`` is +1 if ``|x| < T``, -1 if ``|x| > T`` and 0 otherwise, and
 ``s(x)`` is +1, 0 or -1 for a positive, zero or negative ``x``. The steps
 come from LOOP_CTRL. A context load sets ``GA = {gain, 8'h00}`` and
-``OA = {offset, 8'h00}``. The port registers ``afe_gain_r`` and
+``OA = {offset, 8'h00}`` and wins over the update at the same edge. The port registers ``afe_gain_r`` and
 ``afe_offset_r`` load ``GA[15:8]`` and ``OA[15:8]`` at every edge.
 
 5.4 Interpolator
 ----------------
 
-The sample window holds the last five capture pairs of each reader, that is
-samples ``s[2q-8 .. 2q+1]`` when pair ``q`` is the newest. The phase of
+The sample window of each reader has five ranks. W0 is the capture output
+register and W1 to W4 load from the rank before them at every edge, so the
+window holds samples ``s[2q-8 .. 2q+1]`` when pair ``q`` is in W0. The phase of
 reader ``r`` is
 
     theta_r = P + PH_r
@@ -355,23 +364,32 @@ pair (``yqp``, ``ap``):
 
     e_r = yqe * ap - yqp * ae + yqo * ae - yqe * ao
 
-L1 registers ``e_a``, ``e_b`` and their sum. L2 registers
-``dPH_r = e_r >> SP`` and ``dF = (e_a + e_b) >> SF``. At edge U, if the loop
-is enabled,
+The loop integrators carry fraction bits below the units that the NCO and
+the interpolator use, so that small errors still move them. The reader phase
+integrator ``PHX_r`` has 8 more bits than ``PH_r = PHX_r >> 8`` (25-bit
+signed) and the frequency integrator ``FX`` 12 more than ``F = FX >> 12``
+(23-bit unsigned). L1 registers ``e_a``, ``e_b`` and their sum. L2 registers
 
-    PH_r <= clip(PH_r + dPH_r, -65536, 65535)
+    dPHX_r = (e_r * 256) >> SP
 
-    F <= clip(F + dF, 0, 1310)
+    dFX = ((e_a + e_b) * 4096) >> SF
+
+and at edge U, if the loop is enabled,
+
+    PHX_r <= clip(PHX_r + dPHX_r, -65536 * 256, 65535 * 256 + 255)
+
+    FX <= clip(FX + dFX, 0, 1310 * 4096)
 
 The loop is enabled when the formatter input registers, in the cycle before
 the edge, hold read gate 1 or servo gate 1. ``SP`` and ``SF`` come from
-LOOP_CTRL. A context load sets ``PH_r`` and ``F`` and wins over the update.
+LOOP_CTRL. A context load sets ``PHX_r = PH * 256`` and
+``FX = min(F, 1310) * 4096`` and wins over the update.
 
 6 Servo demodulator
 ===================
 
-The servo demodulator takes the D1 pair at every edge that is not held, in
-the states idle, search, track ID, bursts, result, output and done. Below,
+The servo demodulator's registers take the D1 pair at every edge that is not
+held (stage D2), in the states idle, search, track ID, bursts, result, output and done. Below,
 "the gate" is the formatter's servo gate register in the cycle before the
 edge. At any edge that is not held and at which the gate is 0, the state
 becomes idle. From idle with the gate at 1 it becomes search. The data-bit
@@ -443,17 +461,19 @@ holds one 64-bit word of every entry.
 ============ =============== =======================================================
 Macro        Ring base       Word content
 ============ =============== =======================================================
-Tap 0 to 5   0x0000 + 0x200n coefficients of combined taps 6n to 6n+5, tap 6n+q in
-                             bits 10q+9 to 10q; bits 63:60 zero
+Tap 0 to 5   0x0000 + 0x200n taps 3n to 3n+2 of reader a and of reader b;
+                             bits 63:60 zero
 Reader a     0x1000          reader a timing, gain, offset, delay; F
 Reader b     0x1200          reader b timing, gain, offset, delay
 Servo        0x1400          PES weights and linearization, SAM pattern
 ============ =============== =======================================================
 
-The combined tap index is ``i`` for tap ``i`` of reader a and
-``EQ_TAPS + i`` for reader b. The tap macro count is
-``ceil(2 * EQ_TAPS / 6)``, six at 18 taps, and combined indices past
-``2 * EQ_TAPS - 1`` are unused. The reader words are laid out as follows.
+Tap macro ``n`` holds taps ``3n`` to ``3n+2`` of both readers, so each macro
+lies under the taps that it holds at any ``EQ_TAPS``. In its word, bits
+``10q+9`` to ``10q`` hold reader a's tap ``3n+q`` for ``q`` = 0 to 2 and
+reader b's tap ``3n+q-3`` for ``q`` = 3 to 5. The tap macro count is
+``ceil(EQ_TAPS / 3)``, six at 18 taps, and taps past ``EQ_TAPS - 1`` are
+unused (written as zero). The reader words are laid out as follows.
 
 ======== ======== ============================================================
 Bits     Field    Use
@@ -473,9 +493,11 @@ The servo word holds ``WA`` (7:0), ``WB`` (15:8), ``KN`` (23:16), ``KQ``
 7.2 Switch
 ----------
 
-After a core reset no context is in use, and the controller holds every
-context register at its reset value until CTRL.ENABLE is set over the ring,
-so nothing is loaded from an unprogrammed macro. In every cycle in which it
+After a core reset no context is in use, and the controller starts no switch
+until CTRL.ENABLE is set over the ring, so nothing is loaded from an
+unprogrammed macro. Until the first load the context registers keep their
+reset values, while the loops and LMS run as usual. Clearing ENABLE stops
+further switches and leaves the context in use loaded. In every cycle in which it
 is idle and enabled, the controller compares the formatter's servo gate
 register with the kind of the context in use. When no context is in use or
 the two differ, a switch starts at the next edge, which registers the entry
@@ -501,11 +523,15 @@ Edge Action
 ==== ===========================================================================
 
 From the gate's registration to the new context in every tap and loop
-register is 6 cycles against the specification's 8. The controller is busy
+register is 6 cycles against the specification's 8. The entry and kind in
+use change at edge 6. The controller is busy
 from edge 1 to edge 9 and compares again in the cycle after edge 9, so an
 edge that comes while it is busy is acted on then, and a level that returns
 before then causes no second switch. The 8-cycle bound holds when the
-servo gate stays at each level for at least 7 cycles. The loaded registers
+servo gate stays at each level for at least 7 cycles, which the SoC's
+formatter must observe (servo gates last hundreds of cycles). A switch has
+priority over a waiting ring access to a macro, which goes at the first edge
+at which the controller is idle and starts no switch. The loaded registers
 are the tap accumulators, ``PH_a``, ``PH_b``, ``F``, ``GA``, ``OA``, ``T``
 and ``D`` of each reader, and the servo parameters.
 
@@ -514,7 +540,8 @@ and ``D`` of each reader, and the servo parameters.
 
 The write-back is armed when a data context is loaded and disarmed when a
 servo context is loaded, on a core reset, and by a ring write to a tap macro
-at the data entry in use. A switch that starts while the write-back is armed
+at the data entry in use, at the edge at which that write reaches the
+macro. A switch that starts while the write-back is armed
 writes the captured taps to the data entry in use at edge 9. A ring write to
 the taps of the data entry in use therefore always wins: a write before the
 switch disarms the write-back, and a write that arrives during the switch
