@@ -190,3 +190,94 @@ was checked against the specification as it now stands.
      - Both strobes are port registers that are not held and load the strobe
        condition ANDed with the inverse of the hold.
      - ``test=hold``
+
+3 Findings on the specification
+===============================
+
+The specification that refines the plan was reviewed in the same way, by a
+reader who had no part in it and read only the requirements and the
+specification. The table lists the faults that the reader showed. The places
+that were too vague for an independent model (servo input stage, ENABLE,
+order of ring answers, STATUS during a switch, executor edges, the window's
+first rank, reset lengths in ``shift``) were settled in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The timing errors lie within -2046 to 2042, so ``(e_a + e_b) >> 12``
+       is only ever 0 or -1. F can never rise, and the phase steps carry a
+       bias of half a step.
+     - serious
+     - The frequency and phase integrators carry 12 and 8 fraction bits
+       below F and the reader phases.
+     - ``test=workload``, ``test=phase``
+   * - SP-2
+     - A core reset just after the acknowledge rises clears the read data
+       before the ring side captures it, so a fetch returns zero marked
+       READY.
+     - serious
+     - The read-data register has no reset. A seen acknowledge is success,
+       even with the core-reset flag in the same cycle.
+     - ``test=reset_core``
+   * - SP-3
+     - A ring write to the data entry in use, accepted one cycle before a
+       gate change, could reach the macro after the write-back decision and
+       be overwritten at edge 9.
+     - serious
+     - The write disarms the write-back at the edge at which it reaches the
+       macro, and a macro access is issued only after a cycle in which the
+       controller is idle and starts no switch.
+     - ``test=switch``
+   * - SP-4
+     - With a negative reader phase, I1 reads an older window rank, so the
+       count from W0 to the update reaches 15 or 16 cycles.
+     - serious
+     - The latency is counted from the window rank that I1 reads: 12 to the
+       reader phases, 13 to P, one more per hold, at most 14.
+     - ``test=workload`` (figure ``timing_loop_latency_cycles``)
+   * - SP-5
+     - A 6-cycle servo-gate pulse brings the data context back 9 cycles
+       after the falling edge.
+     - minor
+     - Not adopted. A switch must finish its write-back before the next
+       (DR-12), so the bound holds for gate levels of at least 7 cycles.
+       This is an integration rule, and real servo gates last hundreds of
+       cycles.
+     - ``test=switch``
+   * - SP-6
+     - The 40% output budget of the formatter outputs is 266.7 ps, 3.3 ps
+       under the 270 ps that the requirements state.
+     - minor
+     - The constraints use 270 ps.
+     - sign-off ``sdc`` check
+   * - SP-7
+     - The throughput formula ignored that P stands still in a hold cycle.
+     - minor
+     - ``2 * 65536 / (65536 + F)``, 1.9608 at F = 1310.
+     - ``test=workload`` (figure ``det_samples_per_cycle``)
+   * - SP-8
+     - With six consecutive combined taps per macro, a tap count that is not
+       a multiple of six puts one macro under both ends of the array.
+     - minor
+     - Tap macro n holds taps 3n to 3n+2 of both readers.
+     - ``test=switch`` (write-back words), floorplan check
+   * - SP-9
+     - Both outputs of a pair use one phase, so the odd output sits up to
+       0.01 sample early at F = 1310.
+     - minor
+     - Not adopted. The error is below the table's step of 1/32 sample.
+     - none
+   * - SP-10
+     - The core-reset flag reaches the ring side up to about 11 ns after the
+       core reset acts, and a request in that window is answered TAKEN.
+     - minor
+     - Stated: such a request fails, with WRITE_LOST for a write and ERROR at
+       the fetch for a read.
+     - ``test=reset_core``
