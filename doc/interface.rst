@@ -119,7 +119,10 @@ The ring carries a 32-bit word with a valid bit and a header bit in each
 ``clk_ring`` cycle. A transaction is a header word followed, in the very
 next cycle, by its data word. The node forwards every word one cycle later,
 never creates one, and changes only the hop count and status bits of a
-header and the data word of a fetch that it answers.
+header and the data word of a fetch that it answers. That data word is the
+word in the cycle after the answered header, and it is filled only if it is
+valid and not a header, so a missing data word cannot break another
+transaction.
 
 ===== ========= ================================================================
 Bits  Field     Meaning

@@ -439,10 +439,12 @@ is the sum of ``|yq|`` over its 16 samples. Then, per reader,
 
 with ``WA``, ``WB``, ``KN``, ``KQ`` 8-bit signed and ``PO`` 16-bit signed
 from the servo parameters. After the edge that takes pair ``c+48`` the state
-is result. ``N`` and ``Q`` are registered at the next edge that is not held
-(state output), and ``fmt_pes`` and ``fmt_track_id`` at the one after (state
-done). ``fmt_servo_valid`` is high in the single cycle after that edge. The
-demodulator stays in done until the gate is 0.
+is result. The arithmetic takes four ranks, at successive edges that are not
+held: the four products ``WA * N_a``, ``WB * N_b``, ``WA * Q_a`` and
+``WB * Q_b``; then ``N`` and ``Q``; then ``KN * N`` and ``KQ * Q``; then
+``fmt_pes`` and ``fmt_track_id`` (state done). ``fmt_servo_valid`` is high in
+the single cycle after that last edge. The demodulator stays in done until
+the gate is 0.
 
 The strobes ``fmt_sam_found`` and ``fmt_servo_valid`` are port registers that
 are not held. Each loads the strobe condition ANDed with the inverse of the
