@@ -1,0 +1,18 @@
+# =============================================================================
+# tools.mk : commands of synthesis, layout, simulation and equivalence
+# =============================================================================
+
+SYNTH_TOOL    = gatesyn
+LAYOUT_TOOL   = /usr/local/bin/laypnr
+SIM_TOOL      = poppy
+EQUIV_TOOL    = eqcheck
+
+# Synthesis: the script reads its settings from the environment.
+SYNTH_THREADS = 8
+SYNTH_EFFORT  = high
+SYNTH_CMD     = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout: the flow runs the layout tool in place of openroad. The layout
+# tool's own seed is pinned, so runs repeat at a fixed thread count.
+LAYOUT_VARS   = OPENROAD_EXE=$(LAYOUT_TOOL) PNR_SEED=1
+LAYOUT_CMD    = $(LAYOUT_TOOL) -no_init -threads 8 -exit
