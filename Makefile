@@ -1,0 +1,142 @@
+# =============================================================================
+# Makefile : rfe build from RTL to layout
+# =============================================================================
+
+include tools/tools.mk
+
+SHELL        := /bin/bash
+BUILD        := build
+EQ_TAPS      ?= 18
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACROS       := fakeram_256x64 fakeregfile_128x64
+
+RTL ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+
+# Flow folders
+FLOW_WORK    := $(CURDIR)/$(BUILD)/flow
+RESULTS      := $(FLOW_WORK)/results/asap7/rfe/base
+REPORTS      := $(FLOW_WORK)/reports/asap7/rfe/base
+OUT          := $(BUILD)/rfe
+FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) EQ_TAPS=$(EQ_TAPS) $(LAYOUT_VARS)
+
+.PHONY: all synth floorplan place cts route final check_floorplan check_floorplan_cases early clean FORCE
+all: final
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and never on a new date.
+define stamp
+$(BUILD)/stamps/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+CONSTRAINTS  := $(wildcard constraints/*.sdc)
+FLOW_COMMON  := flow/config.mk flow/layer_rc.tcl tools/tools.mk
+FLOORPLAN_IN := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_IN     := flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl flow/place_post.tcl flow/place_repair.tcl
+CTS_IN       := flow/post_cts.tcl
+
+$(eval $(call stamp,synth,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),EQ_TAPS=$(EQ_TAPS)))
+$(eval $(call stamp,floorplan,$(OUT)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) $(FLOORPLAN_IN),EQ_TAPS=$(EQ_TAPS)))
+$(eval $(call stamp,place,$(OUT)/floorplan.def $(FLOW_COMMON) $(PLACE_IN)))
+$(eval $(call stamp,cts,$(OUT)/placed.def $(FLOW_COMMON) $(CTS_IN)))
+$(eval $(call stamp,route,$(OUT)/cts.def $(FLOW_COMMON)))
+$(eval $(call stamp,final,$(OUT)/routed.def $(FLOW_COMMON)))
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+synth: $(OUT)/synth.v
+
+$(OUT)/synth.v: $(BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	rm -rf $(OUT)/synth_stages
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_MACROS="$(MACROS)" SYNTH_SOURCES="$(RTL)" \
+	SYNTH_SDC=constraints/rfe_flow.sdc SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(OUT)/synth_stages \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) EQ_TAPS=$(EQ_TAPS) \
+	$(SYNTH_CMD) > $(OUT)/synth.log 2>&1 || { tail -30 $(OUT)/synth.log; exit 1; }
+	mv $@.tmp $@
+	@grep -E 'FLOW-040|^cells|^area|worst slack' $(OUT)/synth.log
+
+# =============================================================================
+# Layout stages
+# =============================================================================
+
+# stage_def ODB NAME: writes a stage's database as DEF, which openroad and
+# sign-off read.
+define stage_def
+	@mkdir -p $(OUT)
+	ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(CURDIR)/$(OUT)/$(2).def $(LAYOUT_CMD) flow/write_def.tcl > $(OUT)/$(2).def.log 2>&1
+endef
+
+floorplan: $(OUT)/floorplan.def
+
+$(OUT)/floorplan.def: $(BUILD)/stamps/floorplan
+	$(FLOW_MAKE) clean_synth clean_floorplan
+	$(FLOW_MAKE) do-yosys do-1_synth do-floorplan
+	$(call stage_def,2_floorplan,floorplan)
+
+place: $(OUT)/placed.def $(OUT)/placed.png
+
+$(OUT)/placed.def: $(BUILD)/stamps/place
+	$(FLOW_MAKE) clean_place
+	$(FLOW_MAKE) do-place
+	$(call stage_def,3_place,placed)
+	STAGE_ODB=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/3_place_timing.rpt \
+	$(LAYOUT_CMD) flow/report_timing.tcl > $(REPORTS)/3_place_timing.log 2>&1
+	@grep -E '^(wns|tns|worst)' $(REPORTS)/3_place_timing.rpt || true
+
+$(OUT)/placed.png: $(OUT)/placed.def flow/picture.tcl
+	DEF_FILE=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $@.log 2>&1
+
+cts: $(OUT)/cts.def
+
+$(OUT)/cts.def: $(BUILD)/stamps/cts
+	$(FLOW_MAKE) do-cts
+	$(call stage_def,4_cts,cts)
+
+route: $(OUT)/routed.def
+
+$(OUT)/routed.def: $(BUILD)/stamps/route
+	$(FLOW_MAKE) do-route
+	$(call stage_def,5_route,routed)
+
+final: $(OUT)/final.def
+
+$(OUT)/final.def: $(BUILD)/stamps/final
+	$(FLOW_MAKE) do-final do-gds
+	$(call stage_def,6_final,final)
+	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
+
+check_floorplan: $(OUT)/placed.def
+	DEF_FILE=$< $(CHECK_FLOORPLAN)
+
+# A placed design with a moved pin must fail the check.
+check_floorplan_cases: $(OUT)/placed.def
+	@mkdir -p $(BUILD)/cases
+	DEF_FILE=$< BAD_DEF=$(BUILD)/cases/moved_pin.def openroad -no_init -exit tests/cases/moved_pin.tcl \
+	    > $(BUILD)/cases/moved_pin.log 2>&1
+	@if DEF_FILE=$(BUILD)/cases/moved_pin.def $(CHECK_FLOORPLAN) > $(BUILD)/cases/moved_pin.check 2>&1; then \
+	    echo "moved_pin: the check passed a layout with a moved pin"; exit 1; \
+	else grep '^FAIL' $(BUILD)/cases/moved_pin.check; echo "moved_pin: failed as it must"; fi
+
+# Constraints and taps of the placed design against the sign-off limits
+early: $(OUT)/placed.def
+	signoff run signoff/rfe.toml --early $< --out $(BUILD)/signoff_early
+
+clean:
+	rm -rf $(OUT) $(FLOW_WORK) $(BUILD)/stamps $(BUILD)/cases $(BUILD)/signoff_early

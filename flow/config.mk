@@ -1,0 +1,98 @@
+# =============================================================================
+# config.mk : layout settings of rfe for the flow
+# =============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME     = rfe
+export DESIGN_NICKNAME = rfe
+export PLATFORM        = asap7
+
+# =============================================================================
+# Netlist, constraints and libraries
+# =============================================================================
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/rfe/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/rfe_flow.sdc
+
+# The flow unsets SDC_FILE before the clock tree hook, which reads it again.
+export RFE_SDC_FILE = $(SDC_FILE)
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+RFE_MACROS = fakeram_256x64 fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(foreach macro,$(RFE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(RFE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# DFFHQx4 has no scan twin, so repair may not bring it back. The platform sets
+# this list after this file is read, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DHL* DLL* DFFASRHQN*
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# The outline is worked out from the netlist in the floorplan hook.
+export RFE_UTILIZATION  = 63
+export RFE_ASPECT       = 1.6
+export RFE_HOLD_BUFFERS = 2000
+export RFE_CORE_MARGIN  = 1.08
+
+# Synthesis hands over its buffer trees for placement to rebuild, so they
+# are removed here rather than sized on a netlist that has no placement.
+export REMOVE_ABC_BUFFERS = 1
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_post.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/place_repair.tcl
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# =============================================================================
+# Clock tree and repair
+# =============================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+
+# =============================================================================
+# Run
+# =============================================================================
+
+export NUM_CORES           = 8
+export OR_SEED             = 1
+export SKIP_REPORT_METRICS = 1
+export GDS_ALLOW_EMPTY     = fake.*

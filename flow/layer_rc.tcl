@@ -1,0 +1,10 @@
+# =============================================================================
+# layer_rc.tcl : wire parasitics for estimates, with the power layers
+# =============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the grid's
+# drop analysis; the values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

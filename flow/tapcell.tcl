@@ -1,0 +1,10 @@
+# =============================================================================
+# tapcell.tcl : rows around macros, well taps
+# =============================================================================
+
+# Taps every 25 um keep each cell well within the kit's 30 um reach.
+tapcell -distance 25 \
+    -tapcell_master $::env(TAP_CELL_NAME) \
+    -endcap_master  $::env(TAP_CELL_NAME) \
+    -halo_width_x   $::env(MACRO_ROWS_HALO_X) \
+    -halo_width_y   $::env(MACRO_ROWS_HALO_Y)
