@@ -6,7 +6,7 @@ include tools/tools.mk
 
 SHELL        := /bin/bash
 BUILD        := build
-EQ_TAPS      ?= 18
+EQ_TAPS      ?= 20
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS       := fakeram_256x64 fakeregfile_128x64
@@ -19,7 +19,8 @@ RESULTS      := $(FLOW_WORK)/results/asap7/rfe/base
 REPORTS      := $(FLOW_WORK)/reports/asap7/rfe/base
 OUT          := $(BUILD)/rfe
 FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) EQ_TAPS=$(EQ_TAPS) $(LAYOUT_VARS)
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) EQ_TAPS=$(EQ_TAPS) \
+                RFE_NETLIST=$(CURDIR)/$(OUT)/synth.v $(LAYOUT_VARS)
 
 .PHONY: all synth floorplan place cts route final check_floorplan check_floorplan_cases early clean FORCE
 all: final
@@ -133,6 +134,12 @@ check_floorplan_cases: $(OUT)/placed.def
 	@if DEF_FILE=$(BUILD)/cases/moved_pin.def $(CHECK_FLOORPLAN) > $(BUILD)/cases/moved_pin.check 2>&1; then \
 	    echo "moved_pin: the check passed a layout with a moved pin"; exit 1; \
 	else grep '^FAIL' $(BUILD)/cases/moved_pin.check; echo "moved_pin: failed as it must"; fi
+
+# Final netlist against the RTL
+include tools/equiv.mk
+
+equiv: $(EQUIV_NETLIST) $(EQUIV_REF)
+	$(EQUIV_CHECK) $(EQUIV_NETLIST) $(EQUIV_DIR)/final
 
 # Constraints and taps of the placed design against the sign-off limits
 early: $(OUT)/placed.def

@@ -68,7 +68,8 @@ set fmt_outputs [get_ports {fmt_pes[*] fmt_track_id[*] fmt_servo_valid fmt_sam_f
 
 set_input_delay  {*}$core_clock -max [expr {0.50 * $core_period}] $fmt_inputs
 set_input_delay  {*}$core_clock -min 0.0                          $fmt_inputs
-set_output_delay {*}$core_clock -max [expr {0.40 * $core_period}] $fmt_outputs
+# PES and track ID have 270 ps outside the block, a little over 40% of the period.
+set_output_delay {*}$core_clock -max 270.0                        $fmt_outputs
 set_output_delay {*}$core_clock -min 0.0                          $fmt_outputs
 
 # =============================================================================

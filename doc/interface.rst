@@ -51,7 +51,9 @@ Every input is registered at the port and every output comes from a
 register. ``afe_adc_*`` carry the earlier sample in bits 6:0 and
 ``det_data`` carries the earlier sample in bits 7:0. ``scan_in[14:0]`` and
 ``scan_out[14:0]`` are the ``clk_core`` chains and ``scan_in[15]`` and
-``scan_out[15]`` the ``clk_ring`` chain. In ``func`` ``scan_en`` is 0.
+``scan_out[15]`` the ``clk_ring`` chain. In ``func`` ``scan_en`` is 0 and
+``scan_out`` is not specified: in the RTL it is 0, and after stitching each
+bit is the last flip-flop of its chain.
 
 1.1 Outputs in normal operation
 -------------------------------
@@ -79,8 +81,8 @@ whatever the state of either reset (section 3.1).
 ===================
 
 The registers below are reached over the ring (section 3). The core
-registers reset with the core. A write takes effect at the core edge at
-which the handshake's acknowledge rises.
+registers reset with the core. A control-register write takes effect at the
+core edge at which the handshake's acknowledge rises (section 3.3).
 
 ======= ========== ====== ========== ===========================================
 Address Name       Access Reset      Fields
@@ -106,8 +108,10 @@ Context words are at ``base + 2 * entry + half`` for the macros of the
 datasheet's section 7.1, with half 0 the bits 31:0 and half 1 the bits 63:32.
 A write to half 0 only loads a ring-side staging register. A write to half 1
 writes the whole 64-bit word, ``{data, staging}``, into the macro. A read of
-either half reads the macro. Tap macros past ``ceil(2 * EQ_TAPS / 6) - 1``
-and every other address are unmapped.
+either half reads the macro. Tap macros past ``ceil(EQ_TAPS / 3) - 1``
+and every other address are unmapped. The core addresses are the control
+registers, every context-word read and every half-1 write. Half-0 writes and
+NODE are served on the ring side.
 
 3 Register ring
 ===============

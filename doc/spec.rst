@@ -109,7 +109,7 @@ Timing loops     ``rfe_timing``     NCO, frequency and reader phases, hold      
 Joint equalizer  ``rfe_eq``         two transposed rows, LMS, row sums,         Centre,
                                     rounding, slicer, timing error              east end
 Servo            ``rfe_servo``      SAM, track ID, bursts, PES                  North
-Context          ``rfe_context``    nine context macros, switch, write-back,    South,
+Context          ``rfe_context``    context macros, switch, write-back,         South,
                                     core side of the ring handshake             centre
 Ring node        ``rfe_ring``       ring stop, ring side of the handshake       South
 ================ ================== =========================================== =======
@@ -457,13 +457,13 @@ hold, so it is never high in two cycles for one event.
 ----------------------
 
 A context entry covers one radial band (0 to 127) and one field kind (data 0,
-servo 1). Its index is ``kind * 128 + band``. Each of the nine 256x64 macros
+servo 1). Its index is ``kind * 128 + band``. Each of the 256x64 macros
 holds one 64-bit word of every entry.
 
 ============ =============== =======================================================
 Macro        Ring base       Word content
 ============ =============== =======================================================
-Tap 0 to 5   0x0000 + 0x200n taps 3n to 3n+2 of reader a and of reader b;
+Tap 0 to 6   0x0000 + 0x200n taps 3n to 3n+2 of reader a and of reader b;
                              bits 63:60 zero
 Reader a     0x1000          reader a timing, gain, offset, delay; F
 Reader b     0x1200          reader b timing, gain, offset, delay
@@ -474,7 +474,7 @@ Tap macro ``n`` holds taps ``3n`` to ``3n+2`` of both readers, so each macro
 lies under the taps that it holds at any ``EQ_TAPS``. In its word, bits
 ``10q+9`` to ``10q`` hold reader a's tap ``3n+q`` for ``q`` = 0 to 2 and
 reader b's tap ``3n+q-3`` for ``q`` = 3 to 5. The tap macro count is
-``ceil(EQ_TAPS / 3)``, six at 18 taps, and taps past ``EQ_TAPS - 1`` are
+``ceil(EQ_TAPS / 3)``, seven at 20 taps, and taps past ``EQ_TAPS - 1`` are
 unused (written as zero). The reader words are laid out as follows.
 
 ======== ======== ============================================================
@@ -499,7 +499,8 @@ After a core reset no context is in use, and the controller starts no switch
 until CTRL.ENABLE is set over the ring, so nothing is loaded from an
 unprogrammed macro. Until the first load the context registers keep their
 reset values, while the loops and LMS run as usual. Clearing ENABLE stops
-further switches and leaves the context in use loaded. In every cycle in which it
+further switches and leaves the context in use loaded. A switch in progress
+completes. In every cycle in which it
 is idle and enabled, the controller compares the formatter's servo gate
 register with the kind of the context in use. When no context is in use or
 the two differ, a switch starts at the next edge, which registers the entry
@@ -513,7 +514,7 @@ the edge that registered the new gate.
 Edge Action
 ==== ===========================================================================
 1    entry index ``{gate, band}`` registered; write-back decision taken
-2    all nine macros read at that index
+2    all context macros read at that index
 3    macro outputs registered
 4    first distribution stage
 5    second distribution stage
@@ -521,7 +522,7 @@ Edge Action
      are captured for write-back
 7    first gather stage
 8    second gather stage
-9    write-back of the six tap words to the data entry in use, if decided
+9    write-back of the tap words to the data entry in use, if decided
 ==== ===========================================================================
 
 From the gate's registration to the new context in every tap and loop
@@ -590,16 +591,20 @@ failed and waits for ``ack`` to be low.
 9.1 Sizing parameter
 --------------------
 
-The first synthesis count sets ``EQ_TAPS``. The counts and the choice are
-recorded in the run records.
+The first synthesis count sets ``EQ_TAPS``. The planned size is about
+81,000 cells at 18 taps, and the parameter may be set from 8 to 20 to come
+nearest it. The first synthesis gave 27,635 cells at 8 taps, 44,013 at 18
+and 48,303 at 20 (run 001), so ``EQ_TAPS`` is 20. The block is smaller than
+the plan's estimate, and no logic is added to reach a size.
 
 9.2 Memories
 ------------
 
-The block holds 11 macros at ``EQ_TAPS`` = 18, each behind a wrapper:
+The block holds 12 macros at ``EQ_TAPS`` = 20, each behind a wrapper:
 two ``fakeregfile_128x64`` (1R1W, 8.36 x 33.60 um) for the alignment delays
-behind ``rfe_sram_128x64_1r1w``, and nine ``fakeram_256x64`` (1RW,
-16.72 x 42.00 um) behind ``rfe_sram_256x64``. Both macro kinds have only a
+behind ``rfe_sram_128x64_1r1w``, and ten ``fakeram_256x64`` (1RW,
+16.72 x 42.00 um) behind ``rfe_sram_256x64``: seven for the taps, two for
+the reader contexts and one for the servo context. Both macro kinds have only a
 typical timing view (218 ps clock to output), so every figure that rests on
 them is an estimate. Both clock pins of the 1R1W macro take ``clk_core``.
 
@@ -615,8 +620,10 @@ Region   Contents
 West     AFE pins in the middle of the west edge, the 1R1W macros in the
          north-west and south-west corners, capture, interpolators, NCO, the
          two reader context macros
-Centre   the two interleaved tap rows, tap 0 at the east end; the six tap
-         macros along the south edge, each under the taps it holds
+Centre   the two interleaved tap rows, tap 0 at the east end; the tap macros
+         along the south edge in back-to-back pairs, each under the taps it
+         holds; with an odd count, the macro of taps 0 to 2 on the north edge
+         above the east end
 East     row sums, rounding, slicer, error signs, the detector registers and
          the ``det_`` pins
 North    servo demodulator, the servo context macro, ``fmt_`` pins

@@ -13,7 +13,8 @@ export PLATFORM        = asap7
 # Netlist, constraints and libraries
 # =============================================================================
 
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/rfe/synth.v
+RFE_NETLIST ?= $(PROJECT_DIR)/build/rfe/synth.v
+export SYNTH_NETLIST_FILES = $(RFE_NETLIST)
 export SDC_FILE            = $(PROJECT_DIR)/constraints/rfe_flow.sdc
 
 # The flow unsets SDC_FILE before the clock tree hook, which reads it again.

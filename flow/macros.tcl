@@ -64,8 +64,8 @@ set servo_macros  [find_macros fakeram_256x64 *servo*]
 set tap_macros    [find_macros fakeram_256x64 *tap*]
 
 set taps          $::env(EQ_TAPS)
-set taps_per_word 6
-set tap_words     [expr {(2 * $taps + $taps_per_word - 1) / $taps_per_word}]
+set taps_per_word 3
+set tap_words     [expr {($taps + $taps_per_word - 1) / $taps_per_word}]
 foreach {kind found want} [list delay $delay_macros 2 reader $reader_macros 2 servo $servo_macros 1 tap $tap_macros $tap_words] {
     if {[llength $found] != $want} {
         error "macros: [llength $found] $kind macros found, $want expected"
@@ -102,8 +102,8 @@ set west_edge [expr {$reader_x + $ram_width}]
 # Centre: tap macros along the south edge, each under the taps it holds
 # =============================================================================
 
-# Tap i of the combined index (reader a 0 to EQ_TAPS-1, then reader b) lies
-# at row position i mod EQ_TAPS, counted from the east end of the array.
+# Tap macro n holds taps 3n to 3n+2 of both readers, whose stage lies at row
+# position i counted from the east end of the array.
 set min_channel   10.0
 set east_width    $min_channel
 set array_x0      [expr {$west_edge + $min_channel}]
@@ -117,14 +117,24 @@ foreach inst $tap_macros {
     }
     set sum 0.0
     set count 0
-    for {set i [expr {$index * $taps_per_word}]} {$i < ($index + 1) * $taps_per_word && $i < 2 * $taps} {incr i} {
-        set sum [expr {$sum + $i % $taps + 0.5}]
+    for {set i [expr {$index * $taps_per_word}]} {$i < ($index + 1) * $taps_per_word && $i < $taps} {incr i} {
+        set sum [expr {$sum + $i + 0.5}]
         incr count
     }
     set ::tap_index($inst) $index
     lappend centres [list $inst [expr {$array_x1 - $sum / $count / $taps * $array_span}]]
 }
 set centres [lsort -real -index 1 $centres]
+
+# With an odd count the east-most macro, which holds taps 0 to 2, stands on
+# the north edge above the east end of the array, pins facing west into it,
+# so the pairs along the south edge keep their channels.
+if {[llength $centres] % 2} {
+    lassign [lindex $centres end] lone centre
+    set centres [lrange $centres 0 end-1]
+    set x [expr {min($centre - $ram_width / 2.0, $array_x1 - $ram_width)}]
+    place $lone $x [expr {$core_y1 - $ram_height - $inset}] R0
+}
 
 # Neighbouring macros pair up back to back: the west one faces its pins west,
 # the east one east, onto channels that hold the pins' hold buffers. The gap
@@ -163,7 +173,7 @@ for {set i [expr {[llength $placed] - 1}]} {$i >= 0} {incr i -1} {
 foreach entry $placed {
     lassign $entry members x width
     set orientations [expr {[llength $members] == 2 ? {R0 MY} : {R0}}]
-    set members [lsort -command {apply {{a b} {expr {$::tap_index($a) - $::tap_index($b)}}}} $members]
+    set members [lsort -command {apply {{a b} {expr {$::tap_index($b) - $::tap_index($a)}}}} $members]
     foreach inst $members orientation $orientations {
         set x [expr {[place $inst $x [expr {$core_y0 + $inset}] $orientation] + $pair_gap}]
     }

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module rfe #(
-  parameter int EQ_TAPS = 18
+  parameter int EQ_TAPS = 20
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module rfe_context #(
-  parameter int EQ_TAPS = 18
+  parameter int EQ_TAPS = 20
 ) (
   input  logic                      clk_core,
   input  logic                      core_rst,
@@ -514,7 +514,16 @@ module rfe_context #(
     endcase
   end
 
-  assign macro_selected = macro_read_data[request_macro];
+  // Read-back select, zero for an index past the last macro
+  always_comb begin
+    macro_selected = '0;
+    for (int i = 0; i < MACROS; i++) begin
+      if (request_macro == MACRO_BITS'(i)) begin
+        macro_selected = macro_read_data[i];
+      end
+    end
+  end
+
   assign macro_word = request_upper ? macro_selected[63:32] : macro_selected[31:0];
   assign read_value = request_control ? control_read : macro_word;
 

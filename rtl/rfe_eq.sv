@@ -3,7 +3,7 @@
 // =============================================================================
 
 module rfe_eq #(
-  parameter int EQ_TAPS = 18
+  parameter int EQ_TAPS = 20
 ) (
   input  logic                    clk_core,
   input  logic                    core_rst,

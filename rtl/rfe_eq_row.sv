@@ -3,7 +3,7 @@
 // =============================================================================
 
 module rfe_eq_row #(
-  parameter int EQ_TAPS = 18,
+  parameter int EQ_TAPS = 20,
   parameter int WIDTH   = 23
 ) (
   input  logic                  clk_core,

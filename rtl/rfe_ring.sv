@@ -3,7 +3,7 @@
 // =============================================================================
 
 module rfe_ring #(
-  parameter int EQ_TAPS = 18
+  parameter int EQ_TAPS = 20
 ) (
   input  logic        clk_ring,
   input  logic        ring_rst,

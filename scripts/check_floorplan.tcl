@@ -88,6 +88,8 @@ proc box {inst} {
 proc flush {value edge} { expr {abs($value - $edge) < 0.15} }
 
 set west_limit [expr {$core_x0 + 0.25 * $core_width}]
+set unpaired_taps 0
+set tap_order {}
 foreach inst $macros {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -111,14 +113,27 @@ foreach inst $macros {
             if {$orient eq "R0" && [$other getOrient] eq "MY" && abs($ox0 - $x1) < 0.4} { set partner 1 }
             if {$orient eq "MY" && [$other getOrient] eq "R0" && abs($ox1 - $x0) < 0.4} { set partner 1 }
         }
-        set ok [expr {[flush $y0 $core_y0] && $x0 >= $west_limit - 10.0 && $partner}]
-        set want "south edge in the centre, back to back with its pair"
+        set ok [expr {([flush $y0 $core_y0] || [flush $y1 $core_y1]) && $x0 >= $west_limit - 10.0}]
+        set want "south edge, or north edge when unpaired, in the centre"
+        if {!$partner} { incr unpaired_taps }
+        regexp {(\d+)[^0-9]*$} $name -> tap_index
+        lappend tap_order [list $tap_index $x0]
     } else {
         set ok 0
         set want "a known macro"
     }
     result $ok macro [format "%s %s at %.2f %.2f, %s: %s" $name $orient $x0 $y0 $master $want]
 }
+
+# Tap macros pair back to back, one left over when their count is odd, and
+# stand in index order from the east end, under the taps that they hold.
+set tap_count [llength $tap_order]
+result [expr {$unpaired_taps == $tap_count % 2}] macro \
+    [format "%d of %d tap macros without a back-to-back partner" $unpaired_taps $tap_count]
+set west_to_east [lmap entry [lsort -real -index 1 $tap_order] {lindex $entry 0}]
+set expected {}
+for {set i [expr {$tap_count - 1}]} {$i >= 0} {incr i -1} { lappend expected $i }
+result [expr {$west_to_east eq $expected}] macro "tap macros west to east: $west_to_east"
 
 # =============================================================================
 # Keep-outs around macros

@@ -44,3 +44,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Ports beyond the locked budgets
+# ----------------------------------------------------------------------------
+
+# Scan ports carry no traffic in func, but every port keeps a budget there
+# so that no input or output is left unconstrained.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 10
