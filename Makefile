@@ -147,3 +147,48 @@ early: $(OUT)/placed.def
 
 clean:
 	rm -rf $(OUT) $(FLOW_WORK) $(BUILD)/stamps $(BUILD)/cases $(BUILD)/signoff_early
+
+# =============================================================================
+# Routed design and continuous integration
+# =============================================================================
+
+ROUTE_JSON = $(FLOW_WORK)/logs/asap7/rfe/base/5_2_route.json
+
+$(OUT)/final_timing.rpt: $(OUT)/final.def flow/report_timing.tcl
+	STAGE_ODB=$(RESULTS)/6_final.odb REPORT=$(CURDIR)/$@ $(LAYOUT_CMD) flow/report_timing.tcl > $@.log 2>&1
+
+# Router markers and negative slack fail unless signoff/pending lists them
+check_route: $(OUT)/final_timing.rpt
+	python3 scripts/check_route.py $(ROUTE_JSON) $< signoff/pending
+
+# Three markers and a negative slack must fail the check.
+check_route_cases:
+	@if python3 scripts/check_route.py tests/cases/route_markers.json tests/cases/route_slack.rpt /dev/null; then \
+	    echo "route cases: the check passed markers and negative slack"; exit 1; \
+	else echo "route cases: failed as it must"; fi
+
+signoff_ci:
+	signoff run signoff/rfe.toml --only lock,design,bench --out $(BUILD)/signoff_ci
+
+# SLVT share of the placed cells against the specification's 35%
+check_vt: $(OUT)/final.def
+	python3 scripts/check_vt.py $<
+
+# A layout of mostly SLVT cells must fail the check.
+check_vt_cases:
+	@if python3 scripts/check_vt.py tests/cases/vt_heavy.def; then \
+	    echo "vt case: the check passed a layout over the SLVT limit"; exit 1; \
+	else echo "vt case: failed as it must"; fi
+
+ci: signoff_ci final check_floorplan check_floorplan_cases check_route check_route_cases check_vt check_vt_cases \
+    early equiv equiv_case
+
+# The whole sign-off, outside CI
+signoff: final
+	signoff run signoff/rfe.toml --out $(BUILD)/signoff_full
+
+.PHONY: check_route check_route_cases check_vt check_vt_cases signoff_ci ci signoff
+
+# Small picture of the final layout for the README and runs/
+runs/rfe_layout.png: $(OUT)/final.def flow/picture.tcl
+	DEF_FILE=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ IMAGE_PIXELS=320 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(OUT)/layout_png.log 2>&1

@@ -85,7 +85,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 

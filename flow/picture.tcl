@@ -21,4 +21,9 @@ foreach control {"Nets/Power" "Nets/Ground" "Layers/M1" "Layers/M2" "Layers/M3" 
 }
 
 set height [expr {double([[[ord::get_db_block] getBBox] getDY]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-save_image -resolution [expr {$height / 900.0}] {*}$options $::env(IMAGE)
+# Picture height in pixels, 900 unless given
+set pixels 900
+if {[info exists ::env(IMAGE_PIXELS)]} {
+    set pixels $::env(IMAGE_PIXELS)
+}
+save_image -resolution [expr {$height / double($pixels)}] {*}$options $::env(IMAGE)

@@ -58,3 +58,71 @@ input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver     = "BUFx2_ASAP7_75t_L"
 load_ff    = 10
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.u_sync.first_stage", "u_ring.u_core_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous reset pin into the core reset synchronizer and the ring side's core-reset flag"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset.u_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous reset pin into the ring reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.ring_req", "u_context.ring_ack"]
+reason = "four-phase handshake: request into clk_core and acknowledge into clk_ring, two flip-flops each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.request_command", "u_ring.ring_addr", "u_ring.staging", "u_ring.write_word"]
+to     = ["u_context.u_request_address.q", "u_context.u_request_data.q"]
+reason = "command, address and data are held stable while the request is high and captured after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_context.ring_rdata"]
+to     = ["u_ring.read_buffer"]
+reason = "read data is held stable while the acknowledge is high and captured after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Power and static drop
+# ----------------------------------------------------------------------------
+
+# The SoC's bump sites lie on a 25 um grid from (12.5, 12.5) um, VDD and VSS
+# alternating like a checkerboard, each with a 16 um pad over the M9 straps.
+# Every strap of the pad's net under the pad is a feed point.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9",   6.680,  12.50], ["M9",  17.480,  12.50], ["M9",   6.680,  62.50],
+    ["M9",  17.480,  62.50], ["M9",   6.680, 112.50], ["M9",  17.480, 112.50],
+    ["M9",  39.080,  37.50], ["M9",  39.080,  87.50], ["M9",  60.680,  12.50],
+    ["M9",  60.680,  62.50], ["M9",  60.680, 112.50], ["M9",  82.280,  37.50],
+    ["M9",  93.080,  37.50], ["M9",  82.280,  87.50], ["M9",  93.080,  87.50],
+    ["M9", 114.680,  12.50], ["M9", 114.680,  62.50], ["M9", 114.680, 112.50],
+    ["M9", 136.280,  37.50], ["M9", 136.280,  87.50], ["M9", 157.880,  12.50],
+    ["M9", 168.680,  12.50], ["M9", 157.880,  62.50], ["M9", 168.680,  62.50],
+    ["M9", 157.880, 112.50], ["M9", 168.680, 112.50], ["M9", 190.280,  37.50],
+    ["M9", 190.280,  87.50]
+]
+sources.VSS = [
+    ["M9",  13.880,  37.50], ["M9",  13.880,  87.50], ["M9",  35.480,  12.50],
+    ["M9",  35.480,  62.50], ["M9",  35.480, 112.50], ["M9",  57.080,  37.50],
+    ["M9",  67.880,  37.50], ["M9",  57.080,  87.50], ["M9",  67.880,  87.50],
+    ["M9",  89.480,  12.50], ["M9",  89.480,  62.50], ["M9",  89.480, 112.50],
+    ["M9", 111.080,  37.50], ["M9", 111.080,  87.50], ["M9", 132.680,  12.50],
+    ["M9", 143.480,  12.50], ["M9", 132.680,  62.50], ["M9", 143.480,  62.50],
+    ["M9", 132.680, 112.50], ["M9", 143.480, 112.50], ["M9", 165.080,  37.50],
+    ["M9", 165.080,  87.50], ["M9", 186.680,  12.50], ["M9", 186.680,  62.50],
+    ["M9", 186.680, 112.50]
+]
