@@ -1,0 +1,26 @@
+.. ===========================================================================
+.. runs.rst : table of the runs
+.. ===========================================================================
+
+=====================
+Mevagissey-RFE: runs
+=====================
+
+Each run that decided something has a record beside this table. Slack is
+setup slack at SS in ``func``; at placement it is the flow's estimate with
+ideal clocks, after routing it is the sign-off figure with extracted
+parasitics.
+
+===== ======= ========== ======= ========== ======== ========= ====== ============
+Run   EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC    Area um2
+===== ======= ========== ======= ========== ======== ========= ====== ============
+001   8/18/20 synthesis  -72 to  not read   not read                  8,609 to
+                         -143                                         14,292
+002A  18      placement  -43.5   -6,240     +15.2
+002B  18      placement  -188.2  -15,159    +10.5
+002C  18      placement  -30.4   -2,182     +16.0    0.099
+002D  18      route                                           3 then 0
+002E  18      placement  +12.3   0          +22.5
+003-1 20      sign-off   +15.8   0          -0.9     0         0      25,044 die
+003-2 20      sign-off   +4.2    0          +11.7    0         0      25,044 die
+===== ======= ========== ======= ========== ======== ========= ====== ============
