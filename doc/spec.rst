@@ -75,7 +75,10 @@ register has a synchronous reset to zero unless this datasheet gives another
 value. The exceptions are the SRAM contents and the handshake's request
 synchronizer and read-data register (section 8.3). The read data has no
 reset so that a core reset cannot change it after the acknowledge has been
-raised.
+raised. No context-macro access, ring write or write-back is done at a
+``clk_core`` edge at which the core reset is active, so a ring write that is
+captured at the edge at which the core reset becomes active is lost and sets
+NODE.WRITE_LOST.
 
 A reset of one domain leaves the other running. The minimum assertion of
 each reset is five ``clk_ring`` periods (25 ns in ``func``, 50 ns in

@@ -132,8 +132,9 @@ module rfe_context #(
   assign switch_busy = |switch_step;
   assign switch_start = ~switch_busy & contexts_enabled & (~context_in_use | (servo_gate_q != entry_in_use[7]));
 
-  // Ring accesses take the macros only between switches
-  assign macro_access = request_pending & ~request_control & ~macro_issued & ~switch_busy & ~switch_start;
+  // Ring accesses take the macros only between switches. The macros have no
+  // reset, so no access is issued at an edge at which the core reset is active.
+  assign macro_access = ~core_rst & request_pending & ~request_control & ~macro_issued & ~switch_busy & ~switch_start;
   // A ring write to the taps in use cancels their write-back
   assign tap_write_in_use = macro_access & request_write & request_tap & (request_entry == entry_in_use);
 
@@ -179,7 +180,7 @@ module rfe_context #(
   logic [63:0]       macro_read_data [MACROS];
 
   assign macro_read_switch = switch_step[1];
-  assign macro_writeback = switch_step[8] & writeback_pending;
+  assign macro_writeback = ~core_rst & switch_step[8] & writeback_pending;
 
   always_comb begin
     if (switch_step[1]) begin
