@@ -168,7 +168,7 @@ check_route_cases:
 	else echo "route cases: failed as it must"; fi
 
 signoff_ci:
-	signoff run signoff/rfe.toml --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run signoff/rfe.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 
 # SLVT share of the placed cells against the specification's 35%
 check_vt: $(OUT)/final.def

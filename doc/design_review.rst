@@ -281,3 +281,80 @@ first rank, reset lengths in ``shift``) were settled in the specification.
      - Stated: such a request fails, with WRITE_LOST for a write and ERROR at
        the fetch for a read.
      - ``test=reset_core``
+
+4 Findings on the revised specification
+=======================================
+
+The changes that followed (``EQ_TAPS`` = 20 with seven tap macros, four PES
+ranks, the loop fraction bits, the ENABLE and handshake rules) were reviewed
+in the same way. The vague sentences that the reader listed (write-back
+entry, macro placement beside the taps, executor capture, READY) were
+settled in the specification. The faults are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - Gate edges every 7 cycles: each switch starts 2 cycles later than the
+       last, and the third edge loads its context after 10 cycles.
+     - serious
+     - The integration rule is a level of at least 9 cycles, the length of
+       a switch, with ENABLE set.
+     - ``test=switch`` measures levels of 1 to 10 cycles but does not yet
+       assert the bound on each (open)
+   * - RS-2
+     - READY cannot depend on the data word that arrives after the header.
+     - serious
+     - READY is set on every fetch answered while a result is held; the word
+       after it is filled only if valid and not a header.
+     - ``test=ring``
+   * - RS-3
+     - The core-reset flag was synchronized from the core reset in one
+       section and from the pin in another.
+     - serious
+     - From the ``rst_core_n`` pin, as the design does.
+     - ``test=reset_core``
+   * - RS-4
+     - A pending access could be captured a second time.
+     - minor
+     - No capture while an access is pending, as the design does.
+     - ``test=ring``
+   * - RS-5
+     - A gate toggling every 9 cycles keeps the controller busy, so a
+       waiting macro access can starve, and a ring reset during that wait
+       can pair a new request with the old acknowledge.
+     - minor
+     - Open: the switch keeps priority. Needs a bound on the wait.
+     - none yet
+   * - RS-6
+     - The ring node takes a request in the first two or three ring cycles
+       of a core reset, while the core is already in reset.
+     - minor
+     - Open, as SP-10: such a request fails and is reported. An asynchronous
+       set of the flag would close it.
+     - ``test=reset_core``
+   * - RS-7
+     - After a mark that ends on an even sample, burst A starts one sample
+       later than the format's field, so each burst takes one sample of the
+       next.
+     - minor
+     - Open: the burst windows stay pair-aligned.
+     - ``test=servo`` (checks the specified windows only)
+   * - RS-8
+     - SP above 8 or SF above 12 floors away the fraction bits and biases
+       small errors.
+     - minor
+     - Stated as a firmware limit.
+     - none
+   * - RS-9
+     - The SAM search after a rising gate uses the pattern of the previous
+       context for 5 cycles.
+     - minor
+     - Open: stated behaviour; a format whose mark starts later is unaffected.
+     - ``test=servo``

@@ -126,7 +126,8 @@ never creates one, and changes only the hop count and status bits of a
 header and the data word of a fetch that it answers. That data word is the
 word in the cycle after the answered header, and it is filled only if it is
 valid and not a header, so a missing data word cannot break another
-transaction.
+transaction. The node gives up the result when it answers the fetch, so a
+missing data word loses it.
 
 ===== ========= ================================================================
 Bits  Field     Meaning
@@ -137,7 +138,8 @@ Bits  Field     Meaning
 22    BUSY      set by the target when it holds another request; retry
 21    ERROR     set by the target: unmapped address, core in reset, fetch
                 without a read, or a read that failed
-20    READY     set with TAKEN on a fetch whose data word the node fills
+20    READY     set with TAKEN on a fetch answered while a read result is
+                held
 19:16 --        forwarded unchanged
 15:0  ADDR      word address in the node
 ===== ========= ================================================================
@@ -192,9 +194,9 @@ A request reaches the core two to three ``clk_core`` cycles after ``req``
 rises. The core edges are as follows. When the synchronized ``req`` is high
 and ``ack`` low in a cycle, the next edge captures the command, address and
 data. A control-register access is done at the edge after that, which also
-raises ``ack``. A macro access is issued at the first edge, from that same
-edge on, that follows a cycle in which the controller is idle and starts no
-switch. A ring write to a macro is done at that edge, and ``ack`` rises at
+raises ``ack``. No access is captured again while one is pending. A macro
+access is issued at the first edge after the capture edge that follows a
+cycle in which the controller is idle and starts no switch. A ring write to a macro is done at that edge, and ``ack`` rises at
 the next, with the read data for a read. When the synchronized ``req`` is low
 in a cycle with ``ack`` high, the next edge lowers ``ack``. The acknowledge is seen by the ring side two to three
 ``clk_ring`` cycles later, and its fall takes the same again. A request

@@ -385,7 +385,9 @@ and at edge U, if the loop is enabled,
 
 The loop is enabled when the formatter input registers, in the cycle before
 the edge, hold read gate 1 or servo gate 1. ``SP`` and ``SF`` come from
-LOOP_CTRL. A context load sets ``PHX_r = PH * 256`` and
+LOOP_CTRL. Above 8 and 12 respectively the shifts drop fraction bits, and
+the floor of the shift then biases small errors downwards, so firmware keeps
+them at or below these values. A context load sets ``PHX_r = PH * 256`` and
 ``FX = min(F, 1310) * 4096`` and wins over the update.
 
 6 Servo demodulator
@@ -474,7 +476,7 @@ Servo        0x1400          PES weights and linearization, SAM pattern
 ============ =============== =======================================================
 
 Tap macro ``n`` holds taps ``3n`` to ``3n+2`` of both readers, so each macro
-lies under the taps that it holds at any ``EQ_TAPS``. In its word, bits
+can lie beside the taps that it holds at any ``EQ_TAPS`` (section 9.3). In its word, bits
 ``10q+9`` to ``10q`` hold reader a's tap ``3n+q`` for ``q`` = 0 to 2 and
 reader b's tap ``3n+q-3`` for ``q`` = 3 to 5. The tap macro count is
 ``ceil(EQ_TAPS / 3)``, seven at 20 taps, and taps past ``EQ_TAPS - 1`` are
@@ -533,9 +535,11 @@ register is 6 cycles against the specification's 8. The entry and kind in
 use change at edge 6. The controller is busy
 from edge 1 to edge 9 and compares again in the cycle after edge 9, so an
 edge that comes while it is busy is acted on then, and a level that returns
-before then causes no second switch. The 8-cycle bound holds when the
-servo gate stays at each level for at least 7 cycles, which the SoC's
-formatter must observe (servo gates last hundreds of cycles). A switch has
+before then causes no second switch. The 8-cycle bound holds while
+CTRL.ENABLE is set and the servo gate stays at each level for at least 9
+cycles, the length of a switch, which the SoC's formatter must observe
+(servo gates last hundreds of cycles). Shorter levels add up to 2 cycles of
+delay per edge. A switch has
 priority over a waiting ring access to a macro, which goes at the first edge
 at which the controller is idle and starts no switch. The loaded registers
 are the tap accumulators, ``PH_a``, ``PH_b``, ``F``, ``GA``, ``OA``, ``T``
@@ -548,7 +552,8 @@ The write-back is armed when a data context is loaded and disarmed when a
 servo context is loaded, on a core reset, and by a ring write to a tap macro
 at the data entry in use, at the edge at which that write reaches the
 macro. A switch that starts while the write-back is armed
-writes the captured taps to the data entry in use at edge 9. A ring write to
+writes the captured taps at edge 9 to the data entry that was in use before
+edge 6. A ring write to
 the taps of the data entry in use therefore always wins: a write before the
 switch disarms the write-back, and a write that arrives during the switch
 waits until edge 9 has passed.
@@ -583,8 +588,8 @@ stable, and keeps them stable until the acknowledge has been seen low again.
 The core side synchronizes ``req`` through two flip-flops that have no reset,
 executes the access, loads the read data and raises ``ack`` at the same edge,
 and lowers ``ack`` once the synchronized ``req`` is low. The ring side
-synchronizes ``ack`` through two flip-flops that have no reset, and the core
-reset through two more, which give the core-reset flag. If the flag is set
+synchronizes ``ack`` through two flip-flops that have no reset, and the
+``rst_core_n`` pin through two more, which give the core-reset flag. If the flag is set
 while ``req`` is high, the ring side lowers ``req``, marks the request as
 failed and waits for ``ack`` to be low.
 
