@@ -4,8 +4,9 @@
 # =============================================================================
 
 # The equivalence check must fail on the netlist that this writes. The gate
-# is the first inverter, by instance name, that drives the D pin of a scan
-# flip-flop, so the fault reaches a register in functional mode.
+# is the first inverter, by instance name, that drives the D pin of a ring
+# output register, so the fault reaches a port one cycle after the inputs
+# and the check finds it quickly; any flip-flop serves if none does.
 
 import re
 import sys
@@ -22,19 +23,25 @@ def main():
 
     # Nets on flip-flop data pins
     data_nets = set()
+    ring_nets = set()
     inverters = []
     for match in INSTANCE.finditer(text):
         cell, name, pins = match.groups()
         connections = dict(PIN.findall(pins))
         if cell.startswith("SDFH") and "D" in connections:
             data_nets.add(connections["D"])
+            if "ring_out" in name:
+                ring_nets.add(connections["D"])
         elif re.fullmatch(r"INVx\w+_ASAP7_75t_(L|R|SL)", cell):
             inverters.append((name, match))
 
     chosen = None
-    for name, match in sorted(inverters, key=lambda item: item[0]):
-        if dict(PIN.findall(match.group(3))).get("Y") in data_nets:
-            chosen = match
+    for nets in (ring_nets, data_nets):
+        for name, match in sorted(inverters, key=lambda item: item[0]):
+            if dict(PIN.findall(match.group(3))).get("Y") in nets:
+                chosen = match
+                break
+        if chosen is not None:
             break
     if chosen is None:
         sys.exit("inverted_gate: no inverter drives a flip-flop's D pin")
