@@ -43,4 +43,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The SRAMs carry their supplies as M4 bars; the core's M5 straps cross them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+# The delay macros in the west corners sit furthest from the bumps, so every
+# macro gets M5 straps at half the core pitch, tied to the M6 straps above.
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.35 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

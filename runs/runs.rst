@@ -23,4 +23,5 @@ Run   EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC    Area um2
 002E  18      placement  +12.3   0          +22.5
 003-1 20      sign-off   +15.8   0          -0.9     0         0      25,044 die
 003-2 20      sign-off   +4.2    0          +11.7    0         0      25,044 die
+004   20      drop only                                      0      25,044 die
 ===== ======= ========== ======= ========== ======== ========= ====== ============
