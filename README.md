@@ -16,8 +16,10 @@ The specification is in `doc/` (datasheet `spec.rst`, `interface.rst`,
 
 ## Targets and results
 
-The figures come from the routed layout of commit 2cbb099 (sign-off run
-003-2) and the bench of commit c91d8a0.
+The timing, area and Vt figures come from the routed layout of commit
+2cbb099 (sign-off run 003-2), the drop figures from the flow of commit
+75e629e on the same netlist (run 004), and the bench, coverage and mutant
+figures from the sign-off command on the RTL and bench of commit e01843b.
 Sign-off timing uses extracted parasitics, 5% OCV and typical-only SRAM
 views with 10% derate, so every figure that rests on the SRAMs is an
 estimate.
@@ -30,24 +32,30 @@ estimate.
 | Interpolator input to phase update | at most 14 cycles | 13, one hold inside (bench) |
 | Servo-gate edge to new context | at most 8 cycles | 6 (bench) |
 | SLVT share of cells | at most 35% | 19.6% (LVT 29.9%, RVT 50.5%) |
-| Static drop per rail | at most 3% | VDD 3.07%, VSS 4.28%: **open** |
+| Static drop per rail | at most 3% | VDD 2.81%, VSS 3.95%: **open** (run 004) |
 | Outline | 1.6:1, 63% | 197.3 x 123.4 um core, 1.599:1, 63.3% placed, 65.0% final |
 | Die area | | 25,044 um2 |
 | Router and DRC markers | 0 | 0 and 0 |
+| Bench runs | 12 of 12 | 12 pass, every output compared in every cycle |
+| Coverage, lines and branches | 90% | 99.2% and 96.4% |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 95% |
 | Synthesized cells | about 81,000 planned | 48,527 at `EQ_TAPS` = 20 (run 001) |
 
 ## Status
 
 The design is **not signed off**. Closed: the specification and review
-table, the RTL of every unit, the reference model and bench (11 of 12 runs
-pass), the flow to GDS, and every sign-off check of the logic, timing,
-layout and deck groups but one. Open, each listed in `signoff/pending`:
+table, the RTL of every unit, the reference model and bench with coverage
+and mutants, the flow to GDS, and every sign-off check of the logic, timing,
+layout and deck groups but the static drop. Open, each listed in
+`signoff/pending`:
 
-- static drop over 3% at the south-west delay macro;
-- the bench's core-reset sweep over a ring write, where model and design
-  differ at one step;
-- mutants, coverage and gate simulation, which wait for the bench;
+- static drop over 3% on VSS at the south-west delay macro;
+- gate-level simulation of the bench, not yet run;
 - the locked planned size of 162,000 cells, twice the requirements' 81,000.
+
+Open cases of the design review that are not yet fixed (RS-5, RS-6, RS-7,
+RS-9) are listed in `doc/design_review.rst`. No whole sign-off run has been
+made yet: the groups were run separately (runs 003 and 004).
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 RTL freeze has not been declared.
