@@ -41,11 +41,15 @@ insertion delay from the clock pin to that mean arrival at SS and FF is
 published here from the routed run and is also carried in every port arc of
 the Liberty views, so the SoC's timing sees it in both directions.
 
+The figures below are the mean clock arrivals at the port registers from
+sign-off run 003-2 (layout of commit 2cbb099). The Liberty views that carry
+them are not written yet.
+
 =========== ============== ==============
 Clock       Insertion SS   Insertion FF
 =========== ============== ==============
-clk_core    not yet routed not yet routed
-clk_ring    not yet routed not yet routed
+clk_core    298 ps         164 ps
+clk_ring    111 ps         58 ps
 =========== ============== ==============
 
 3 Resets
@@ -65,7 +69,11 @@ The node is one stop on the SoC's daisy-chained ring. It forwards every word
 one ``clk_ring`` cycle later and decrements the hop count of every header,
 so the master addresses the node by the number of nodes before it. A ring
 must have at most 64 nodes. Firmware must program every context entry that
-it will use before it sets CTRL.ENABLE after a core reset.
+it will use before it sets CTRL.ENABLE after a core reset, and keep SP at
+or below 8 and SF at or below 12.
+
+The formatter must hold the servo gate at each level for at least 9
+``clk_core`` cycles, so that every context switch meets the 8-cycle bound.
 
 5 Power
 =======
