@@ -39,6 +39,7 @@ estimate.
 | Bench runs | 12 of 12 | 12 pass, every output compared in every cycle |
 | Coverage, lines and branches | 90% | 99.2% and 96.4% |
 | Mutants caught, all and control | 85% and 70% | 93.3% and 95% |
+| Bench on synthesized and final netlists | pass | pass, from three random starts and all ones (netlists of commit 75e629e) |
 | Synthesized cells | about 81,000 planned | 48,527 at `EQ_TAPS` = 20 (run 001) |
 
 ## Status
@@ -50,7 +51,6 @@ layout and deck groups but the static drop. Open, each listed in
 `signoff/pending`:
 
 - static drop over 3% on VSS at the south-west delay macro;
-- gate-level simulation of the bench, not yet run;
 - the locked planned size of 162,000 cells, twice the requirements' 81,000.
 
 Open cases of the design review that are not yet fixed (RS-5, RS-6, RS-7,
