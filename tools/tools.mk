@@ -16,3 +16,7 @@ SYNTH_CMD     = $(SYNTH_TOOL) tools/synth.tcl
 # tool's own seed is pinned, so runs repeat at a fixed thread count.
 LAYOUT_VARS   = OPENROAD_EXE=$(LAYOUT_TOOL) PNR_SEED=1
 LAYOUT_CMD    = $(LAYOUT_TOOL) -no_init -threads 8 -exit
+
+# Simulation: four states, from X, with cell timing off
+XSIM_THREADS  = 4
+XSIM_CMD      = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(XSIM_THREADS) --build-threads $(XSIM_THREADS) --seed 1
