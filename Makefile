@@ -181,7 +181,7 @@ check_vt_cases:
 	else echo "vt case: failed as it must"; fi
 
 ci: signoff_ci final check_floorplan check_floorplan_cases check_route check_route_cases check_vt check_vt_cases \
-    early equiv equiv_case
+    scan_sim scan_sim_case xsim xsim_case early equiv equiv_case
 
 # The whole sign-off, outside CI
 signoff: final
@@ -192,3 +192,88 @@ signoff: final
 # Small picture of the final layout for the README and runs/
 runs/rfe_layout.png: $(OUT)/final.def flow/picture.tcl
 	DEF_FILE=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ IMAGE_PIXELS=320 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(OUT)/layout_png.log 2>&1
+
+# =============================================================================
+# Scan shift simulation
+# =============================================================================
+
+SCAN_DIR     := $(BUILD)/scan
+SCAN_CELLS   := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020, \
+                  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
+SCAN_THREADS := 4
+VERILATOR    ?= verilator
+
+# scan_run NETLIST FOLDER: builds and runs the shift testbench on a netlist
+# against the chain table of the final netlist. The kit's models exist for
+# the RVT cells only, so the LVT and SLVT ones are renamed copies.
+define scan_run
+	@mkdir -p $(2)/cells
+	python3 tests/scan/scan_chains.py $(OUT)/final.v $(2)/scan_chains.svh > $(2)/scan_chains.log \
+	    || { cat $(2)/scan_chains.log; exit 1; }
+	for vt in L R SL; do for file in $(SCAN_CELLS); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(2)/cells/$$vt.$$(basename $$file); done; done
+	$(VERILATOR) --binary --timing -j $(SCAN_THREADS) --top-module rfe_scan_tb --Mdir $(2)/obj \
+	    --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -I$(2) \
+	    tests/scan/scan_cells.v $(2)/cells/*.v models/*.sv $(1) tests/scan/rfe_scan_tb.sv > $(2)/build.log 2>&1 \
+	    || { tail -30 $(2)/build.log; exit 1; }
+	$(2)/obj/Vrfe_scan_tb +verilator+rand+reset+2 +verilator+seed+1 > $(2)/sim.log 2>&1 \
+	    || { grep -E '^chain|scan shift|Error|error' $(2)/sim.log | tail -40; exit 1; }
+endef
+
+scan_sim: $(OUT)/final.v
+	$(call scan_run,$<,$(SCAN_DIR)/final)
+	@grep -E '^chain|^scan shift' $(SCAN_DIR)/final/sim.log
+
+# The final netlist with the scan inputs of two flip-flops swapped must fail.
+scan_sim_case: $(OUT)/final.v
+	@mkdir -p $(SCAN_DIR)/case
+	python3 tests/cases/scan_swap.py $< $(SCAN_DIR)/case/scan_swap.v
+	@if $(MAKE) --no-print-directory scan_run_case > $(SCAN_DIR)/case/run.log 2>&1; then \
+	    echo "scan_swap: the shift test passed a netlist with swapped scan inputs"; exit 1; \
+	elif ! grep -q 'chains failed' $(SCAN_DIR)/case/sim.log; then \
+	    tail -20 $(SCAN_DIR)/case/run.log; echo "scan_swap: the shift test did not run"; exit 1; \
+	else grep -E 'chains failed' $(SCAN_DIR)/case/sim.log; echo "scan_swap: failed as it must"; fi
+
+scan_run_case:
+	$(call scan_run,$(SCAN_DIR)/case/scan_swap.v,$(SCAN_DIR)/case)
+
+.PHONY: scan_sim scan_sim_case scan_run_case
+
+# =============================================================================
+# Four-state reset simulation
+# =============================================================================
+
+XSIM_DIR     := $(BUILD)/xsim
+XSIM_SOURCES  = $(sort $(wildcard models/*.sv)) $(1) tests/xsim/rfe_reset_tb.sv
+XSIM_SEQ     := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# xsim_run RTL FOLDER: the top from an all-X start through both resets. The
+# RTL's clock gate is an LVT cell, so the kit's RVT model is renamed.
+define xsim_run
+	@mkdir -p $(2)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(XSIM_SEQ) > $(2)/seq_cells.v
+	cd $(2) && $(XSIM_CMD) --top rfe_reset_tb -G EQ_TAPS=$(EQ_TAPS) seq_cells.v \
+	    $(addprefix $(CURDIR)/,$(call XSIM_SOURCES,$(1))) > sim.log 2>&1 \
+	    || { grep -E 'reset|unknown|rror' sim.log | tail -20; exit 1; }
+endef
+
+xsim:
+	$(call xsim_run,$(RTL),$(XSIM_DIR)/rtl)
+	@grep -E '^reset' $(XSIM_DIR)/rtl/sim.log
+
+# The RTL with det_valid left out of the core reset must fail.
+XSIM_CASE_RTL = $(patsubst rtl/rfe_eq_decision.sv,$(XSIM_DIR)/case/rfe_eq_decision.sv,$(RTL))
+
+xsim_case:
+	@mkdir -p $(XSIM_DIR)/case
+	bash tests/cases/det_valid_no_reset.sh rtl/rfe_eq_decision.sv $(XSIM_DIR)/case/rfe_eq_decision.sv
+	@if $(MAKE) --no-print-directory xsim_run_case > $(XSIM_DIR)/case/run.log 2>&1; then \
+	    echo "det_valid_no_reset: the reset check passed det_valid without reset"; exit 1; \
+	elif ! grep -q 'control outputs unknown after reset' $(XSIM_DIR)/case/sim.log; then \
+	    tail -20 $(XSIM_DIR)/case/run.log; echo "det_valid_no_reset: the reset check did not run"; exit 1; \
+	else grep -E '^reset' $(XSIM_DIR)/case/sim.log; echo "det_valid_no_reset: failed as it must"; fi
+
+xsim_run_case:
+	$(call xsim_run,$(XSIM_CASE_RTL),$(XSIM_DIR)/case)
+
+.PHONY: xsim xsim_case xsim_run_case
