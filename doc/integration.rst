@@ -42,14 +42,15 @@ published here from the routed run and is also carried in every port arc of
 the Liberty views, so the SoC's timing sees it in both directions.
 
 The figures below are the mean clock arrivals at the port registers from
-sign-off run 003-2 (layout of commit 2cbb099). The Liberty views that carry
+sign-off run 005 (layout of the RTL of commit e01843b and the flow of
+commit 75e629e). The Liberty views that carry
 them are not written yet.
 
 =========== ============== ==============
 Clock       Insertion SS   Insertion FF
 =========== ============== ==============
-clk_core    298 ps         164 ps
-clk_ring    111 ps         58 ps
+clk_core    289 ps         160 ps
+clk_ring    98 ps          53 ps
 =========== ============== ==============
 
 3 Resets

@@ -24,4 +24,5 @@ Run   EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC    Area um2
 003-1 20      sign-off   +15.8   0          -0.9     0         0      25,044 die
 003-2 20      sign-off   +4.2    0          +11.7    0         0      25,044 die
 004   20      drop only                                      0      25,044 die
+005   20      sign-off   -3.35   -3.35      +12.9    0         0      24,943 die
 ===== ======= ========== ======= ========== ======== ========= ====== ============
