@@ -619,8 +619,9 @@ them is an estimate. Both clock pins of the 1R1W macro take ``clk_core``.
 9.3 Floorplan
 -------------
 
-The core is a 1.6:1 rectangle, long west to east, at 63% utilization. Data
-flows west to east. The regions are listed below.
+The core is a 1.6:1 rectangle, long west to east, at 63% utilization. The
+outline is fixed at RTL freeze (section 9.5). Data flows west to east. The
+regions are listed below.
 
 ======== ======================================================================
 Region   Contents
@@ -654,3 +655,18 @@ chains in ``clk_core`` and one (``scan_in[15]``) in ``clk_ring``, so no chain
 crosses a domain. No chain ends on the first stage of a synchronizer. Clock
 gates are ASAP7 ICG cells behind ``rfe_clock_gate``, whose test enable is
 ``scan_en``. Groups of 8 to 64 flip-flops share a gate.
+
+9.5 RTL freeze and outline
+--------------------------
+
+The RTL is frozen at the commit that declares it in the README, after the
+first whole sign-off run (run 005). From then on an RTL change needs a
+reason from a report, a review or a failing test.
+
+The outline is derived from that run's netlist. Synthesis gives 47,939
+cells. The floorplan adds the area of the scan flip-flops, 2,000 hold
+buffers and the tap cells to the cells and the twelve macros (7,584 um2),
+and sizes a 1.6:1 core for 63% utilization. The result is a core of
+196.938 x 123.120 um (24,247 um2, 1.600:1) inside a 1.08 um margin, a die
+of 199.098 x 125.280 um (24,943 um2). Placed, the core is 63.3% full;
+after the tree, hold repair and routing it is 65.1% full.

@@ -52,8 +52,14 @@ and these stay open in `signoff/pending`:
 
 Open cases of the design review (RS-5, RS-6, RS-7, RS-9) are listed in
 `doc/design_review.rst`. Flat timing across a hierarchy does not apply: the
-block is one flat level. RTL freeze has not been declared, and the hand-off
-Liberty and LEF views are not written yet.
+block is one flat level. The hand-off Liberty and LEF views and the ECO
+stage are not written yet.
+
+**RTL freeze** is declared at this commit, after the whole sign-off run
+005 on the RTL of commit e01843b. The outline derived from it is a
+196.938 x 123.120 um core (1.600:1) in a 199.098 x 125.280 um die, as the
+datasheet's section 9.5 gives. From now on an RTL change needs a reason from
+a report, a review or a failing test.
 
 ## Building and testing
 
