@@ -42,8 +42,9 @@ they cost 67 ps at SS. The margin rose from 10 ps in run 003 to clear a
 0.9 ps hold miss on a scan input, so the two corners now pull against each
 other on port paths. The fix for the next run is a hold margin that applies
 to internal paths only, or a port register placed at the pin so that the
-hold buffers have delay to spare. A second run with ``--record`` wrote
-runs/signoff.csv from this layout.
+hold buffers have delay to spare. A second whole run on the same layout with
+``--record`` wrote runs/signoff.csv, which the sign-off command generates,
+and ended SIGNOFF OPEN: every failure is on the pending list.
 
 The insertion delays at the port registers were 289 ps (SS) and 160 ps (FF)
 for ``clk_core``, and 98 ps and 53 ps for ``clk_ring``. SLVT is 16.3% of the
