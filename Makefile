@@ -13,6 +13,10 @@ MACROS       := fakeram_256x64 fakeregfile_128x64
 
 RTL ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
+# Margins of the last repair on extracted wires, in ps
+ECO_SETUP_MARGIN ?= 3
+ECO_HOLD_MARGIN  ?= 3
+
 # Flow folders
 FLOW_WORK    := $(CURDIR)/$(BUILD)/flow
 RESULTS      := $(FLOW_WORK)/results/asap7/rfe/base
@@ -22,7 +26,7 @@ FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) EQ_TAPS=$(EQ_TAPS) \
                 RFE_NETLIST=$(CURDIR)/$(OUT)/synth.v $(LAYOUT_VARS)
 
-.PHONY: all synth floorplan place cts route final check_floorplan check_floorplan_cases early clean FORCE
+.PHONY: all synth floorplan place cts route eco final check_floorplan check_floorplan_cases early clean FORCE
 all: final
 
 # =============================================================================
@@ -49,7 +53,8 @@ $(eval $(call stamp,floorplan,$(OUT)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) $(FLO
 $(eval $(call stamp,place,$(OUT)/floorplan.def $(FLOW_COMMON) $(PLACE_IN)))
 $(eval $(call stamp,cts,$(OUT)/placed.def $(FLOW_COMMON) $(CTS_IN)))
 $(eval $(call stamp,route,$(OUT)/cts.def $(FLOW_COMMON)))
-$(eval $(call stamp,final,$(OUT)/routed.def $(FLOW_COMMON)))
+$(eval $(call stamp,eco,$(OUT)/routed.def $(FLOW_COMMON) flow/eco.tcl $(CONSTRAINTS)))
+$(eval $(call stamp,final,$(OUT)/eco.def $(FLOW_COMMON)))
 
 # =============================================================================
 # Synthesis
@@ -109,6 +114,16 @@ route: $(OUT)/routed.def
 $(OUT)/routed.def: $(BUILD)/stamps/route
 	$(FLOW_MAKE) do-route
 	$(call stage_def,5_route,routed)
+
+eco: $(OUT)/eco.def
+
+# The last timing repair, on extracted wires, reads the routed and filled
+# database and writes the one that the final stage reads.
+$(OUT)/eco.def: $(BUILD)/stamps/eco
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    RFE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RFE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > /dev/null
+	@grep -E '^eco' $(FLOW_WORK)/logs/asap7/rfe/base/5_4_eco.log
+	$(call stage_def,5_route,eco)
 
 final: $(OUT)/final.def
 
