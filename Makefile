@@ -169,16 +169,15 @@ clean:
 
 ROUTE_JSON = $(FLOW_WORK)/logs/asap7/rfe/base/5_2_route.json
 
-$(OUT)/final_timing.rpt: $(OUT)/final.def flow/report_timing.tcl
-	STAGE_ODB=$(RESULTS)/6_final.odb REPORT=$(CURDIR)/$@ $(LAYOUT_CMD) flow/report_timing.tcl > $@.log 2>&1
+ECO_LOG    = $(FLOW_WORK)/logs/asap7/rfe/base/5_4_eco.log
 
 # Router markers and negative slack fail unless signoff/pending lists them
-check_route: $(OUT)/final_timing.rpt
-	python3 scripts/check_route.py $(ROUTE_JSON) $< signoff/pending
+check_route: $(OUT)/final.def
+	python3 scripts/check_route.py $(ROUTE_JSON) $(ECO_LOG) signoff/pending
 
 # Three markers and a negative slack must fail the check.
 check_route_cases:
-	@if python3 scripts/check_route.py tests/cases/route_markers.json tests/cases/route_slack.rpt /dev/null; then \
+	@if python3 scripts/check_route.py tests/cases/route_markers.json tests/cases/route_slack.log /dev/null; then \
 	    echo "route cases: the check passed markers and negative slack"; exit 1; \
 	else echo "route cases: failed as it must"; fi
 

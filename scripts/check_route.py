@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_route.py : router markers and setup slack against the pending list
+# check_route.py : router markers and slack against the pending list
 # =============================================================================
 
 import json
@@ -22,9 +22,9 @@ def pending_keys(path):
 
 def main():
     if len(sys.argv) != 4:
-        print("usage: check_route.py ROUTE_JSON TIMING_REPORT PENDING")
+        print("usage: check_route.py ROUTE_JSON ECO_LOG PENDING")
         return 2
-    route_json, timing_report, pending = sys.argv[1:]
+    route_json, timing_log, pending = sys.argv[1:]
     listed = pending_keys(pending)
     failures = 0
 
@@ -41,18 +41,26 @@ def main():
     else:
         print(f"PASS route       {markers} router markers")
 
-    # Setup slack of the final database at SS
-    text = open(timing_report).read()
-    found = re.search(r"^wns (\S+)$", text, re.M)
+    # Setup and hold slack on extracted wires after the last repair
+    lines = [line for line in open(timing_log).read().splitlines() if line.startswith("eco ")]
+    found = None
+    for line in lines:
+        match = re.match(r"^eco (before|after)\s+setup\s+(\S+) ps\s+hold\s+(\S+) ps", line)
+        if match:
+            found = match
+        elif not line.startswith("eco:"):
+            print(f"FAIL slack       unparsed line in {timing_log}: {line}")
+            return 1
     if not found:
-        print(f"FAIL setup       no wns line in {timing_report}")
+        print(f"FAIL slack       no slack line in {timing_log}")
         return 1
-    wns = float(found.group(1))
-    if wns < 0 and "flow-setup" not in listed:
-        print(f"FAIL setup       worst setup slack {wns} ps")
-        failures += 1
-    else:
-        print(f"PASS setup       worst setup slack {wns} ps")
+    for kind, value in (("setup", found.group(2)), ("hold", found.group(3))):
+        slack = float(value)
+        if slack < 0 and f"flow-{kind}" not in listed:
+            print(f"FAIL {kind:<11s} worst {kind} slack {slack} ps ({found.group(1)} the last repair)")
+            failures += 1
+        else:
+            print(f"PASS {kind:<11s} worst {kind} slack {slack} ps ({found.group(1)} the last repair)")
 
     print("check_route: " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
