@@ -27,7 +27,7 @@ FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 RFE_NETLIST=$(CURDIR)/$(OUT)/synth.v $(LAYOUT_VARS)
 
 .PHONY: all synth floorplan place cts route eco final check_floorplan check_floorplan_cases early clean FORCE
-all: final
+all: final handoff
 
 # =============================================================================
 # Content stamps
@@ -161,7 +161,7 @@ early: $(OUT)/placed.def
 	signoff run signoff/rfe.toml --early $< --out $(BUILD)/signoff_early
 
 clean:
-	rm -rf $(OUT) $(FLOW_WORK) $(BUILD)/stamps $(BUILD)/cases $(BUILD)/signoff_early
+	rm -rf $(OUT) $(FLOW_WORK) $(BUILD)/stamps $(BUILD)/cases $(BUILD)/signoff_early $(CLOCK_DIR) $(HANDOFF_DIR)
 
 # =============================================================================
 # Routed design and continuous integration
@@ -195,11 +195,13 @@ check_vt_cases:
 	else echo "vt case: failed as it must"; fi
 
 ci: signoff_ci final check_floorplan check_floorplan_cases check_route check_route_cases check_vt check_vt_cases \
-    scan_sim scan_sim_case xsim xsim_case early equiv equiv_case
+    check_clock check_clock_cases scan_sim scan_sim_case xsim xsim_case early equiv equiv_case \
+    handoff handoff_cases
 
-# The whole sign-off, outside CI
-signoff: final
+# The whole sign-off and the own checks, with the hand-off views, outside CI
+signoff: final handoff
 	signoff run signoff/rfe.toml --out $(BUILD)/signoff_full
+	$(MAKE) --no-print-directory check_floorplan check_route check_vt check_clock scan_sim xsim equiv handoff_cases
 
 .PHONY: check_route check_route_cases check_vt check_vt_cases signoff_ci ci signoff
 
@@ -291,3 +293,18 @@ xsim_run_case:
 	$(call xsim_run,$(XSIM_CASE_RTL),$(XSIM_DIR)/case)
 
 .PHONY: xsim xsim_case xsim_run_case
+
+# =============================================================================
+# Clock check and hand-off views
+# =============================================================================
+
+# The views are made from the final stage's database, netlist and layout.
+CLOCK_DEF       := $(OUT)/final.def
+HANDOFF_ODB     := $(RESULTS)/6_final.odb
+HANDOFF_DEF     := $(OUT)/final.def
+HANDOFF_NETLIST := $(OUT)/final.v
+HANDOFF_GDS     := $(OUT)/final.gds
+include scripts/clock.mk
+include flow/handoff.mk
+
+$(HANDOFF_ODB) $(HANDOFF_GDS): $(OUT)/final.def ;
