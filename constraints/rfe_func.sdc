@@ -33,7 +33,7 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fak
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10.0 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the port registers.
+# Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set ring_clock [at_mean_arrival clk_ring]

@@ -11,7 +11,7 @@ Mevagissey-RFE read front end: interface
 
 All ports are synchronous to the clock in the last column except the clocks
 and resets. Budgets are for ``func`` and count from the mean clock arrival at
-the block's port registers. In ``shift`` every port has 5 ns of input and
+the block's registers. In ``shift`` every port has 5 ns of input and
 output delay against its test clock.
 
 ====== ========================= ===== ===== ========= ==============================

@@ -51,7 +51,7 @@ between them (section 8).
 ---------------------------------
 
 Every port budget counts from one reference: the mean arrival of
-``clk_core`` (or ``clk_ring``) at the block's port registers. The block
+``clk_core`` (or ``clk_ring``) at the block's registers. The block
 publishes this insertion delay from the clock pin at SS and FF in the
 integration notes, and its hand-off timing views carry it in every port arc.
 The SoC must launch and capture the block's port signals against a clock that
