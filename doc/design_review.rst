@@ -180,8 +180,11 @@ was checked against the specification as it now stands.
      - One reference, the mean register arrival. Its insertion delay at SS
        and FF is published, and the hand-off timing views carry it in every
        port arc.
-     - not built yet: the routed run publishes the figures and the hand-off
-       views are checked against them
+     - ``make check_clock`` (the published insertion against the measured
+       mean within 5 ps, port registers within 30 ps of it) and the
+       read-back of the Liberty views in ``make handoff`` (each port arc
+       longer than the insertion); figures from run 007 in the integration
+       notes, sections 1 and 2
    * - SR-5
      - A hold in the cycle of ``fmt_servo_valid`` or ``fmt_sam_found``
        stretches the strobe over two cycles, so the formatter takes one

@@ -9,21 +9,82 @@ Mevagissey-RFE: integration notes
 1 Hand-off views
 ================
 
-The block is handed over as one hard macro named ``rfe`` with the views
-listed below, all from one signed-off run of the flow.
+The block is handed over as one hard macro named ``rfe``. Every view is
+written from one signed-off layout by ``make handoff`` into one folder
+(``build/handoff`` unless ``HANDOFF_DIR`` names another), and the files are
+listed below.
 
-=============== ==============================================================
-View            Content
-=============== ==============================================================
-GDS             full layout, kit cells as instances
-LEF             abstract with pins on their edges and routing blockages
-Liberty SS, FF  timing views, each written in a session with one corner
-Netlist         the final netlist with scan chains
-SPEF            parasitics of the final layout
-SDC             the two sign-off modes, ``func`` and ``shift``
-=============== ==============================================================
+================= ====== ======= ===============================================
+File              Corner Mode    Made from
+================= ====== ======= ===============================================
+``rfe.gds``       any    any     copy of the final layout
+``rfe.v``         any    any     copy of the final netlist with scan chains
+``rfe.lef``       any    any     abstract of the routed layout: pins on their
+                                 edges, VDD and VSS as the M9 straps, and every
+                                 layer in use blocked over the outline
+``rfe.spef``      any    any     extraction of the routed layout with the
+                                 platform's rules, which ASAP7 has in one set
+``rfe_SS.lib``    SS     func    timing model of the routed layout with the
+                                 extracted parasitics and propagated clocks, in
+                                 a session that holds the SS libraries only
+``rfe_FF.lib``    FF     func    the same in a session of its own at FF
+``rfe_func.sdc``  any    func    the sign-off constraints, written back from
+                                 the routed layout with the tree built
+``rfe_shift.sdc`` any    shift   the same for scan shift
+================= ====== ======= ===============================================
 
-The run that produced them is named in the README.
+Each clock-to-output arc of a timing view counts from the clock pin and
+holds the insertion delay, the clock-to-Q delay and the output path. The
+views are made without a driving cell at the ports and without derates, and
+the SoC's own clock driver, input slews and OCV apply on top. The SRAM
+macros have a typical view only, which both corners use. Before the SoC's
+clocks are propagated, the timer takes the block's tree delay (the views'
+clock tree path arcs) out of every arc and times the block as ideally
+clocked.
+
+Each port delay in the two constraint files names its reference register.
+The files therefore need no sign-off helper and read in a plain timing
+session.
+The registers are picked at SS. At FF they lie within 2.1 ps
+(``clk_core``) and 0.1 ps (``clk_ring``) of the mean arrival, as read from the
+register arrivals of the project's clock check on the layout of run 007. The
+written files carry no comments, and the reasons for the exceptions stand in
+the project's own constraint files.
+
+The figures below were read back from the views of run 007 (the layout that
+the flow of commit c771dd1 builds from the RTL of commit e01843b), at no
+output load and with a sharp clock edge. An input's setup counts from the
+clock edge at the pin, and a negative setup lets the data arrive after that
+edge.
+
+===================================== ========== ==========
+Figure                                SS         FF
+===================================== ========== ==========
+Insertion delay, ``clk_core``         277.5 ps   153.9 ps
+Insertion delay, ``clk_ring``         69.9 ps    40.7 ps
+``clk_core`` to ``afe_gain_a[0]``     378.5 ps   207.9 ps
+``clk_core`` to ``det_data[0]``       465.9 ps   254.9 ps
+``clk_ring`` to ``ring_out_data[0]``  216.0 ps   107.9 ps
+Setup of ``afe_adc_b[8]``             -110.2 ps  -72.0 ps
+Hold of ``afe_adc_b[8]``              189.9 ps   119.1 ps
+===================================== ========== ==========
+
+The insertion delays of the views are lower than those of section 2, by
+12 ps and 28 ps at SS and by 6 ps and 12 ps at FF, because section 2
+counts the BUFx2 that the sign-off constraints place at each clock port as
+the SoC's clock driver, and the views leave the SoC's driver to the SoC's
+own timing. With that driver left out of the constraints, the clock check's
+register arrivals on the same layout give means of 276.9 ps and 69.9 ps at
+SS, against 277.5 ps and 69.9 ps in the views.
+
+Known limits of the views, found when they were read back and not mended:
+
+- Shift mode reads 349.2 ps of setup slack in the layout timer and 387.0 ps
+  in the open timer, and hold 32.4 ps against 39.6 ps; functional mode
+  agrees within 0.1 ps. The difference was not traced.
+- The asynchronous reset inputs get setup arcs only in the Liberty views.
+- The LEF abstract has been compared pin by pin with the layout, but has
+  not been used in a top-level route.
 
 2 Clocks
 ========
@@ -34,17 +95,19 @@ the south edge. The two are asynchronous, and the block's own handshake is
 the only path between them.
 
 Every port budget counts from the mean arrival of the clock at the block's
-port registers. The SoC must clock its neighbouring registers (AFE retiming
+registers. The SoC must clock its neighbouring registers (AFE retiming
 registers, detector, formatter, ring neighbours) so that their edge lines up
 with that mean arrival, not with the edge at the block's clock pin. The
 insertion delay from the clock pin to that mean arrival at SS and FF is
-published here from the routed run and is also carried in every port arc of
-the Liberty views, so the SoC's timing sees it in both directions.
+published here from the routed run. The Liberty views of section 1 carry the
+block's insertion in every port arc, counted without the SoC's clock driver.
 
-The figures below are the mean clock arrivals at the port registers from
-sign-off run 005 (layout of the RTL of commit e01843b and the flow of
-commit 75e629e). The Liberty views that carry
-them are not written yet.
+The figures below are the mean clock arrivals at all rising-edge registers,
+with a BUFx2 as the clock port's driver, from sign-off run 007 and the
+project's clock check on the same layout (the flow of commit c771dd1 and the
+RTL of commit e01843b). The clock check (``make check_clock``) fails when a
+measured mean is more than 5 ps from this table, or a port register is more
+than 30 ps from the mean.
 
 =========== ============== ==============
 Clock       Insertion SS   Insertion FF
@@ -52,6 +115,10 @@ Clock       Insertion SS   Insertion FF
 clk_core    289 ps         160 ps
 clk_ring    98 ps          53 ps
 =========== ============== ==============
+
+In that run the port registers lie within 13.1 ps (``clk_core``) and
+1.0 ps (``clk_ring``) of the mean at SS, and within 7.9 ps and 1.1 ps at FF.
+The skew over all registers is 29.6 ps and 2.4 ps at SS.
 
 3 Resets
 ========
@@ -84,3 +151,15 @@ M8 and M9 straps, which the SoC feeds at its bump sites. The static drop
 inside the block is at most 3% per rail, and that share is the block's part
 of the SoC's drop budget. The IR analysis counts 2.0 mW for each 256x64
 macro and 3.0 mW for each 1R1W macro.
+
+The analysis assumes this bump pattern, which the SoC must give the block or
+better: bump sites on a 25 um grid whose first site lies at (12.5, 12.5) um
+from the block's lower left corner, VDD and VSS alternating like a
+checkerboard with VDD on the first site, and a 16 um square pad at each
+site. A pad joins every M9 strap of its own net that it covers along the
+pad's whole length, so the analysis feeds each such strap at five points
+3.6 um apart under the pad. On that pattern sign-off run 007 reads a static
+drop of 1.48% on VDD and 2.71% on VSS, the latter at the north-west delay
+macro of reader A. Run 005, which fed each pad at its centre only, read
+2.81% and 3.93%, so the SoC's pads must join the straps over their whole
+length.
