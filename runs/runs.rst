@@ -19,10 +19,12 @@ Run   EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC    Area um2
 002A  18      placement  -43.5   -6,240     +15.2
 002B  18      placement  -188.2  -15,159    +10.5
 002C  18      placement  -30.4   -2,182     +16.0    0.099
-002D  18      route                                           3 then 0
+002D  18      route                                            3, 0
 002E  18      placement  +12.3   0          +22.5
 003-1 20      sign-off   +15.8   0          -0.9     0         0      25,044 die
 003-2 20      sign-off   +4.2    0          +11.7    0         0      25,044 die
-004   20      drop only                                      0      25,044 die
+004   20      drop only                                        0      25,044 die
 005   20      sign-off   -3.35   -3.35      +12.9    0         0      24,943 die
+006   20      sign-off   +4.77   0          +12.9    0         0      24,943 die
+007   20      sign-off   +4.77   0          +12.9    0         0      24,943 die
 ===== ======= ========== ======= ========== ======== ========= ====== ============

@@ -16,25 +16,26 @@ The specification is in `doc/` (datasheet `spec.rst`, `interface.rst`,
 
 ## Targets and results
 
-The figures come from the first whole sign-off run (run 005) on the layout
-built from the RTL of commit e01843b and the flow of commit 75e629e, in
-both modes at SS, TT and FF. Sign-off timing uses extracted parasitics, 5%
-OCV and typical-only SRAM views with 10% derate, so every figure that rests
-on the SRAMs is an estimate.
+The figures come from whole sign-off run 007 on the layout that the flow of
+commit c771dd1 builds from the RTL of commit e01843b, in both modes at SS, TT
+and FF. Sign-off timing uses extracted parasitics, 5% OCV and typical-only
+SRAM views with 10% derate, so every figure that rests on the SRAMs is an
+estimate.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup, `clk_core` 0.6667 ns, func SS | 0 ps | -3.35 ps on one input-port path: **open** |
+| Setup, `clk_core` 0.6667 ns, func SS | 0 ps | +4.77 ps |
 | Hold, FF, both modes | 0 ps | +12.9 ps |
 | Detector samples per cycle | at least 1.96 | 1.9612 (bench workload) |
 | Interpolator input to phase update | at most 14 cycles | 13, one hold inside (bench) |
 | Servo-gate edge to new context | at most 8 cycles | 6 (bench) |
 | SLVT share of cells | at most 35% | 16.3% (LVT 32.4%, RVT 51.4%) |
-| Static drop per rail | at most 3% | VSS 3.93%: **open**; VDD within |
+| Static drop per rail | at most 3% | VDD 1.48%, VSS 2.71% |
 | Outline | 1.6:1 at 63% | 196.9 x 123.1 um core, 1.600:1; 63.3% placed, 65.1% routed |
 | Die area | | 24,943 um2 |
 | Router and DRC markers | 0 | 0 and 0 |
-| Clock skew, port register spread | 30 ps spread | 29.6 ps skew, 13.1 ps spread |
+| Port registers about the mean register arrival | within 30 ps | 13.1 ps (SS), 7.9 ps (FF) |
+| Clock insertion to the mean register arrival, `clk_core` | published | 289 ps (SS), 160 ps (FF) |
 | Bench runs | 12 of 12 | 12 pass, on RTL and on both netlists |
 | Coverage, lines and branches | 90% | 99.2% and 96.4% |
 | Mutants caught, all and control | 85% and 70% | 93.3% and 95% |
@@ -43,34 +44,50 @@ on the SRAMs is an estimate.
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run passed 26 checks,
-and these stay open in `signoff/pending`:
+Whole sign-off run 007 gave **SIGNOFF PASS** (28 checks passed), and the
+project's own checks pass on the same layout. `signoff/pending` keeps one
+own row: the locked planned size of 162,000 cells is twice the requirements'
+81,000, which loosens the size check only.
 
-- one setup miss of 3.35 ps on an AFE input path, caused by hold buffers;
-- static drop of 3.93% on VSS at the south-west delay macro;
-- the locked planned size of 162,000 cells, twice the requirements' 81,000.
+Closed since run 005: the setup miss (an ECO stage on the routed database
+now repairs on extracted wires), the VSS drop (the analysis feeds each bump
+pad along the straps it covers, as the integration notes state), the
+hand-off views, and the clock check against the published insertion.
 
-Open cases of the design review (RS-5, RS-6, RS-7, RS-9) are listed in
-`doc/design_review.rst`. Flat timing across a hierarchy does not apply: the
-block is one flat level. The hand-off Liberty and LEF views and the ECO
-stage are not written yet.
+Still open:
 
-**RTL freeze** is declared at this commit, after the whole sign-off run
-005 on the RTL of commit e01843b. The outline derived from it is a
-196.938 x 123.120 um core (1.600:1) in a 199.098 x 125.280 um die, as the
-datasheet's section 9.5 gives. From now on an RTL change needs a reason from
-a report, a review or a failing test.
+- three surviving mutants (a Booth digit of reader B's first tap group, the
+  read enable of reader B's delay macro held at 1, and the `switch_busy` term
+  of the context controller's macro access), which need better tests;
+- design review cases RS-5, RS-6, RS-7 and RS-9 and the unadopted SP-9,
+  listed in `doc/design_review.rst`;
+- in the hand-off views, shift-mode slack reads differently in the two
+  timers, the reset inputs have setup arcs only, and the LEF has not been
+  used in a top-level route (integration notes, section 1);
+- the VSS drop keeps only 0.29 points of the 3% limit and rests on the SoC's
+  pads joining the M9 straps over the whole pad.
+
+Flat timing across a hierarchy does not apply: the block is one flat level.
+
+**RTL freeze** was declared after run 005 on the RTL of commit e01843b, and
+the RTL has not changed since. The outline derived from it is a 196.938 x
+123.120 um core (1.600:1) in a 199.098 x 125.280 um die, as the datasheet's
+section 9.5 gives. An RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the bench through
-the sign-off command, the flow to GDS, the floorplan, route and Vt checks
-(each also on a bad input), the scan shift simulation through every chain,
-the four-state reset simulation, the early constraint check and the
-equivalence proof of the final netlist. `make` rebuilds every result from committed
-files into `build/`, and `make signoff` runs the whole sign-off.
+The test command is `bash .ci/run`, which runs `make ci`: the bench, mutants
+and coverage through the sign-off command, the flow to GDS with its ECO
+stage, the floorplan, route, Vt and clock checks (each also on a bad input),
+the scan shift simulation through every chain, the four-state reset
+simulation, the early constraint check, the equivalence proof of the final
+netlist, and the hand-off views with their read-backs. `make` rebuilds every
+result from committed files into `build/`, hand-off views included (`make
+handoff` writes them into `build/handoff`), and `make signoff` rebuilds,
+runs the whole sign-off and then the own checks.
 
 The project needs the installed `signoff` command, which is its sign-off,
-OpenROAD-flow-scripts on ASAP7, OpenROAD, Verilator, Yosys and Python 3. The
-synthesis, layout, simulation and equivalence tools and how each step uses
-them are described in `tools/README.rst`.
+OpenROAD-flow-scripts on ASAP7, OpenROAD, the open timer `sta`, Verilator,
+Yosys and Python 3. The synthesis, layout, simulation and equivalence tools
+and how each step uses them are described in `tools/README.rst`.
