@@ -80,8 +80,15 @@ SS, against 277.5 ps and 69.9 ps in the views.
 Known limits of the views, found when they were read back and not mended:
 
 - Shift mode reads 349.2 ps of setup slack in the layout timer and 387.0 ps
-  in the open timer, and hold 32.4 ps against 39.6 ps; functional mode
-  agrees within 0.1 ps. The difference was not traced.
+  in the open timer, and hold 32.4 ps against 39.6 ps, while functional mode
+  agrees within 0.1 ps. The shift constraints hold ``scan_en`` at 1, which
+  is the test enable of the block's 149 clock gates. The open timer passes
+  no clock through a gate whose test enable is held at 1, so it leaves the
+  registers behind the gates unclocked (for example
+  ``u_context.u_request_address.q[14]``, the layout timer's worst setup
+  endpoint) and reports only the rest. The layout timer and sign-off time
+  those registers, so an integrator who times shift mode in the open timer
+  must not take its slack as the block's.
 - The asynchronous reset inputs get setup arcs only in the Liberty views.
 - The LEF abstract has been compared pin by pin with the layout, but has
   not been used in a top-level route.

@@ -7,9 +7,10 @@ Run 007: recorded sign-off run and hand-off views
 =================================================
 
 The layout was built in an empty build folder by the flow of commit e4355de
-(RTL of commit e01843b) and built again after commit c771dd1, which changed
-only comments in the constraints. The final DEF and GDS of the two builds
-are byte-identical. The sign-off command ran every check in one run with ``--record`` (``signoff run signoff/rfe.toml --record``, about
+(RTL of commit e01843b). Commit c771dd1 changed only comments in the
+constraints, and CI's build of commit 6642681 in a clean clone gave a
+byte-identical final DEF and a GDS that differs only in its time stamps. The
+sign-off command ran every check in one run with ``--record`` (``signoff run signoff/rfe.toml --record``, about
 9.5 minutes), and wrote runs/signoff.csv.
 
     SIGNOFF PASS rfe: 28 passed; not applicable: frozen, antenna, rebuilt,
@@ -56,8 +57,12 @@ The hand-off views were written from this layout (``make handoff``, about
     rfe.lef       227 pins where the layout has them; VDD 18 and VSS 19
                   straps on M9
 
-The shift constraints read differently in the two timers, and the
-difference was not traced. The project's clock check (``make check_clock``)
+The shift constraints read differently in the two timers. With ``scan_en``
+held at 1 the open timer passes no clock through the 149 clock gates, whose
+test enable it is, and leaves the registers behind them unclocked: its
+report on ``u_context.u_request_address.q[14]``, the layout timer's worst
+shift setup endpoint, names no clock and finds the path unconstrained. The
+functional constraints agree within 0.1 ps. The project's clock check (``make check_clock``)
 measured the same means as sign-off at SS (288.9 ps and 97.9 ps) and passed
 against the integration notes::
 

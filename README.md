@@ -61,9 +61,10 @@ Still open:
   of the context controller's macro access), which need better tests;
 - design review cases RS-5, RS-6, RS-7 and RS-9 and the unadopted SP-9,
   listed in `doc/design_review.rst`;
-- in the hand-off views, shift-mode slack reads differently in the two
-  timers, the reset inputs have setup arcs only, and the LEF has not been
-  used in a top-level route (integration notes, section 1);
+- in the hand-off views, the reset inputs have setup arcs only, and the LEF
+  has not been used in a top-level route; the open timer leaves the
+  registers behind clock gates untimed in shift mode (integration notes,
+  section 1);
 - the VSS drop keeps only 0.29 points of the 3% limit and rests on the SoC's
   pads joining the M9 straps over the whole pad.
 
