@@ -45,7 +45,7 @@ it. Bench runs are named by their plusargs (``test=...``).
        only c1 set comes out a cycle late.
      - serious
      - Two neighbouring taps per stage, even and odd partial sums.
-     - ``test=impulse``
+     - ``test=impulse`` (pulses of both signs on every tap and parity)
    * - DR-4
      - Two resolved 10x8 products and a resolved sum do not fit one cycle at
        SS (about 800 ps against 666.7 ps), and SLVT for the whole array
@@ -237,7 +237,7 @@ first rank, reset lengths in ``shift``) were settled in the specification.
      - The write disarms the write-back at the edge at which it reaches the
        macro, and a macro access is issued only after a cycle in which the
        controller is idle and starts no switch.
-     - ``test=switch``
+     - ``test=switch`` (a ring write and a ring read swept across a switch)
    * - SP-4
      - With a negative reader phase, I1 reads an older window rank, so the
        count from W0 to the update reaches 15 or 16 cycles.

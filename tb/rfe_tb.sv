@@ -1015,6 +1015,7 @@ module rfe_tb;
     int       positions [$];
     int       values [$];
     int       previous;
+    int       amplitudes [2] = '{50, -60};
 
     quiet_channel();
     main_taps(coefficient, 0, 0);
@@ -1039,17 +1040,22 @@ module rfe_tb;
         word_write(tap_macro(index), 0, words[tap_macro(index)]);
         previous = index;
         reload(0, 0);
+
+        // A pulse of -60 gives an equalizer input of -120, whose top Booth
+        // digit is -2, so both signs of that digit meet every encoder.
         for (int parity = 0; parity < 2; parity++) begin
-          send_impulse(reader, parity, 50, 40, positions, values);
-          check(positions.size() == 1, $sformatf("reader %0d tap %0d parity %0d: %0d output samples",
-                                                 reader, tap, parity, positions.size()));
-          if (positions.size() == 1) begin
-            check(values[0] == 50, $sformatf("reader %0d tap %0d parity %0d: output %0d",
-                                             reader, tap, parity, values[0]));
-            if (tap == 0) base[reader][parity] = positions[0];
-            else check(positions[0] == base[reader][parity] + tap,
-                       $sformatf("reader %0d tap %0d parity %0d: delay %0d, tap 0 gave %0d",
-                                 reader, tap, parity, positions[0], base[reader][parity]));
+          foreach (amplitudes[k]) begin
+            send_impulse(reader, parity, amplitudes[k], 40, positions, values);
+            check(positions.size() == 1, $sformatf("reader %0d tap %0d parity %0d pulse %0d: %0d output samples",
+                                                   reader, tap, parity, amplitudes[k], positions.size()));
+            if (positions.size() == 1) begin
+              check(values[0] == amplitudes[k], $sformatf("reader %0d tap %0d parity %0d pulse %0d: output %0d",
+                                                          reader, tap, parity, amplitudes[k], values[0]));
+              if (tap == 0 && k == 0) base[reader][parity] = positions[0];
+              else check(positions[0] == base[reader][parity] + tap,
+                         $sformatf("reader %0d tap %0d parity %0d: delay %0d, tap 0 gave %0d",
+                                   reader, tap, parity, positions[0], base[reader][parity]));
+            end
           end
         end
       end
@@ -1513,8 +1519,12 @@ module rfe_tb;
     taps_check(6, expected, "data entry after a cancelled write-back");
 
     // ring accesses around a switch
+    // A ring write reaches the core about 50 cycles after it is queued, so
+    // the sweep runs the switch from well before that to well after it. The
+    // read targets reader a's word, which differs between the two entries,
+    // so a read from the entry being loaded or written back is seen.
     switch_to(0, 1, 6);
-    for (int delay = 0; delay < 40; delay += 2) begin
+    for (int delay = 0; delay < 64; delay += 2) begin
       logic [63:0] value;
       core_wait(40);
       value = {32'h0000_0ABC, 32'(delay)};
@@ -1530,13 +1540,14 @@ module rfe_tb;
       check(word === value, $sformatf("switch %0d cycles after a ring write: word %h, written %h",
                                       delay, word, value));
       fork
-        word_read(SERVO, 128 + 6, word);
+        word_read(READER_A, 128 + 6, word);
         begin
           core_wait(delay);
           gates(0, 1, 6);
         end
       join
-      check(word === words[1][SERVO], $sformatf("read during a switch returned %h", word));
+      check(word === words[1][READER_A], $sformatf("switch %0d cycles after a ring read: word %h, expected %h",
+                                                   delay, word, words[1][READER_A]));
       core_wait(40);
     end
   endtask
