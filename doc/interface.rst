@@ -64,7 +64,8 @@ in reset. Over a long run at frequency ``F`` one cycle in ``65536 / F + 1``
 is a hold, so the block sends ``2 * 65536 / (65536 + F)`` samples per
 cycle, at least 1.9608. The strobes
 ``fmt_sam_found`` and ``fmt_servo_valid`` are high for exactly one cycle per
-event and never in the cycle after a hold cycle. ``fmt_pes`` and
+event and never in the cycle after a hold cycle. ``fmt_sam_found`` rises
+only while a servo context is in use (the datasheet's section 6.1). ``fmt_pes`` and
 ``fmt_track_id`` keep their values until the next servo result.
 ``afe_gain_*`` and ``afe_offset_*`` change at most once per cycle as the
 loops of the datasheet's section 5.3 run.
@@ -183,9 +184,22 @@ read's result is held until fetched. A request succeeds when the ring side
 sees the acknowledge high, even if the core-reset flag is set in the same
 cycle. It fails when the flag is seen set before the acknowledge. A write
 that fails sets NODE.WRITE_LOST, and a read that fails is answered with
-ERROR at its fetch. The flag follows ``rst_core_n`` through two ``clk_ring``
-flip-flops, so a request that arrives in the first two or three ``clk_ring``
-cycles of a core reset is taken and then fails in this way.
+ERROR at its fetch.
+
+The core-reset flag is set asynchronously when ``rst_core_n`` falls and is
+cleared at a ``clk_ring`` edge (the datasheet's section 2.3), so no core
+request is taken at an edge at which the core reset is active. A write or
+read of a core address whose header arrives at a ``clk_ring`` edge more than
+600 ps after the fall of ``rst_core_n``, and before the flag clears, is
+answered with ERROR and leaves the node as it was. At most one edge lies
+within 600 ps of the fall, and there the request and the fall meet. At that
+edge the answer depends on when the flag reaches each register and is not
+specified. If the request is taken, the core is not yet in reset at that
+edge, because the core reset acts no earlier than 1.33 ns after the fall,
+and the request then fails as above at a later edge. A master that sees
+ERROR retries once the flag has cleared, which NODE bit 1 shows. Release 1.0
+took such requests for two to three ``clk_ring`` cycles after the fall,
+because its flag followed the pin through two flip-flops.
 
 3.3 Handshake time
 ------------------
@@ -256,9 +270,11 @@ Both resets together           Both sides start from reset; the ring side waits
 The reset lengths and the first edge after a core reset are in the
 datasheet's section 2.3. A ring reset clears the ring-side state, the
 staging register and NODE.WRITE_LOST. NODE bit 1 always shows the
-synchronized core-reset flag. After a core reset the node answers core requests
-with ERROR until the synchronized flag clears, two to three ``clk_ring``
-cycles after the core reset ends. A request that arrives in the first
-``clk_ring`` cycle after that is taken. After a ring reset the node answers
+core-reset flag. From the fall of ``rst_core_n`` (section 3.2 gives the one
+edge at which the fall and a request can meet) the node answers core
+requests with ERROR until the flag clears, at the second ``clk_ring`` edge
+at which ``rst_core_n`` is sampled high, two to three ``clk_ring`` cycles
+after the pin rises. A request that arrives in the first ``clk_ring`` cycle
+after that is taken. After a ring reset the node answers
 nothing until the ring reset ends, and then takes requests once the
 acknowledge is low.

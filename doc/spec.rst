@@ -85,11 +85,12 @@ each reset is five ``clk_ring`` periods (25 ns in ``func``, 50 ns in
 ``shift``), for the following reasons.
 
 - ``rst_core_n`` must clear the core pipeline (two synchronizer stages and
-  one reset edge, 2 ns) and the handshake: the ring side sees the
-  synchronized core-reset flag after two ``clk_ring`` edges, lowers its
-  request on the third, and the core's request synchronizer must see the
-  request low before the core leaves reset. Five ``clk_ring`` periods cover
-  this with two periods to spare.
+  one reset edge, 2 ns) and the handshake: the ring side's core-reset flag
+  is set when the pin falls, the ring side lowers its request at the next
+  ``clk_ring`` edge (the second, if the first comes within 600 ps of the
+  fall), and the core's request synchronizer must see the request low
+  before the core leaves reset. Five ``clk_ring`` periods cover this with
+  two periods to spare.
 - ``rst_ring_n`` must reach the ring's internal reset (two synchronizer
   stages and one reset edge) and leave the ring side waiting for the core's
   acknowledge to fall (section 8.3). Five periods cover the three that are
@@ -98,6 +99,26 @@ each reset is five ``clk_ring`` periods (25 ns in ``func``, 50 ns in
   ``clk_ring`` periods after ``rst_ring_n`` falls.
 
 Both resets may be asserted and released together or in any order.
+
+The ring side keeps its own core-reset flag, which release 1.1 sets
+asynchronously. It is a two-stage synchronizer on ``clk_ring`` whose first
+stage samples ``rst_core_n`` like data and whose second stage is a
+flip-flop with an asynchronous reset driven by ``rst_core_n``. The flag is
+the inverse of that second stage, so it is set as soon as the pin falls and
+cleared at the second ``clk_ring`` edge at which the pin is sampled high.
+While the pin is low the second stage cannot leave reset, and at the first
+edge after the pin rises its D input still holds the first stage's low
+value, so the flag clears at a clock edge and never at the pin's rise. The
+constraints bound every path from ``rst_core_n`` to 600 ps, including the
+path through the asynchronous reset to the ring side's registers.
+
+The core reset acts at the third ``clk_core`` edge after the fall at the
+earliest, more than two ``clk_core`` periods (1.33 ns) after it.
+A ``clk_ring`` edge that comes more than 600 ps after the fall therefore
+finds the flag set, and an edge that comes earlier finds the core still
+running. At most one ``clk_ring`` edge can lie within 600 ps of the fall,
+and this is the only edge at which a request and the fall can meet. The
+interface specification, section 3.2, gives the answer there.
 
 2.4 Clock trees
 ---------------
@@ -542,21 +563,38 @@ held (stage D2), in the states idle, search, track ID, bursts, result,
 output and done. Below, "the gate" is the formatter's servo gate register in
 the cycle before the edge. At any edge that is not held and at which the
 gate is 0, the state becomes idle. From idle with the gate at 1 it becomes
-search. The data-bit shift register and the saved odd-sample terms of
+search. From release 1.1 the search is held while the context in use is not
+a servo context, so that every mark is decided with the SAM pattern of the
+servo context in use (section 6.1). The data-bit shift register and the saved odd-sample terms of
 sections 6.2 and 6.3 update at every edge that is not held, in every state.
 
 6.1 Servo address mark
 ----------------------
 
 A 16-bit shift register ``SR`` takes the data bits ``b = (d >= 0)`` of each
-pair, even sample first, newest bit in bit 0. At an edge in search, with
-``be`` and ``bo`` the bits of the D1 pair, the mark is found when
+pair, even sample first, newest bit in bit 0. At an edge in search at which
+a servo context is in use (bit 7 of the entry in use, which the register
+``STATUS`` of the interface specification shows, is set), with ``be`` and ``bo`` the bits
+of the D1 pair, the mark is found when
 ``{SR[13:0], be, bo}`` equals the SAM pattern of the servo parameters (the
 mark ends on the odd sample, checked first) or when ``{SR[14:0], be}`` equals
 it (the mark ends on the even sample). The D1 pair at that edge is pair
 ``c``. The state becomes track ID, and ``fmt_sam_found`` is high in the single
 cycle after that edge. The search is not repeated until the state has been
 idle again.
+
+At an edge in search at which a data context or no context is in use, no
+mark is found, whatever ``SR`` holds. The servo context is loaded at edge 6
+of the switch that the gate's rise starts (section 7.2), together with its
+SAM pattern, so the first edge at which a mark can be found is edge 7, which
+is 7 cycles after the edge that registers the gate. A format must therefore
+end its mark at pair 7 or later, counted from the edge that registers the
+gate. ``SR`` keeps shifting while the search is held, so a mark that starts
+before edge 7 and ends after it is found. Release 1.0 searched from edge 2
+with the SAM pattern of the context that was in use before the switch.
+While CTRL.ENABLE is clear no switch starts, so a gate that rises while a
+data context or no context is in use finds no mark, and the wedge gives no
+result.
 
 6.2 Track ID
 ------------
@@ -772,8 +810,9 @@ edge, which raises ``ack``. A macro access is issued at the edge at which it
 reaches the macro (section 7.2), and ``ack`` rises with the read data at the
 edge after. The core side lowers ``ack`` at the edge after a cycle in which
 the synchronized ``req`` is low. The ring side synchronizes ``ack`` through
-two flip-flops that have no reset, and the ``rst_core_n`` pin through two
-more, which give the core-reset flag. If the flag is set while ``req`` is
+two flip-flops that have no reset. The ``rst_core_n`` pin passes through
+two more, whose second stage is reset asynchronously by the pin and gives
+the core-reset flag (section 2.3). If the flag is set while ``req`` is
 high, the ring side lowers ``req``, marks the request as failed and waits
 for ``ack`` to be low.
 
