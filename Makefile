@@ -317,6 +317,7 @@ include scripts/power_sources.mk
 include flow/handoff.mk
 include scripts/mutant_proof.mk
 include scripts/margins.mk
+include eco/eco.mk
 
 $(HANDOFF_ODB) $(HANDOFF_GDS): $(OUT)/final.def ;
 
