@@ -57,3 +57,49 @@ $(eval $(call eco_synth,metal))
 $(eval $(call eco_synth,placed))
 
 eco_synth: $(ECO_DIR)/metal/synth.v $(ECO_DIR)/placed/synth.v
+
+# =============================================================================
+# Layout steps
+# =============================================================================
+
+# Each step runs in a flow variant of its own, from a copy of its start
+# database, and reads the parasitics that sign-off extracted from that
+# database. The flow's final stage then writes the database, DEF and GDS.
+ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rfe/$(1)
+ECO_FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/rfe/$(1)
+ECO_FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/rfe/$(1)
+
+ECO_METAL_START ?= $(RESULTS)/6_final.odb
+ECO_METAL_SPEF  ?= $(BUILD)/signoff_full/parasitics/SS.spef
+ECO_PLACED_SPEF ?= $(BUILD)/signoff_metal/parasitics/SS.spef
+
+ECO_COMMON := $(FLOW_COMMON) flow/eco_common.tcl
+
+# eco_step STEP,VARIANT,START_ODB,SPEF,SCRIPT: one ECO step to its final DEF,
+# netlist and GDS in build/eco/STEP
+define eco_step
+$(eval $(call stamp,eco_$(1),$(3) $(4) $(5) $(ECO_COMMON) $(CONSTRAINTS)))
+
+$(ECO_DIR)/$(1)/final.def: $(BUILD)/stamps/eco_$(1)
+	@test -f $(4) || { echo "eco $(1): no sign-off parasitics $(4); run sign-off on the start database first"; exit 1; }
+	rm -rf $(call ECO_FLOW_RESULTS,$(2)) $(call ECO_FLOW_LOGS,$(2)) $(call ECO_FLOW_REPORTS,$(2))
+	mkdir -p $(call ECO_FLOW_RESULTS,$(2)) $(ECO_DIR)/$(1)
+	cp $(3) $(call ECO_FLOW_RESULTS,$(2))/6_start.odb
+	cp $(basename $(3)).sdc $(call ECO_FLOW_RESULTS,$(2))/6_start.sdc
+	cp $(basename $(3)).sdc $(call ECO_FLOW_RESULTS,$(2))/5_route.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/$(5) RUN_LOG_NAME_STEM=5_4_eco \
+	    RFE_ECO_SPEF=$(abspath $(4)) > /dev/null
+	@grep -E '^eco' $(call ECO_FLOW_LOGS,$(2))/5_4_eco.log
+	$(FLOW_MAKE) FLOW_VARIANT=$(2) do-final do-gds
+	ODB_FILE=$(call ECO_FLOW_RESULTS,$(2))/6_final.odb DEF_FILE=$(CURDIR)/$$@.tmp \
+	    $(LAYOUT_CMD) flow/write_def.tcl > $(ECO_DIR)/$(1)/final.def.log 2>&1
+	cp $(call ECO_FLOW_RESULTS,$(2))/6_final.gds $(ECO_DIR)/$(1)/final.gds
+	ODB_FILE=$(call ECO_FLOW_RESULTS,$(2))/6_final.odb NETLIST_FILE=$(CURDIR)/$(ECO_DIR)/$(1)/final.v \
+	    $(LAYOUT_CMD) tools/equiv_netlist.tcl > $(ECO_DIR)/$(1)/final.v.log 2>&1
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call eco_step,metal,eco_metal,$(ECO_METAL_START),$(ECO_METAL_SPEF),flow/eco_metal.tcl))
+
+.PHONY: eco_metal
+eco_metal: $(ECO_DIR)/metal/final.def
