@@ -186,20 +186,17 @@ cycle. It fails when the flag is seen set before the acknowledge. A write
 that fails sets NODE.WRITE_LOST, and a read that fails is answered with
 ERROR at its fetch.
 
-The core-reset flag is set asynchronously when ``rst_core_n`` falls and is
-cleared at a ``clk_ring`` edge (the datasheet's section 2.3), so no core
-request is taken at an edge at which the core reset is active. A write or
-read of a core address whose header arrives at a ``clk_ring`` edge more than
-600 ps after the fall of ``rst_core_n``, and before the flag clears, is
-answered with ERROR and leaves the node as it was. At most one edge lies
-within 600 ps of the fall, and there the request and the fall meet. At that
-edge the answer depends on when the flag reaches each register and is not
-specified. If the request is taken, the core is not yet in reset at that
-edge, because the core reset acts no earlier than 1.33 ns after the fall,
-and the request then fails as above at a later edge. A master that sees
-ERROR retries once the flag has cleared, which NODE bit 1 shows. Release 1.0
-took such requests for two to three ``clk_ring`` cycles after the fall,
-because its flag followed the pin through two flip-flops.
+The flag follows ``rst_core_n`` through two ``clk_ring`` flip-flops, so a
+request that arrives in the first two or three ``clk_ring`` cycles of a core
+reset is taken. From release 1.1 the core reset waits for the flag (the
+datasheet's section 2.3), so the core is still running when such a request
+is taken, and the request then fails in the way above once the flag is set.
+A write that fails in this way can still have been done in the macro in the
+last ``clk_core`` cycles before the core reset acted, so the master must
+write it again after the reset. A read is pending from the edge that takes
+it until its result or its failure is held, also while the node waits in
+drop for the acknowledge to fall, and a fetch in that time is answered with
+BUSY.
 
 3.3 Handshake time
 ------------------
@@ -270,11 +267,10 @@ Both resets together           Both sides start from reset; the ring side waits
 The reset lengths and the first edge after a core reset are in the
 datasheet's section 2.3. A ring reset clears the ring-side state, the
 staging register and NODE.WRITE_LOST. NODE bit 1 always shows the
-core-reset flag. From the fall of ``rst_core_n`` (section 3.2 gives the one
-edge at which the fall and a request can meet) the node answers core
-requests with ERROR until the flag clears, at the second ``clk_ring`` edge
-at which ``rst_core_n`` is sampled high, two to three ``clk_ring`` cycles
-after the pin rises. A request that arrives in the first ``clk_ring`` cycle
-after that is taken. After a ring reset the node answers
+core-reset flag. Once the flag is set, two to three ``clk_ring`` cycles after
+``rst_core_n`` falls, the node answers core requests with ERROR until the
+flag clears at the second or third ``clk_ring`` edge after the pin rises
+(5 to 15.6 ns after the rise). A request that arrives at the edge after that
+is taken. After a ring reset the node answers
 nothing until the ring reset ends, and then takes requests once the
 acknowledge is low.

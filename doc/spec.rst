@@ -64,8 +64,28 @@ register of the block lies within 30 ps of the mean arrival.
 Each domain has an active-low asynchronous reset input. Each passes through
 a two-stage synchronizer clocked by its own domain and then acts as a
 synchronous reset, because the ASAP7 scan flip-flops have no asynchronous
-reset. The core synchronizer's output is called the core reset below and the
-ring synchronizer's output the ring reset.
+reset. The ring synchronizer's output is called the ring reset below.
+
+The ring side keeps a core-reset flag of its own, which follows
+``rst_core_n`` through two ``clk_ring`` flip-flops and tells the ring side to
+refuse core requests (section 8.3). From release 1.1 the core reset waits for
+that flag. The flag is brought back into ``clk_core`` through two more
+flip-flops, and the core reset is the core synchronizer's output ANDed with
+them. Its assertion therefore follows the ring side's refusal, and its
+release is unchanged. Release 1.0 took the core synchronizer's output alone,
+so the core could be in reset while the ring side still took requests for up
+to three ``clk_ring`` cycles.
+
+The flag is set at the second ``clk_ring`` edge that samples the pin low,
+at most 15.6 ns after the fall (three periods and the 600 ps that the
+constraints allow on the pin's path, one period of which covers a first
+sample that resolves high). The core reset becomes active at the second or
+third ``clk_core`` edge after that and acts at the next one, at most about
+19 ns after the fall. A ``clk_ring`` edge at which the node could still take
+a request comes before the flag is set and therefore at least two
+``clk_core`` edges before the core reset acts, so the node never takes a
+request at an edge at which the core reset is active. The core reset needs
+``clk_ring`` running, which the SoC's register ring provides.
 
 Core timing after reset is counted from edge E3. Let E1 be the first
 ``clk_core`` rising edge at which ``rst_core_n`` is sampled high and E2 the
@@ -81,44 +101,28 @@ captured at the edge at which the core reset becomes active is lost and sets
 NODE.WRITE_LOST.
 
 A reset of one domain leaves the other running. The minimum assertion of
-each reset is five ``clk_ring`` periods (25 ns in ``func``, 50 ns in
-``shift``), for the following reasons.
+each reset is five ``clk_ring`` periods in ``func`` (25 ns) and ten in
+``shift`` (100 ns), for the following reasons.
 
-- ``rst_core_n`` must clear the core pipeline (two synchronizer stages and
-  one reset edge, 2 ns) and the handshake: the ring side's core-reset flag
-  is set when the pin falls, the ring side lowers its request at the next
-  ``clk_ring`` edge (the second, if the first comes within 600 ps of the
-  fall), and the core's request synchronizer must see the request low
-  before the core leaves reset. Five ``clk_ring`` periods cover this with
-  two periods to spare.
+- ``rst_core_n`` must set the ring side's flag and bring it back into the
+  core (at most 19 ns in ``func`` and 71 ns in ``shift``, as above), clear
+  the core pipeline (one reset edge) and the handshake. The ring side lowers
+  its request at the edge that sets the flag, and the core's request
+  synchronizer sees it low two or three ``clk_core`` edges later, together
+  with the flag, so before the core leaves reset. Five ``clk_ring`` periods
+  leave about 6 ns to spare in ``func``, and ten leave about 29 ns in
+  ``shift``. A shorter pulse can end before the core reset acts and then
+  leaves the core running.
 - ``rst_ring_n`` must reach the ring's internal reset (two synchronizer
   stages and one reset edge) and leave the ring side waiting for the core's
   acknowledge to fall (section 8.3). Five periods cover the three that are
-  needed. The ring reset is released two ``clk_ring`` edges after
-  ``rst_ring_n`` rises, so the ring side leaves its reset at least seven
-  ``clk_ring`` periods after ``rst_ring_n`` falls.
+  needed in ``func``. In ``shift`` the acknowledge of a macro access that
+  was issued before the drop can take about 100 ns to be seen low (section
+  8.3), which the ten periods cover. The ring reset is released two
+  ``clk_ring`` edges after ``rst_ring_n`` rises, so the ring side leaves its
+  reset at least seven ``clk_ring`` periods after ``rst_ring_n`` falls.
 
 Both resets may be asserted and released together or in any order.
-
-The ring side keeps its own core-reset flag, which release 1.1 sets
-asynchronously. It is a two-stage synchronizer on ``clk_ring`` whose first
-stage samples ``rst_core_n`` like data and whose second stage is a
-flip-flop with an asynchronous reset driven by ``rst_core_n``. The flag is
-the inverse of that second stage, so it is set as soon as the pin falls and
-cleared at the second ``clk_ring`` edge at which the pin is sampled high.
-While the pin is low the second stage cannot leave reset, and at the first
-edge after the pin rises its D input still holds the first stage's low
-value, so the flag clears at a clock edge and never at the pin's rise. The
-constraints bound every path from ``rst_core_n`` to 600 ps, including the
-path through the asynchronous reset to the ring side's registers.
-
-The core reset acts at the third ``clk_core`` edge after the fall at the
-earliest, more than two ``clk_core`` periods (1.33 ns) after it.
-A ``clk_ring`` edge that comes more than 600 ps after the fall therefore
-finds the flag set, and an edge that comes earlier finds the core still
-running. At most one ``clk_ring`` edge can lie within 600 ps of the fall,
-and this is the only edge at which a request and the fall can meet. The
-interface specification, section 3.2, gives the answer there.
 
 2.4 Clock trees
 ---------------
@@ -594,7 +598,10 @@ before edge 7 and ends after it is found. Release 1.0 searched from edge 2
 with the SAM pattern of the context that was in use before the switch.
 While CTRL.ENABLE is clear no switch starts, so a gate that rises while a
 data context or no context is in use finds no mark, and the wedge gives no
-result.
+result. With a gate level shorter than the 10 cycles of section 7.2, a gate
+that rises again while the switch to a data context is still busy finds the
+outgoing servo context in use until edge 6 of that switch, and a mark can
+then be found with that context's pattern.
 
 6.2 Track ID
 ------------
@@ -810,11 +817,13 @@ edge, which raises ``ack``. A macro access is issued at the edge at which it
 reaches the macro (section 7.2), and ``ack`` rises with the read data at the
 edge after. The core side lowers ``ack`` at the edge after a cycle in which
 the synchronized ``req`` is low. The ring side synchronizes ``ack`` through
-two flip-flops that have no reset. The ``rst_core_n`` pin passes through
-two more, whose second stage is reset asynchronously by the pin and gives
-the core-reset flag (section 2.3). If the flag is set while ``req`` is
-high, the ring side lowers ``req``, marks the request as failed and waits
-for ``ack`` to be low.
+two flip-flops that have no reset, and the ``rst_core_n`` pin through two
+more, which give the core-reset flag. The flag also enters the core's
+reset (section 2.3). If the flag is set while ``req`` is high, the ring side
+lowers ``req``, marks the request as failed and waits for ``ack`` to be
+low. The core is still running at that edge and for two or three
+``clk_core`` edges after it, so a ring write can still be done in the macro
+in those cycles although the ring side has marked it failed.
 
 ``req`` falls before ``ack`` rises only after a ring reset, or after the
 core-reset flag, when the core side is already in reset and holds no
