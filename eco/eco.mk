@@ -2,14 +2,12 @@
 # eco.mk : release 1.1 sources, synthesis and layout ECO steps
 # =============================================================================
 
-include tools/eco.mk
-
-# Release 1.1 is made in two steps on the 1.0 database. The metal step takes
-# the changes that the spare cells can make, and the placed step adds the
-# cells that they lack. Each step has its own patched copy of the sources.
+# Release 1.1 is made in two metal steps on the 1.0 database, each with its
+# own patched copy of the sources. The first makes RS-9 alone, and the
+# second adds RS-6 and gives release 1.1.
 ECO_DIR           := $(BUILD)/eco
 ECO_METAL_PATCHES := eco/rs9_sam_search.patch $(wildcard eco/rs9_bench.patch)
-ECO_PLACE_PATCHES := $(ECO_METAL_PATCHES) eco/rs6_core_reset_flag.patch $(wildcard eco/rs6_bench.patch)
+ECO_RELEASE_PATCHES := $(ECO_METAL_PATCHES) eco/rs6_core_reset_wait.patch $(wildcard eco/rs6_bench.patch)
 ECO_SOURCES       := design.json $(wildcard rtl/*.sv tb/*.sv models/*.sv)
 
 .PHONY: eco_sources eco_synth
@@ -30,9 +28,9 @@ $(ECO_DIR)/$(1)/src/design.json: $(ECO_SOURCES) $(2) eco/eco.mk
 endef
 
 $(eval $(call eco_sources,metal,$(ECO_METAL_PATCHES)))
-$(eval $(call eco_sources,placed,$(ECO_PLACE_PATCHES)))
+$(eval $(call eco_sources,release,$(ECO_RELEASE_PATCHES)))
 
-eco_sources: $(ECO_DIR)/metal/src/design.json $(ECO_DIR)/placed/src/design.json
+eco_sources: $(ECO_DIR)/metal/src/design.json $(ECO_DIR)/release/src/design.json
 
 # =============================================================================
 # Synthesis of the patched RTL
@@ -40,7 +38,7 @@ eco_sources: $(ECO_DIR)/metal/src/design.json $(ECO_DIR)/placed/src/design.json
 
 # The netlist that the equivalence checks compare each step's layout with
 define eco_synth
-$(eval $(call stamp,eco_synth_$(1),$(ECO_DIR)/$(1)/src/design.json tools/synth_eco.tcl tools/eco.mk $(CONSTRAINTS),EQ_TAPS=$(EQ_TAPS)))
+$(eval $(call stamp,eco_synth_$(1),$(ECO_DIR)/$(1)/src/design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS),EQ_TAPS=$(EQ_TAPS)))
 
 $(ECO_DIR)/$(1)/synth.v: $(BUILD)/stamps/eco_synth_$(1)
 	rm -rf $(ECO_DIR)/$(1)/synth_stages
@@ -48,15 +46,15 @@ $(ECO_DIR)/$(1)/synth.v: $(BUILD)/stamps/eco_synth_$(1)
 	SYNTH_SOURCES="$$(sort $$(wildcard $(ECO_DIR)/$(1)/src/rtl/*.sv))" \
 	SYNTH_SDC=constraints/rfe_flow.sdc SYNTH_NETLIST=$$@.tmp SYNTH_STAGES=$(ECO_DIR)/$(1)/synth_stages \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) EQ_TAPS=$(EQ_TAPS) \
-	$(SYNTH_ECO_CMD) > $(ECO_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(ECO_DIR)/$(1)/synth.log; exit 1; }
+	$(SYNTH_CMD) > $(ECO_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(ECO_DIR)/$(1)/synth.log; exit 1; }
 	mv $$@.tmp $$@
 	@grep -E 'FLOW-040|^cells|^area|worst slack' $(ECO_DIR)/$(1)/synth.log
 endef
 
 $(eval $(call eco_synth,metal))
-$(eval $(call eco_synth,placed))
+$(eval $(call eco_synth,release))
 
-eco_synth: $(ECO_DIR)/metal/synth.v $(ECO_DIR)/placed/synth.v
+eco_synth: $(ECO_DIR)/metal/synth.v $(ECO_DIR)/release/synth.v
 
 # =============================================================================
 # Layout steps
@@ -71,7 +69,7 @@ ECO_FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/rfe/$(1)
 
 ECO_METAL_START ?= $(RESULTS)/6_final.odb
 ECO_METAL_SPEF  ?= $(BUILD)/signoff_full/parasitics/SS.spef
-ECO_PLACED_SPEF ?= $(BUILD)/signoff_metal/parasitics/SS.spef
+ECO_RELEASE_SPEF ?= $(BUILD)/signoff_metal/parasitics/SS.spef
 
 ECO_COMMON := $(FLOW_COMMON) flow/eco_common.tcl
 
@@ -80,7 +78,7 @@ ECO_COMMON := $(FLOW_COMMON) flow/eco_common.tcl
 define eco_step
 $(eval $(call stamp,eco_$(1),$(3) $(4) $(5) $(ECO_COMMON) $(CONSTRAINTS)))
 
-$(ECO_DIR)/$(1)/final.def: $(BUILD)/stamps/eco_$(1)
+$(ECO_DIR)/$(1)/final.def: $(BUILD)/stamps/eco_$(1) $(if $(filter release,$(1)),$(ECO_DIR)/metal/final.def,$(OUT)/final.def)
 	@test -f $(4) || { echo "eco $(1): no sign-off parasitics $(4); run sign-off on the start database first"; exit 1; }
 	rm -rf $(call ECO_FLOW_RESULTS,$(2)) $(call ECO_FLOW_LOGS,$(2)) $(call ECO_FLOW_REPORTS,$(2))
 	mkdir -p $(call ECO_FLOW_RESULTS,$(2)) $(ECO_DIR)/$(1)
@@ -103,3 +101,10 @@ $(eval $(call eco_step,metal,eco_metal,$(ECO_METAL_START),$(ECO_METAL_SPEF),flow
 
 .PHONY: eco_metal
 eco_metal: $(ECO_DIR)/metal/final.def
+
+ECO_RELEASE_START ?= $(call ECO_FLOW_RESULTS,eco_metal)/6_final.odb
+
+$(eval $(call eco_step,release,eco_release,$(ECO_RELEASE_START),$(ECO_RELEASE_SPEF),flow/eco_reset.tcl))
+
+.PHONY: eco_release
+eco_release: $(ECO_DIR)/release/final.def

@@ -22,6 +22,16 @@
    );
  
    // ---------------------------------------------------------------------------
+@@ -316,7 +318,8 @@
+     .sp               (sp),
+     .sf               (sf),
+     .gain_step        (gain_step),
+-    .offset_step      (offset_step)
++    .offset_step      (offset_step),
++    .servo_in_use     (servo_in_use)
+   );
+ 
+   rfe_ring #(
 --- a/rtl/rfe_context.sv
 +++ b/rtl/rfe_context.sv
 @@ -35,6 +35,7 @@

@@ -268,3 +268,48 @@ proc eco_route {nets drc_report} {
     }
     puts "eco: routed with no marker"
 }
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "eco: net [$net getName] has no driving cell"
+}
+
+# The link of a scan chain, from one scan flip-flop's QN straight into the
+# SI of another, nearest to a point. A link whose flip-flops hang on the
+# given clock net is taken first, since shift hold then stays within one
+# leaf: each flip-flop on another net counts as 100 um of distance.
+proc eco_nearest_link {block clock_net x y} {
+    set penalty [expr {100 * [$block getDefUnits]}]
+    set best {}
+    set best_distance {}
+    foreach to [$block getInsts] {
+        if {[string match spare_* [$to getName]] || ![string match SDFH* [[$to getMaster] getName]]} continue
+        set si_net [[eco_pin $to SI] getNet]
+        if {$si_net eq "NULL"} continue
+        set from {}
+        foreach driver [$si_net getITerms] {
+            if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "QN"
+                && [string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+                set from [$driver getInst]
+            }
+        }
+        if {$from eq {}} continue
+        lassign [eco_center $to] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        foreach inst [list $from $to] {
+            if {[[eco_pin $inst CLK] getNet] ne $clock_net} { incr distance $penalty }
+        }
+        if {$best eq {} || $distance < $best_distance} {
+            set best [list $from $to]
+            set best_distance $distance
+        }
+    }
+    if {$best eq {}} {
+        error "eco: no scan chain link found"
+    }
+    return $best
+}

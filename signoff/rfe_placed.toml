@@ -1,160 +1,0 @@
-# ============================================================================
-# rfe_placed.toml : sign-off of release 1.1 (RS-9 in metal, RS-6 placed)
-# ============================================================================
-
-include = ["signoff/rfe.limits.toml", "signoff/bumps/$bumps.toml"]
-name    = "rfe-placed"
-design  = "build/eco/placed/src/design.json"
-patience = 3
-
-# Bump alignment of the static drop, one of the files in signoff/bumps
-[vars]
-bumps = "r0_vdd_12.5_12.5"
-
-[files]
-synth = "build/eco/placed/synth.v"
-def   = "build/eco/placed/final.def"
-gds   = "build/eco/placed/final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen against release 1.0
-# ----------------------------------------------------------------------------
-
-# Release 1.1 adds the core-reset flag by ECO placement into the existing
-# rows, with every cell of release 1.0 locked.
-[frozen]
-start  = "build/rfe/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "RS-6 needs a flip-flop with an asynchronous reset, which the spares lack"
-
-# Targets of release 1.1, from the plan of the change: the flag's flip-flop
-# replaces the second synchronizer stage, the fill under it is replaced,
-# and no cell of release 1.0 moves.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 6
-
-[[goal]]
-figure = "nets_rerouted"
-max = 120
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/rfe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/rfe_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
-
-# ----------------------------------------------------------------------------
-# Ports beyond the locked budgets
-# ----------------------------------------------------------------------------
-
-# Scan ports carry no traffic in func, but every port keeps a budget there
-# so that no input or output is left unconstrained.
-[[timing.port]]
-name       = "scan_*"
-modes      = ["func"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-driver     = "BUFx2_ASAP7_75t_L"
-load_ff    = 10
-
-# ----------------------------------------------------------------------------
-# Clock-domain crossings
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-to     = ["u_core_reset.u_sync.first_stage", "u_ring.u_core_reset_sync.first_stage"]
-modes  = ["func"]
-reason = "asynchronous reset pin into the core reset synchronizer and the ring side's core-reset flag"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_ring_n"]
-to     = ["u_ring_reset.u_sync.first_stage"]
-modes  = ["func"]
-reason = "asynchronous reset pin into the ring reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring.ring_req", "u_context.ring_ack"]
-reason = "four-phase handshake: request into clk_core and acknowledge into clk_ring, two flip-flops each"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.request_command", "u_ring.ring_addr", "u_ring.staging", "u_ring.write_word"]
-to     = ["u_context.u_request_address.q", "u_context.u_request_data.q"]
-reason = "command, address and data are held stable while the request is high and captured after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_context.ring_rdata"]
-to     = ["u_ring.read_buffer"]
-reason = "read data is held stable while the acknowledge is high and captured after the synchronized acknowledge"
-
-# ----------------------------------------------------------------------------
-# Power and static drop
-# ----------------------------------------------------------------------------
-
-# The feed points of the SoC's bump pads come from signoff/bumps, which
-# scripts/power_sources.py writes from the layout's M9 straps for each
-# alignment that the integration notes allow (make bumps, make check_bumps).
-[power]
-mode = "func"
-
-# ----------------------------------------------------------------------------
-# Committed hand-off views
-# ----------------------------------------------------------------------------
-
-# make views copies these from build/handoff, so each must equal the one that
-# make handoff builds from the sources. The tables cover the scan chains and,
-# once it is built, the spare cells.
-[[rebuilt]]
-committed = "views/rfe.lef"
-built     = "build/handoff/rfe.lef"
-
-[[rebuilt]]
-committed = "views/rfe_*.lib"
-built     = "build/handoff/rfe_*.lib"
-
-[[rebuilt]]
-committed = "views/rfe_*.sdc"
-built     = "build/handoff/rfe_*.sdc"
-
-[[rebuilt]]
-committed = "views/*.txt"
-built     = "build/handoff/*.txt"
-
