@@ -69,12 +69,13 @@ reset. The ring synchronizer's output is called the ring reset below.
 The ring side keeps a core-reset flag of its own, which follows
 ``rst_core_n`` through two ``clk_ring`` flip-flops and tells the ring side to
 refuse core requests (section 8.3). From release 1.1 the core reset waits for
-that flag. The flag is brought back into ``clk_core`` through two more
-flip-flops, and the core reset is the core synchronizer's output ANDed with
-them. Its assertion therefore follows the ring side's refusal, and its
-release is unchanged. Release 1.0 took the core synchronizer's output alone,
-so the core could be in reset while the ring side still took requests for up
-to three ``clk_ring`` cycles.
+that flag. One more ``clk_core`` flip-flop samples the flag, and the core
+synchronizer's second stage takes the first stage's sample of the pin ORed
+with the inverse of that flag sample. The second stage therefore enters
+reset only once both the pin and the flag have been seen low and set, and it
+leaves reset on the pin alone, as in release 1.0. Release 1.0 took the pin
+alone, so the core could be in reset while the ring side still took
+requests for up to three ``clk_ring`` cycles.
 
 The flag is set at the second ``clk_ring`` edge that samples the pin low,
 at most 15.6 ns after the fall (three periods and the 600 ps that the
