@@ -282,8 +282,10 @@ first rank, reset lengths in ``shift``) were settled in the specification.
        core reset acts, and a request in that window is answered TAKEN.
      - minor
      - Stated: such a request fails, with WRITE_LOST for a write and ERROR at
-       the fetch for a read.
-     - ``test=reset_core``
+       the fetch for a read. From release 1.1 the core reset waits for the
+       flag, so the core is still running when such a request is taken
+       (RS-6).
+     - ``test=reset_core``, ``test=reset_meet``
 
 4 Findings on the revised specification
 =======================================
@@ -342,9 +344,10 @@ settled in the specification. The faults are listed below.
      - The ring node takes a request in the first two or three ring cycles
        of a core reset, while the core is already in reset.
      - minor
-     - Open, as SP-10: such a request fails and is reported. An asynchronous
-       set of the flag would close it.
-     - ``test=reset_core``
+     - Fixed in release 1.1 (section 7): the core reset waits for the ring
+       side's flag, so the core is still running when such a request is
+       taken, and the request then fails and is reported.
+     - ``test=reset_meet``, ``test=reset_core``
    * - RS-7
      - After a mark that ends on an even sample, burst A starts one sample
        later than the format's field, so each burst takes one sample of the
@@ -364,8 +367,9 @@ settled in the specification. The faults are listed below.
      - The SAM search after a rising gate uses the pattern of the previous
        context for 5 cycles.
      - minor
-     - Open: stated behaviour; a format whose mark starts later is unaffected.
-     - ``test=servo``
+     - Fixed in release 1.1: the search is held while the context in use is
+       not a servo context (datasheet 6.1).
+     - ``test=sam_swap``, ``test=servo``
 
 5 Findings on the ring-access and burst-window change
 =====================================================
@@ -677,3 +681,82 @@ say so. Each case, its fix and what covers it are listed below.
      - Kind column, numbering rule, and dont_touch put back with used
        spares marked.
      - none needed
+
+7 Findings on the release 1.1 changes
+=====================================
+
+The two changes of release 1.1 (RS-6 and RS-9 above) were first specified
+with an asynchronously set core-reset flag on the ring side. That text was
+read against the requirements and the plan by a reviewer who had no part
+in it, hunting for faults across the ring node, the handshake and the servo
+controller. Its serious case ECO-1 led to the synchronous design of the
+datasheet's section 2.3, in which the core reset waits for the ring side's
+flag, and this also removed ECO-2 and ECO-3. The reviewer recomputed and
+confirmed the 1.33 ns, the single edge within 600 ps, the flag's release at
+a clock edge, the 25 ns core reset length, the context switch timing, edge 7
+and pair 7, the first-match order of the answer table and the agreement of
+the two documents. Each case, its fix and what covers it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - An asynchronously set flag is sampled by the header, state,
+       ``req`` and result registers at the edge where the pin's fall
+       meets a request. They can disagree, so a read is lost and the node
+       answers BUSY for ever, a write is lost without WRITE_LOST, or a
+       pending request waits for an acknowledge that never comes.
+     - serious
+     - No register samples an asynchronous flag. The ring side's flag
+       stays the two-stage synchronizer of release 1.0, and the core reset
+       waits for that flag, sampled once more in ``clk_core`` (datasheet
+       2.3), so the core is never in reset while the node takes a request.
+     - ``test=reset_meet``, sign-off crossings
+   * - ECO-2
+     - The 600 ps bound through the asynchronous reset arc is not timed,
+       since the timer does not follow preset and clear arcs, and the
+       crossing is not declared.
+     - moderate
+     - Removed with ECO-1: there is no asynchronous arc. The flag's new
+       crossing into ``clk_core`` is declared as a synchronizer.
+     - sign-off crossings, constrained
+   * - ECO-3
+     - How the asynchronous-reset flip-flop is scanned and tested is not
+       said, and either choice contradicts the scan plan.
+     - moderate
+     - Removed with ECO-1. The new flag sample is a spare scan flip-flop,
+       stitched into a chain.
+     - scan shift simulation
+   * - ECO-4
+     - The flag clears at the second or third ``clk_ring`` edge after the
+       pin rises, up to 15.6 ns later, not two to three cycles.
+     - minor
+     - Interface specification 5 gives 5 to 15.6 ns.
+     - ``test=reset_core``
+   * - ECO-5
+     - The answer to a fetch while a failed read waits in drop for the
+       acknowledge to fall was not given.
+     - minor
+     - BUSY, since the read is pending until its failure is held
+       (interface specification 3.2).
+     - ``test=reset_meet``
+   * - ECO-6
+     - With a servo gate low for fewer than 10 cycles, a gate that rises
+       again while the switch to data is busy searches with the outgoing
+       servo context's pattern from two cycles after the gate.
+     - minor
+     - Stated in datasheet 6.1 as outside the formatter's 10-cycle rule.
+     - none
+   * - ECO-7
+     - In ``shift`` the ring-reset drop needs about 100 ns, against the
+       50 ns minimum.
+     - minor
+     - The minimum in ``shift`` is ten ``clk_ring`` periods (100 ns), which
+       also covers the core reset's wait for the flag (71 ns).
+     - none: the bench runs at the ``func`` clocks
