@@ -1,0 +1,30 @@
+# =============================================================================
+# equiv_eco.mk : eqcheck of each ECO step's netlist against its patched RTL
+# =============================================================================
+
+# The step's netlist is the 1.0 netlist with the edits, so the hints of the
+# 1.0 synthesis name its registers and cones.
+
+.PHONY: equiv_metal equiv_release
+
+# equiv_eco STEP: reference from the step's patched RTL, netlist with the
+# clock-gate copies merged, and the check
+define equiv_eco
+$(ECO_DIR)/$(1)/equiv/ref/rfe.v: $(ECO_DIR)/$(1)/src/design.json tools/equiv_eco.mk
+	@mkdir -p $$(@D)
+	$(SYNTH_TOOL) ref --top rfe -G EQ_TAPS=$(EQ_TAPS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    --remove-port scan_out --findings $$@.findings --threads $(EQUIV_THREADS) -o $$@ \
+	    $$(sort $$(wildcard $(ECO_DIR)/$(1)/src/rtl/*.sv)) > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
+$(ECO_DIR)/$(1)/equiv/final_merged.v: $(ECO_DIR)/$(1)/final.def tools/equiv_gate_copies.py
+	@mkdir -p $$(@D)
+	python3 tools/equiv_gate_copies.py $(ECO_DIR)/$(1)/final.v $$@
+
+equiv_$(1): $(ECO_DIR)/$(1)/equiv/final_merged.v $(ECO_DIR)/$(1)/equiv/ref/rfe.v
+	EQUIV_REF=$(ECO_DIR)/$(1)/equiv/ref/rfe.v EQUIV_STAGES=$(OUT)/synth_stages EQUIV_LIBS="$(strip $(EQUIV_LIBS))" \
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	    tools/equiv.sh $(ECO_DIR)/$(1)/equiv/final_merged.v $(ECO_DIR)/$(1)/equiv/final
+endef
+
+$(eval $(call equiv_eco,metal))
+$(eval $(call equiv_eco,release))
