@@ -108,3 +108,4 @@ $(eval $(call eco_step,release,eco_release,$(ECO_RELEASE_START),$(ECO_RELEASE_SP
 
 .PHONY: eco_release
 eco_release: $(ECO_DIR)/release/final.def
+include tools/equiv_eco.mk
