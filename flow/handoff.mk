@@ -18,6 +18,10 @@ HANDOFF_DEF     ?= $(HANDOFF_ROOT)/build/rfe/final.def
 HANDOFF_NETLIST ?= $(HANDOFF_ROOT)/build/rfe/final.v
 HANDOFF_GDS     ?= $(HANDOFF_ROOT)/build/rfe/final.gds
 HANDOFF_DIR     ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff_full
+HANDOFF_SPEF_SS ?= $(HANDOFF_SIGNOFF)/parasitics/SS.spef
+HANDOFF_SPEF_FF ?= $(HANDOFF_SIGNOFF)/parasitics/FF.spef
+HANDOFF_LIBERTY ?= $(HANDOFF_SIGNOFF)/liberty
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
 
 HANDOFF_TEXT  = rfe.lef rfe_SS.lib rfe_FF.lib rfe_func.sdc rfe_shift.sdc rfe_scan.txt rfe_spares.txt
@@ -85,6 +89,28 @@ $(HANDOFF_DIR)/rfe.def: $(HANDOFF_DEF)
 	@mkdir -p $(@D)
 	cp $< $@.tmp
 	$(call handoff_publish,$@,^DESIGN rfe ;)
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# Slack around the spare groups, from sign-off's parasitics of the same
+# layout and its own Liberty copies, one session a corner
+HANDOFF_SPARE_THREADS := 4
+HANDOFF_SPARE_SESSION  = PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DEF=$(HANDOFF_DEF) \
+                         SPARE_SDC=$(HANDOFF_ROOT)/constraints/rfe_func.sdc SPARE_LIBERTY_COPIES=$(HANDOFF_LIBERTY) \
+                         openroad -no_init -no_splash -threads $(HANDOFF_SPARE_THREADS) -exit \
+                         $(HANDOFF_ROOT)/scripts/spare_slack.tcl
+HANDOFF_SPARE_SLACK    = $(HANDOFF_ROOT)/constraints/rfe_func.sdc $(HANDOFF_ROOT)/scripts/spare_slack.tcl
+
+$(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF):
+	@echo "$@: no sign-off parasitics, so the spare table has no slack (run the sign-off timing first)"; exit 1
+
+$(HANDOFF_WORK)/spare_setup.tsv: $(HANDOFF_DEF) $(HANDOFF_SPEF_SS) $(HANDOFF_SPARE_SLACK)
+	$(call handoff_session,spare_setup,SPARE_CORNER=SS SPARE_SPEF=$(HANDOFF_SPEF_SS) SPARE_OUT=$@ $(HANDOFF_SPARE_SESSION))
+
+$(HANDOFF_WORK)/spare_hold.tsv: $(HANDOFF_DEF) $(HANDOFF_SPEF_FF) $(HANDOFF_SPARE_SLACK)
+	$(call handoff_session,spare_hold,SPARE_CORNER=FF SPARE_SPEF=$(HANDOFF_SPEF_FF) SPARE_OUT=$@ $(HANDOFF_SPARE_SESSION))
 
 # Spare cells for metal-only fixes, from the layout
 $(HANDOFF_DIR)/rfe_spares.txt: $(HANDOFF_DEF) $(HANDOFF_ROOT)/scripts/spare_table.py $(HANDOFF_MK)
