@@ -112,10 +112,16 @@ $(HANDOFF_WORK)/spare_setup.tsv: $(HANDOFF_DEF) $(HANDOFF_SPEF_SS) $(HANDOFF_SPA
 $(HANDOFF_WORK)/spare_hold.tsv: $(HANDOFF_DEF) $(HANDOFF_SPEF_FF) $(HANDOFF_SPARE_SLACK)
 	$(call handoff_session,spare_hold,SPARE_CORNER=FF SPARE_SPEF=$(HANDOFF_SPEF_FF) SPARE_OUT=$@ $(HANDOFF_SPARE_SESSION))
 
-# Spare cells for metal-only fixes, from the layout
-$(HANDOFF_DIR)/rfe_spares.txt: $(HANDOFF_DEF) $(HANDOFF_ROOT)/scripts/spare_table.py $(HANDOFF_MK)
+# handoff_spare_table DEF,SETUP,HOLD,TABLE
+HANDOFF_CELL_LEFS   = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+handoff_spare_table = python3 $(HANDOFF_ROOT)/scripts/spare_table.py --def $(1) --lef $(HANDOFF_CELL_LEFS) \
+                      --setup $(2) --hold $(3) --output $(4)
+
+# Spare cells for metal-only fixes, their use and the slack around them
+$(HANDOFF_DIR)/rfe_spares.txt: $(HANDOFF_DEF) $(HANDOFF_WORK)/spare_setup.tsv $(HANDOFF_WORK)/spare_hold.tsv \
+                               $(HANDOFF_ROOT)/scripts/spare_table.py $(HANDOFF_MK)
 	@mkdir -p $(@D)
-	python3 $(HANDOFF_ROOT)/scripts/spare_table.py $< $@.tmp
+	$(call handoff_spare_table,$<,$(HANDOFF_WORK)/spare_setup.tsv,$(HANDOFF_WORK)/spare_hold.tsv,$@.tmp)
 	$(call handoff_banner,$@,hash,spare cells of the final layout,scripts/spare_table.py)
 	$(call handoff_publish,$@,^spare_)
 
@@ -274,8 +280,8 @@ handoff_cases: $(HANDOFF_VIEWS) $(HANDOFF_READS)
 	@grep -qx '  spare_flop_0' $(HANDOFF_WORK)/case_spare_flop.txt || { echo "spare_flop: the spare is not listed"; exit 1; }
 	@echo "spare_flop: listed as a spare, as it must be"
 	grep -v '^ *- spare_' $(HANDOFF_DEF) > $(HANDOFF_WORK)/case_no_spares.def
-	$(call handoff_case,no_spares,python3 $(HANDOFF_ROOT)/scripts/spare_table.py $(HANDOFF_WORK)/case_no_spares.def \
-	    $(HANDOFF_WORK)/case_no_spares.txt,no spare cells)
+	$(call handoff_case,no_spares,$(call handoff_spare_table,$(HANDOFF_WORK)/case_no_spares.def,\
+	    $(HANDOFF_WORK)/spare_setup.tsv,$(HANDOFF_WORK)/spare_hold.tsv,$(HANDOFF_WORK)/case_no_spares.txt),no spare cells)
 
 # =============================================================================
 # Top-level route trial

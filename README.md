@@ -140,7 +140,7 @@ committed:
 | `views/rfe_SS.lib`, `views/rfe_FF.lib` | timing models at SS and FF, each from a session of its own |
 | `views/rfe_func.sdc`, `views/rfe_shift.sdc` | constraints of both modes with their reference registers |
 | `views/rfe_scan.txt` | scan chains, enable and synchronizer stages |
-| `views/rfe_spares.txt` | spare cells with master and location |
+| `views/rfe_spares.txt` | spare cells with master, location and use, and the slack around each group |
 | `views/MANIFEST` | size and sha256 of the GDS, netlist, SPEF and DEF, and the commit that built them |
 
 The GDS, netlist, SPEF and DEF stay build products of `make handoff`. The
