@@ -253,7 +253,7 @@ define handoff_case
 	else echo "$(1): failed as it must"; fi
 endef
 
-handoff_cases: $(HANDOFF_VIEWS) $(HANDOFF_READS)
+handoff_cases: $(HANDOFF_VIEWS) $(HANDOFF_READS) handoff_spare_cases
 	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_DIR)/rfe_func.sdc > $(HANDOFF_WORK)/case_unresolved.sdc
 	sed 's/^library (rfe_SS)/library (rfe_FF)/' $(HANDOFF_DIR)/rfe_SS.lib > $(HANDOFF_WORK)/case_slow_ff.lib
 	sed '/^  PIN afe_adc_a\[0\]$$/,/^  END afe_adc_a\[0\]$$/s/LAYER M[1-8] ;/LAYER M9 ;/' $(HANDOFF_DIR)/rfe.lef \
@@ -279,9 +279,37 @@ handoff_cases: $(HANDOFF_VIEWS) $(HANDOFF_READS)
 	    > $(HANDOFF_WORK)/case_spare_flop.log 2>&1 || { cat $(HANDOFF_WORK)/case_spare_flop.log; echo "spare_flop: the table failed on a spare"; exit 1; }
 	@grep -qx '  spare_flop_0' $(HANDOFF_WORK)/case_spare_flop.txt || { echo "spare_flop: the spare is not listed"; exit 1; }
 	@echo "spare_flop: listed as a spare, as it must be"
+
+# The spare table must fail on a layout without spares, on a slack file that
+# is cut short, missing or far from every group, and must mark the spares of
+# a fix as used.
+HANDOFF_SPARE_CASES = $(HANDOFF_ROOT)/tests/cases
+HANDOFF_HOLD_TSV    = $(HANDOFF_WORK)/spare_hold.tsv
+
+.PHONY: handoff_spare_cases
+
+handoff_spare_cases: $(HANDOFF_DEF) $(HANDOFF_WORK)/spare_setup.tsv $(HANDOFF_HOLD_TSV) $(HANDOFF_ROOT)/scripts/spare_table.py
+	rm -f $(HANDOFF_WORK)/case_no_such_slack.tsv
 	grep -v '^ *- spare_' $(HANDOFF_DEF) > $(HANDOFF_WORK)/case_no_spares.def
 	$(call handoff_case,no_spares,$(call handoff_spare_table,$(HANDOFF_WORK)/case_no_spares.def,\
-	    $(HANDOFF_WORK)/spare_setup.tsv,$(HANDOFF_WORK)/spare_hold.tsv,$(HANDOFF_WORK)/case_no_spares.txt),no spare cells)
+	    $(HANDOFF_WORK)/spare_setup.tsv,$(HANDOFF_HOLD_TSV),$(HANDOFF_WORK)/case_no_spares.txt),no spare cells)
+	$(call handoff_case,spare_slack_cut,$(call handoff_spare_table,$(HANDOFF_DEF),\
+	    $(HANDOFF_SPARE_CASES)/spare_setup_cut.tsv,$(HANDOFF_HOLD_TSV),$(HANDOFF_WORK)/case_slack_cut.txt),has no end line)
+	$(call handoff_case,spare_slack_missing,$(call handoff_spare_table,$(HANDOFF_DEF),\
+	    $(HANDOFF_WORK)/case_no_such_slack.tsv,$(HANDOFF_HOLD_TSV),$(HANDOFF_WORK)/case_slack_missing.txt),cannot read the setup slack file)
+	$(call handoff_case,spare_slack_far,$(call handoff_spare_table,$(HANDOFF_DEF),\
+	    $(HANDOFF_SPARE_CASES)/spare_setup_far.tsv,$(HANDOFF_HOLD_TSV),$(HANDOFF_WORK)/case_slack_far.txt),has no timed register endpoint within)
+	sed -e 's/ ( spare_capture_0_inv_[01] A )//g' \
+	    -e '/^NETS [0-9]* ;$$/a\    - spare_case_fix ( spare_capture_0_buf_0 Y ) ( spare_capture_0_inv_1 A ) ;' \
+	    $(HANDOFF_DEF) > $(HANDOFF_WORK)/case_used_spares.def
+	@$(call handoff_spare_table,$(HANDOFF_WORK)/case_used_spares.def,$(HANDOFF_WORK)/spare_setup.tsv,$(HANDOFF_HOLD_TSV),\
+	    $(HANDOFF_WORK)/case_used_spares.txt) > $(HANDOFF_WORK)/case_used_spares.log 2>&1 \
+	    || { cat $(HANDOFF_WORK)/case_used_spares.log; echo "used_spares: the table failed on a fix"; exit 1; }
+	@used=$$(awk '$$NF == "used" {print $$1}' $(HANDOFF_WORK)/case_used_spares.txt | tr '\n' ' '); \
+	if [ "$$used" != "spare_capture_0_buf_0 spare_capture_0_inv_0 spare_capture_0_inv_1 " ] \
+	        || ! grep -q '^# 3 spares used' $(HANDOFF_WORK)/case_used_spares.txt; then \
+	    echo "used_spares: marked '$$used', not the three spares of the fix"; exit 1; \
+	else echo "used_spares: the three spares of the fix are marked, as they must be"; fi
 
 # =============================================================================
 # Top-level route trial
