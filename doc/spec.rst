@@ -1023,19 +1023,31 @@ wires never resize, remove or reconnect them. Spare names follow the pattern
 ``spare_UNIT_GROUP_KIND_N`` (``spare_eq_7_nand2_1``), with GROUP counted
 from 0 within its unit and N from 0 within its kind, and the tie cell
 ``spare_UNIT_GROUP_tie`` on the net ``spare_UNIT_GROUP_low``. The hand-off
-generates a table of every spare cell with its master, location and
-orientation from the final layout.
+generates a table of every spare cell with its master, location,
+orientation and use from the final layout, and of every group with the
+slack near it.
 
 A metal fix changes only V1 and the layers above it. It uses only the spare
 cells and the pins of existing cells, and runs no placement, clock-tree,
 repair, tie or filler command, so its timing is closed by the choice of
 spare and by the layers of its wires. It clears dont_touch on the tie net
 and on each spare that it uses before it reconnects them, puts it back
-afterwards, and marks the used spares in the table. A spare 16 um from the
-point of a fix adds about 70 ps at SS to the path, so a fix needs that much
-slack on the paths it touches. Its equivalence proof gets a map from each
-spare flip-flop that it uses to the changed RTL register, with the inversion
-of QN.
+afterwards, and the table of the new layout marks the spares that it used.
+A spare 16 um from the point of a fix adds about 70 ps at SS to the path, so
+a fix needs that much slack on the paths it touches. Its equivalence proof
+gets a map from each spare flip-flop that it uses to the changed RTL
+register, with the inversion of QN.
+
+The slack near a group is the worst setup slack of the functional mode at
+SS, and the worst hold slack at FF, over the register endpoints whose pins
+lie within 16 um of the group's centre in Manhattan distance. The endpoints
+are the D and SI pins of the flip-flops and the inputs of the macros, and
+the centre is the mean of the centres of the group's cells. The radius is
+the spare distance of the 70 ps above, and the timing uses sign-off's extracted
+parasitics of the same layout. Where a group's setup figure is below 70 ps,
+a fix that uses it must be timed on the paths that it touches before it is
+released. A spare counts as used when its output drives a load or when one
+of its inputs is on no tie net, and the table's header gives the count.
 
 The equivalence proof of the released netlist reads it with the spares,
 whose outputs have no load and so no effect on any compared point. The
@@ -1046,7 +1058,8 @@ flip-flops as unclocked and no constraint names a spare. Each tie net has
 The figures of the layout of run 014 are listed below. The spares' share
 of the cells counts every spare cell against the 48,472 cells of synthesis,
 and the distance is the Manhattan distance from each other placed cell to
-the centre of the nearest group.
+the centre of the nearest group. The slack near a group is that of the
+spare-cell table, made from the sign-off parasitics of run 014.
 
 =================================== =========================================
 Figure                              Run 014
@@ -1057,4 +1070,7 @@ Area                                82.2 um2, 0.34% of the core
 Flavour                             608 LVT and 32 RVT (``u_ring``)
 Distance to the nearest group       half of the cells within 10.3 um, 90%
                                     within 19.0 um, 99% within 42.5 um
+Setup slack near a group, SS        15.6 to 115.0 ps, 38 groups below 70 ps
+Hold slack near a group, FF         11.0 to 17.9 ps
+Used spares                         none
 =================================== =========================================
