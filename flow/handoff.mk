@@ -135,9 +135,19 @@ $(HANDOFF_WORK)/rfe_func_views.sdc: $(HANDOFF_ROOT)/constraints/rfe_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "$@: a driving cell is left"; rm $@; exit 1; fi
 
-$(HANDOFF_DIR)/rfe_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/rfe.spef $(HANDOFF_WORK)/rfe_func_views.sdc \
+# The timing views are written on sign-off's parasitics, which the clock check
+# extracts from the same DEF, and not on rfe.spef. The layout tool's own
+# extraction gives the clk_core trunk, wide on M6 and M7, 1.7 times the
+# capacitance, and put the SS views' clk_core insertion on run 014 12.6 ps
+# above the mean register arrival on sign-off's parasitics.
+ifndef CLOCK_ARRIVALS
+include $(HANDOFF_ROOT)/scripts/clock.mk
+endif
+HANDOFF_LIBERTY_SPEF ?= $(CLOCK_DIR)/rfe.spef
+
+$(HANDOFF_DIR)/rfe_%.lib: $(HANDOFF_ODB) $(HANDOFF_LIBERTY_SPEF) $(HANDOFF_WORK)/rfe_func_views.sdc \
                           $(HANDOFF_ROOT)/flow/write_liberty.tcl $(HANDOFF_MK)
-	$(call handoff_session,liberty_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/rfe.spef \
+	$(call handoff_session,liberty_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_LIBERTY_SPEF) \
 	    HANDOFF_SDC=$(HANDOFF_WORK)/rfe_func_views.sdc HANDOFF_FIGURES=$(HANDOFF_WORK)/liberty_$*.figures \
 	    HANDOFF_OUT=$@.tmp $(LAYOUT_CMD) $(HANDOFF_ROOT)/flow/write_liberty.tcl)
 	$(call handoff_banner,$@,c,timing model of the routed block at $*,flow/write_liberty.tcl)
