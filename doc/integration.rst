@@ -24,7 +24,7 @@ File               Corner Mode  Committed Made from
                                           straps, and every layer in use blocked
                                           over the outline
 ``rfe_SS.lib``     SS     func  yes       timing model of the routed layout with
-                                          the extracted parasitics and propagated
+                                          sign-off's parasitics and propagated
                                           clocks, in a session that holds the SS
                                           libraries only
 ``rfe_FF.lib``     FF     func  yes       the same in a session of its own at FF
@@ -88,31 +88,67 @@ Apart from the banner the written files carry no comments. The reasons for
 the exceptions stand in the project's own constraint files, and the one that
 the shift view adds is given below.
 
-The figures below were read back from the committed views, at no output load
-and with a sharp clock edge. An input's setup counts from the clock edge at
-the pin, and a negative setup lets the data arrive after that edge.
+The figures below were read back at no output load and with a sharp clock
+edge, on the layout of run 014. The ``rfe.spef`` columns come from the views
+of run 014, which were written on ``rfe.spef``, and the sign-off columns from
+views written from the same layout on sign-off's parasitics, as ``make
+handoff`` now writes them. An input's setup counts from the clock edge at the
+pin, and a negative setup lets the data arrive after that edge.
 
-===================================== ========== ==========
-Figure                                SS         FF
-===================================== ========== ==========
-Insertion delay, ``clk_core``         214.8 ps   131.3 ps
-Insertion delay, ``clk_ring``         64.5 ps    41.1 ps
-``clk_core`` to ``afe_gain_a[0]``     345.0 ps   205.4 ps
-``clk_core`` to ``det_data[0]``       334.2 ps   194.7 ps
-``clk_ring`` to ``ring_out_data[0]``  198.9 ps   103.0 ps
-Setup of ``afe_adc_b[8]``             -49.5 ps   -51.1 ps
-Hold of ``afe_adc_b[8]``              125.5 ps   98.7 ps
-===================================== ========== ==========
+===================================== =============== =============== =========== ===========
+Figure                                ``rfe.spef`` SS ``rfe.spef`` FF Sign-off SS Sign-off FF
+===================================== =============== =============== =========== ===========
+Insertion delay, ``clk_core``         214.8 ps        131.3 ps        202.2 ps    128.8 ps
+Insertion delay, ``clk_ring``         64.5 ps         41.1 ps         63.6 ps     40.6 ps
+``clk_core`` to ``afe_gain_a[0]``     345.0 ps        205.4 ps        329.2 ps    200.1 ps
+``clk_core`` to ``det_data[0]``       334.2 ps        194.7 ps        322.6 ps    193.2 ps
+``clk_ring`` to ``ring_out_data[0]``  198.9 ps        103.0 ps        196.6 ps    102.1 ps
+Setup of ``afe_adc_b[8]``             -49.5 ps        -51.1 ps        -31.0 ps    -44.4 ps
+Hold of ``afe_adc_b[8]``              125.5 ps        98.7 ps         105.8 ps    91.8 ps
+===================================== =============== =============== =========== ===========
 
 The views leave out the BUFx2 that the sign-off constraints place at each
 clock port as the SoC's clock driver, which section 2 counts. On the layout
 of run 009 the views' insertion delays were therefore 12 ps (``clk_core``)
 and 22 ps (``clk_ring``) below those of section 2 at SS. On the layout of
-run 014, ``clk_ring`` is 13 ps below and ``clk_core`` 6.4 ps above the
-208.4 ps of section 2 at SS, and within 1 ps at FF. The view's insertion is
-the timing model's own figure, which was not traced to the register
-arrivals for this layout, so the SoC should balance its neighbouring
-registers to section 2 and take the views' arcs as they stand.
+run 014 the views written on ``rfe.spef`` put ``clk_core`` 6.4 ps above the
+208.4 ps mean of section 2 at SS instead. The cause is the extraction.
+``rfe.spef`` is the layout tool's own extraction, and it gives the 42 nets of
+the ``clk_core`` trunk, which are routed under the ``clock_trunk`` rule
+(0.16 um wide on M6 and M7), 1.71 times the capacitance and 0.62 times the
+resistance that sign-off's extraction gives them. Every other net gets about
+10% more capacitance. The steps below were measured on the layout of run 014
+in the session that writes the views, with the same registers as section 2,
+and they lead from the views' figure to the mean of the clock check.
+
+============================== ============= ============= ============= =============
+Step                           clk_core SS   clk_core FF   clk_ring SS   clk_ring FF
+============================== ============= ============= ============= =============
+Views on ``rfe.spef``          214.8 ps      131.3 ps      64.5 ps       41.1 ps
+Sign-off's parasitics          -12.6 ps      -2.6 ps       -0.9 ps       -0.4 ps
+Of that, the 42 trunk nets     -11.3 ps      not read      0.0 ps        not read
+BUFx2 at the clock port        +6.2 ps       +3.2 ps       +13.9 ps      +6.9 ps
+Clock check (section 2)        208.4 ps      132.0 ps      77.5 ps       47.5 ps
+============================== ============= ============= ============= =============
+
+The steps add up to the clock check's mean within 0.1 ps. The views' figure is a mean, not a maximum or
+one register's arrival, over the same 7,774 and 159 flip-flops as the clock
+check, with spare flip-flops and clock gates in neither. It also counts the
+clock pins of the 12 SRAM macros, which moves it by less than 0.01 ps. Both
+sessions apply the derates, which move the mean by 0.3 ps at most, and on the
+same parasitics and constraints the layout timer and the clock check's timer
+agree within 0.06 ps on the mean and 0.14 ps at every flip-flop. ``make
+handoff`` therefore writes the timing views on sign-off's parasitics, which
+the clock check extracts from the same layout. Their insertion delays then
+lie below section 2 by the driver's delay alone, within 0.1 ps (the sign-off
+columns above), and the SoC should balance its neighbouring registers to
+section 2.
+
+``rfe.spef`` itself and the constraint views are still made with the layout
+tool's extraction. The platform's extraction rules hold one wire width for
+each layer, and sign-off's extraction gives the trunk's 0.16 um M6 wires the
+resistance of a 0.032 um wire (11.9 ohm per um). Which of the two
+extractions is nearer the real trunk was not settled.
 
 The shift view holds ``scan_en`` at 1 on the SE pin of each of the 7,933
 chained scan flip-flops instead of on the port, and leaves the test pins of
