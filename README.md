@@ -115,8 +115,13 @@ Still open:
 - the top trial leaves the supplies unjoined, and the drop at bump offsets
   rounded to the track grid was not analysed (integration notes, sections
   6 and 8);
-- the views' insertion delay of `clk_core` at SS lies 6.4 ps above the
-  register mean of section 2 of the integration notes, which was not traced;
+- the committed Liberty views are still those of run 014, written on
+  `rfe.spef`, the layout tool's own extraction, which puts the SS insertion of
+  `clk_core` 12.6 ps later than sign-off's parasitics do. `make handoff` now
+  writes the views on sign-off's parasitics, while `rfe.spef` and the
+  constraint views still come from the layout tool's extraction, and which
+  extraction is nearer the real clock trunk was not settled (integration
+  notes, section 1);
 - no scan patterns or fault coverage were made.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
