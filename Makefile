@@ -22,6 +22,11 @@ FLOW_WORK    := $(CURDIR)/$(BUILD)/flow
 RESULTS      := $(FLOW_WORK)/results/asap7/rfe/base
 REPORTS      := $(FLOW_WORK)/reports/asap7/rfe/base
 OUT          := $(BUILD)/rfe
+
+# Release 1.1, the product that is signed off and handed over, is the last
+# ECO step on the 1.0 database (eco/eco.mk).
+RELEASE_DIR     := $(BUILD)/eco/release
+RELEASE_RESULTS := $(FLOW_WORK)/results/asap7/rfe/eco_release
 FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) EQ_TAPS=$(EQ_TAPS) \
                 RFE_NETLIST=$(CURDIR)/$(OUT)/synth.v $(LAYOUT_VARS)
@@ -162,6 +167,7 @@ early: $(OUT)/placed.def
 
 clean:
 	rm -rf $(OUT) $(FLOW_WORK) $(BUILD)/stamps $(BUILD)/cases $(BUILD)/signoff_early $(CLOCK_DIR) $(HANDOFF_DIR) \
+	    $(BUILD)/eco $(BUILD)/signoff_parasitics $(HANDOFF_SIGNOFF) \
 	    $(BUILD)/signoff_views
 
 # =============================================================================
@@ -172,9 +178,14 @@ ROUTE_JSON = $(FLOW_WORK)/logs/asap7/rfe/base/5_2_route.json
 
 ECO_LOG    = $(FLOW_WORK)/logs/asap7/rfe/base/5_4_eco.log
 
-# Router markers and negative slack fail unless signoff/pending lists them
+# Router markers and negative slack fail unless signoff/pending lists them.
+# Each ECO step stops on a router marker itself and logs its slack.
 check_route: $(OUT)/final.def
 	python3 scripts/check_route.py $(ROUTE_JSON) $(ECO_LOG) signoff/pending
+
+check_route_release: $(RELEASE_DIR)/final.def
+	python3 scripts/check_route.py $(ROUTE_JSON) $(FLOW_WORK)/logs/asap7/rfe/eco_metal/5_4_eco.log signoff/pending
+	python3 scripts/check_route.py $(ROUTE_JSON) $(FLOW_WORK)/logs/asap7/rfe/eco_release/5_4_eco.log signoff/pending
 
 # Three markers and a negative slack must fail the check.
 check_route_cases:
@@ -182,11 +193,13 @@ check_route_cases:
 	    echo "route cases: the check passed markers and negative slack"; exit 1; \
 	else echo "route cases: failed as it must"; fi
 
-signoff_ci:
-	signoff run signoff/rfe.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
+# The frozen 1.0 sources keep their bench, and release 1.1 is judged in full.
+signoff_ci: eco_sources
+	signoff run signoff/rfe.toml --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run signoff/rfe_release.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_release
 
 # SLVT share of the placed cells against the specification's 35%
-check_vt: $(OUT)/final.def
+check_vt: $(RELEASE_DIR)/final.def
 	python3 scripts/check_vt.py $<
 
 # A layout of mostly SLVT cells must fail the check.
@@ -195,24 +208,30 @@ check_vt_cases:
 	    echo "vt case: the check passed a layout over the SLVT limit"; exit 1; \
 	else echo "vt case: failed as it must"; fi
 
-ci: signoff_ci final check_floorplan check_floorplan_cases check_route check_route_cases check_vt check_vt_cases \
-    check_clock check_clock_cases check_bumps check_bumps_case scan_sim scan_sim_case xsim xsim_case early equiv equiv_case \
-    handoff handoff_cases views_rebuilt handoff_top handoff_top_cases mutant_proof
+ci: signoff_ci final eco_release check_floorplan check_floorplan_cases check_route check_route_release check_route_cases \
+    check_vt check_vt_cases check_clock check_clock_cases check_bumps check_bumps_case scan_sim scan_sim_case \
+    xsim xsim_case early equiv_release equiv_case handoff handoff_cases views_rebuilt handoff_top handoff_top_cases \
+    mutant_proof
 
-OWN_CHECKS = check_floorplan check_route check_vt check_clock check_bumps scan_sim xsim equiv handoff_cases handoff_top \
-             handoff_top_cases mutant_proof
+OWN_CHECKS = check_floorplan check_route check_route_release check_vt check_clock check_bumps scan_sim xsim \
+             equiv_release handoff_cases handoff_top handoff_top_cases mutant_proof
 
-# The whole sign-off and the own checks, with the hand-off views, outside CI
-signoff: final handoff
+# The whole sign-off of 1.0, of each ECO step and of release 1.1, then the own
+# checks on release 1.1, outside CI
+signoff: final
 	signoff run signoff/rfe.toml --out $(BUILD)/signoff_full
+	$(MAKE) --no-print-directory eco_metal
+	signoff run signoff/rfe_metal.toml --out $(BUILD)/signoff_metal
+	$(MAKE) --no-print-directory eco_release handoff
+	signoff run signoff/rfe_release.toml --out $(BUILD)/signoff_release
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
-# The same with the release bars, under which nothing may be open
-release: final handoff
-	signoff run signoff/rfe.toml --release --out $(BUILD)/signoff_release
+# Release 1.1 with the release bars, under which nothing may be open
+release: eco_release handoff
+	signoff run signoff/rfe_release.toml --release --out $(BUILD)/signoff_release_bars
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
-.PHONY: check_route check_route_cases check_vt check_vt_cases signoff_ci ci signoff release
+.PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci signoff release
 
 # Pictures of the final layout for the README and runs/
 include flow/pictures.mk
@@ -228,11 +247,11 @@ SCAN_THREADS := 4
 VERILATOR    ?= verilator
 
 # scan_run NETLIST FOLDER: builds and runs the shift testbench on a netlist
-# against the chain table of the final netlist. The kit's models exist for
+# against the chain table of the release netlist. The kit's models exist for
 # the RVT cells only, so the LVT and SLVT ones are renamed copies.
 define scan_run
 	@mkdir -p $(2)/cells
-	python3 tests/scan/scan_chains.py $(OUT)/final.v $(2)/scan_chains.svh > $(2)/scan_chains.log \
+	python3 tests/scan/scan_chains.py $(RELEASE_DIR)/final.v $(2)/scan_chains.svh > $(2)/scan_chains.log \
 	    || { cat $(2)/scan_chains.log; exit 1; }
 	for vt in L R SL; do for file in $(SCAN_CELLS); do \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file > $(2)/cells/$$vt.$$(basename $$file); done; done
@@ -244,14 +263,14 @@ define scan_run
 	    || { grep -E '^chain|scan shift|Error|error' $(2)/sim.log | tail -40; exit 1; }
 endef
 
-scan_sim: $(OUT)/final.v
-	$(call scan_run,$<,$(SCAN_DIR)/final)
-	@grep -E '^chain|^scan shift' $(SCAN_DIR)/final/sim.log
+scan_sim: $(RELEASE_DIR)/final.def
+	$(call scan_run,$(RELEASE_DIR)/final.v,$(SCAN_DIR)/release)
+	@grep -E '^chain|^scan shift' $(SCAN_DIR)/release/sim.log
 
 # The final netlist with the scan inputs of two flip-flops swapped must fail.
-scan_sim_case: $(OUT)/final.v
+scan_sim_case: $(RELEASE_DIR)/final.def
 	@mkdir -p $(SCAN_DIR)/case
-	python3 tests/cases/scan_swap.py $< $(SCAN_DIR)/case/scan_swap.v
+	python3 tests/cases/scan_swap.py $(RELEASE_DIR)/final.v $(SCAN_DIR)/case/scan_swap.v
 	@if $(MAKE) --no-print-directory scan_run_case > $(SCAN_DIR)/case/run.log 2>&1; then \
 	    echo "scan_swap: the shift test passed a netlist with swapped scan inputs"; exit 1; \
 	elif ! grep -q 'chains failed' $(SCAN_DIR)/case/sim.log; then \
@@ -281,9 +300,9 @@ define xsim_run
 	    || { grep -E 'reset|unknown|rror' sim.log | tail -20; exit 1; }
 endef
 
-xsim:
-	$(call xsim_run,$(RTL),$(XSIM_DIR)/rtl)
-	@grep -E '^reset' $(XSIM_DIR)/rtl/sim.log
+xsim: $(RELEASE_DIR)/src/design.json
+	$(call xsim_run,$(sort $(wildcard $(RELEASE_DIR)/src/rtl/*.sv)),$(XSIM_DIR)/release)
+	@grep -E '^reset' $(XSIM_DIR)/release/sim.log
 
 # The RTL with det_valid left out of the core reset must fail.
 XSIM_CASE_RTL = $(patsubst rtl/rfe_eq_decision.sv,$(XSIM_DIR)/case/rfe_eq_decision.sv,$(RTL))
@@ -307,11 +326,12 @@ xsim_run_case:
 # =============================================================================
 
 # The views are made from the final stage's database, netlist and layout.
-CLOCK_DEF       := $(OUT)/final.def
-HANDOFF_ODB     := $(RESULTS)/6_final.odb
-HANDOFF_DEF     := $(OUT)/final.def
-HANDOFF_NETLIST := $(OUT)/final.v
-HANDOFF_GDS     := $(OUT)/final.gds
+CLOCK_DEF       := $(RELEASE_DIR)/final.def
+HANDOFF_ODB     := $(RELEASE_RESULTS)/6_final.odb
+HANDOFF_DEF     := $(RELEASE_DIR)/final.def
+HANDOFF_NETLIST := $(RELEASE_DIR)/final.v
+HANDOFF_GDS     := $(RELEASE_DIR)/final.gds
+HANDOFF_SIGNOFF := $(BUILD)/signoff_parasitics_release
 include scripts/clock.mk
 include scripts/power_sources.mk
 include flow/handoff.mk
@@ -319,10 +339,18 @@ include scripts/mutant_proof.mk
 include scripts/margins.mk
 include eco/eco.mk
 
-$(HANDOFF_ODB) $(HANDOFF_GDS): $(OUT)/final.def ;
+$(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_NETLIST): $(RELEASE_DIR)/final.def ;
+
+# Sign-off's extraction of a layout, which the ECO steps and the spare table
+# read: the 1.0 layout for the ECO, release 1.1 for the hand-off
+$(BUILD)/signoff_parasitics/parasitics/SS.spef: $(OUT)/final.def
+	signoff run signoff/rfe.toml --only parasitics --out $(BUILD)/signoff_parasitics
+
+$(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/parasitics/FF.spef &: $(RELEASE_DIR)/final.def
+	signoff run signoff/rfe_release.toml --only parasitics --out $(HANDOFF_SIGNOFF)
 
 # Committed views in views/ against the ones just built
 views_rebuilt: handoff
-	signoff run signoff/rfe.toml --only rebuilt --out $(BUILD)/signoff_views
+	signoff run signoff/rfe_release.toml --only rebuilt --out $(BUILD)/signoff_views
 
 .PHONY: views_rebuilt

@@ -61,15 +61,16 @@ eco_synth: $(ECO_DIR)/metal/synth.v $(ECO_DIR)/release/synth.v
 # =============================================================================
 
 # Each step runs in a flow variant of its own, from a copy of its start
-# database, and reads the parasitics that sign-off extracted from that
-# database. The flow's final stage then writes the database, DEF and GDS.
+# database. Both read the parasitics that sign-off extracted from the 1.0
+# database, for the slack before the edit, and extract their own after it.
+# The flow's final stage then writes the database, DEF and GDS.
 ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rfe/$(1)
 ECO_FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/rfe/$(1)
 ECO_FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/rfe/$(1)
 
 ECO_METAL_START ?= $(RESULTS)/6_final.odb
-ECO_METAL_SPEF  ?= $(BUILD)/signoff_full/parasitics/SS.spef
-ECO_RELEASE_SPEF ?= $(BUILD)/signoff_metal/parasitics/SS.spef
+ECO_METAL_SPEF   ?= $(BUILD)/signoff_parasitics/parasitics/SS.spef
+ECO_RELEASE_SPEF ?= $(ECO_METAL_SPEF)
 
 ECO_COMMON := $(FLOW_COMMON) flow/eco_common.tcl
 
@@ -79,7 +80,6 @@ define eco_step
 $(eval $(call stamp,eco_$(1),$(3) $(4) $(5) $(ECO_COMMON) $(CONSTRAINTS)))
 
 $(ECO_DIR)/$(1)/final.def: $(BUILD)/stamps/eco_$(1) $(if $(filter release,$(1)),$(ECO_DIR)/metal/final.def,$(OUT)/final.def)
-	@test -f $(4) || { echo "eco $(1): no sign-off parasitics $(4); run sign-off on the start database first"; exit 1; }
 	rm -rf $(call ECO_FLOW_RESULTS,$(2)) $(call ECO_FLOW_LOGS,$(2)) $(call ECO_FLOW_REPORTS,$(2))
 	mkdir -p $(call ECO_FLOW_RESULTS,$(2)) $(ECO_DIR)/$(1)
 	cp $(3) $(call ECO_FLOW_RESULTS,$(2))/6_start.odb

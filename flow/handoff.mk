@@ -103,9 +103,6 @@ HANDOFF_SPARE_SESSION  = PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DEF=$(HANDOFF_DEF) \
                          $(HANDOFF_ROOT)/scripts/spare_slack.tcl
 HANDOFF_SPARE_SLACK    = $(HANDOFF_ROOT)/constraints/rfe_func.sdc $(HANDOFF_ROOT)/scripts/spare_slack.tcl
 
-$(HANDOFF_SPEF_SS) $(HANDOFF_SPEF_FF):
-	@echo "$@: no sign-off parasitics, so the spare table has no slack (run the sign-off timing first)"; exit 1
-
 $(HANDOFF_WORK)/spare_setup.tsv: $(HANDOFF_DEF) $(HANDOFF_SPEF_SS) $(HANDOFF_SPARE_SLACK)
 	$(call handoff_session,spare_setup,SPARE_CORNER=SS SPARE_SPEF=$(HANDOFF_SPEF_SS) SPARE_OUT=$@ $(HANDOFF_SPARE_SESSION))
 

@@ -102,24 +102,8 @@ reason = "read data is held stable while the acknowledge is high and captured af
 # Committed hand-off views
 # ----------------------------------------------------------------------------
 
-# make views copies these from build/handoff, so each must equal the one that
-# make handoff builds from the sources. The tables cover the scan chains and,
-# once it is built, the spare cells.
-[[rebuilt]]
-committed = "views/rfe.lef"
-built     = "build/handoff/rfe.lef"
-
-[[rebuilt]]
-committed = "views/rfe_*.lib"
-built     = "build/handoff/rfe_*.lib"
-
-[[rebuilt]]
-committed = "views/rfe_*.sdc"
-built     = "build/handoff/rfe_*.sdc"
-
-[[rebuilt]]
-committed = "views/*.txt"
-built     = "build/handoff/*.txt"
+# The committed views are those of release 1.1, so signoff/rfe_release.toml
+# holds their [[rebuilt]] entries.
 
 # ----------------------------------------------------------------------------
 # Power and static drop
