@@ -8,7 +8,7 @@
 .PHONY: equiv_metal equiv_release
 
 # equiv_eco STEP: reference from the step's patched RTL, netlist with the
-# clock-gate copies merged, and the check
+# spares renamed and the clock-gate copies merged, and the check
 define equiv_eco
 $(ECO_DIR)/$(1)/equiv/ref/rfe.v: $(ECO_DIR)/$(1)/src/design.json tools/equiv_eco.mk
 	@mkdir -p $$(@D)
@@ -16,9 +16,12 @@ $(ECO_DIR)/$(1)/equiv/ref/rfe.v: $(ECO_DIR)/$(1)/src/design.json tools/equiv_eco
 	    --remove-port scan_out --findings $$@.findings --threads $(EQUIV_THREADS) -o $$@ \
 	    $$(sort $$(wildcard $(ECO_DIR)/$(1)/src/rtl/*.sv)) > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
-$(ECO_DIR)/$(1)/equiv/final_merged.v: $(ECO_DIR)/$(1)/final.def tools/equiv_gate_copies.py
+# Used spare flip-flops take the names of their registers from the step's
+# register map (the datasheet's section 9.6)
+$(ECO_DIR)/$(1)/equiv/final_merged.v: $(ECO_DIR)/$(1)/final.def tools/equiv_gate_copies.py tools/equiv_rename.py
 	@mkdir -p $$(@D)
-	python3 tools/equiv_gate_copies.py $(ECO_DIR)/$(1)/final.v $$@
+	python3 tools/equiv_rename.py $(ECO_DIR)/$(1)/final.v $(ECO_DIR)/$(1)/registers.txt $$(@D)/final_renamed.v
+	python3 tools/equiv_gate_copies.py $$(@D)/final_renamed.v $$@
 
 equiv_$(1): $(ECO_DIR)/$(1)/equiv/final_merged.v $(ECO_DIR)/$(1)/equiv/ref/rfe.v
 	EQUIV_REF=$(ECO_DIR)/$(1)/equiv/ref/rfe.v EQUIV_STAGES=$(OUT)/synth_stages EQUIV_LIBS="$(strip $(EQUIV_LIBS))" \
