@@ -88,6 +88,8 @@ $(ECO_DIR)/$(1)/final.def: $(BUILD)/stamps/eco_$(1) $(if $(filter release,$(1)),
 	$(FLOW_MAKE) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/$(5) RUN_LOG_NAME_STEM=5_4_eco \
 	    RFE_ECO_SPEF=$(abspath $(4)) > /dev/null
 	@grep -E '^eco' $(call ECO_FLOW_LOGS,$(2))/5_4_eco.log
+	cat $(if $(filter release,$(1)),$(ECO_DIR)/metal/registers.txt) $(call ECO_FLOW_RESULTS,$(2))/eco_registers.txt \
+	    > $(ECO_DIR)/$(1)/registers.txt
 	$(FLOW_MAKE) FLOW_VARIANT=$(2) do-final do-gds
 	ODB_FILE=$(call ECO_FLOW_RESULTS,$(2))/6_final.odb DEF_FILE=$(CURDIR)/$$@.tmp \
 	    $(LAYOUT_CMD) flow/write_def.tcl > $(ECO_DIR)/$(1)/final.def.log 2>&1

@@ -52,7 +52,7 @@
    // Header decode
 --- a/rtl/rfe_core_reset_sync.sv
 +++ b/rtl/rfe_core_reset_sync.sv
-@@ -0,0 +1,27 @@
+@@ -0,0 +1,30 @@
 +// =============================================================================
 +// rfe_core_reset_sync.sv : core reset synchronizer that waits for a flag
 +// =============================================================================
@@ -64,20 +64,47 @@
 +  output logic rst
 +);
 +
-+  logic first_stage;
 +  logic flag_stage;
 +  logic released;
 +
-+  // Both inputs are asynchronous and sampled like data. The second stage
-+  // takes the reset only once the flag has been seen too, and leaves it on
-+  // the pin alone.
++  // The flag is asynchronous too and is sampled once, and its sample
++  // joins the pin's synchronizer at the second stage
 +  always_ff @(posedge clk) begin
-+    first_stage <= rst_n;
 +    flag_stage <= flag;
-+    released <= first_stage | ~flag_stage;
 +  end
 +
++  rfe_reset_join u_sync (
++    .clk   (clk),
++    .rst_n (rst_n),
++    .allow (flag_stage),
++    .q     (released)
++  );
++
 +  assign rst = ~released;
++
++endmodule
+--- a/rtl/rfe_reset_join.sv
++++ b/rtl/rfe_reset_join.sv
+@@ -0,0 +1,21 @@
++// =============================================================================
++// rfe_reset_join.sv : reset synchronizer entering reset on a second condition
++// =============================================================================
++
++module rfe_reset_join (
++  input  logic clk,
++  input  logic rst_n,
++  input  logic allow,
++  output logic q
++);
++
++  logic first_stage;
++
++  // The pin is sampled like data. The second stage enters reset only while
++  // allow is high, and leaves it on the pin alone.
++  always_ff @(posedge clk) begin
++    first_stage <= rst_n;
++    q <= first_stage | ~allow;
++  end
 +
 +endmodule
 --- a/design.json
@@ -90,3 +117,11 @@
      "rtl/rfe_eq.sv",
      "rtl/rfe_eq_accumulator.sv",
      "rtl/rfe_eq_booth_encoder.sv",
+@@ -22,6 +23,7 @@
+     "rtl/rfe_interp.sv",
+     "rtl/rfe_interp_reader.sv",
+     "rtl/rfe_interp_table.sv",
++    "rtl/rfe_reset_join.sv",
+     "rtl/rfe_reset_sync.sv",
+     "rtl/rfe_ring.sv",
+     "rtl/rfe_servo.sv",

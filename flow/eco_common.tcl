@@ -313,3 +313,22 @@ proc eco_nearest_link {block clock_net x y} {
     }
     return $best
 }
+
+# =============================================================================
+# Register map
+# =============================================================================
+
+# A used spare flip-flop keeps its name in the layout. The map names the
+# register of the patched RTL that it stands for, for the equivalence proof.
+proc eco_begin_map {} {
+    set map [open $::env(RESULTS_DIR)/eco_registers.txt w]
+    puts $map "# spare flip-flop, register of the patched RTL"
+    close $map
+}
+
+proc eco_map_register {spare register} {
+    set map [open $::env(RESULTS_DIR)/eco_registers.txt a]
+    puts $map "[$spare getName] $register"
+    close $map
+    puts "eco: [$spare getName] stands for $register"
+}

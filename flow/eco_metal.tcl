@@ -15,6 +15,7 @@ source $flow_dir/eco_common.tcl
 # pins, and runs no placement, tree, repair, tie or filler command.
 eco_read_signoff_parasitics
 eco_report_slack before
+eco_begin_map
 set placed_before [eco_placement $block]
 
 # =============================================================================

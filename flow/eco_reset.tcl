@@ -56,6 +56,8 @@ foreach kind $kinds {
     lappend used $spare($kind)
 }
 eco_release $tie_net $used
+eco_begin_map
+eco_map_register $spare(flop_0) {u_core_reset.flag_stage$_DFF_P_}
 
 # The flip-flop joins the scan chain at the nearest link, preferably one
 # of two scan flip-flops on its own clock leaf, so that shift keeps its hold.
