@@ -82,10 +82,12 @@ at most 15.6 ns after the fall (three periods and the 600 ps that the
 constraints allow on the pin's path, one period of which covers a first
 sample that resolves high). The core reset becomes active at the second or
 third ``clk_core`` edge after that and acts at the next one, at most about
-19 ns after the fall. A ``clk_ring`` edge at which the node could still take
-a request comes before the flag is set and therefore at least two
-``clk_core`` edges before the core reset acts, so the node never takes a
-request at an edge at which the core reset is active. The core reset needs
+19 ns after the fall. The ring side acts on the flag from the edge after
+the one that sets it, so the last edge at which the node can still take a
+request is the one that sets the flag. That edge comes before the flag is
+sampled in ``clk_core`` and therefore at least two ``clk_core`` edges before
+the core reset acts, so the node never takes a request at an edge at which
+the core reset is active. The core reset needs
 ``clk_ring`` running, which the SoC's register ring provides.
 
 Core timing after reset is counted from edge E3. Let E1 be the first
@@ -107,13 +109,13 @@ each reset is five ``clk_ring`` periods in ``func`` (25 ns) and ten in
 
 - ``rst_core_n`` must set the ring side's flag and bring it back into the
   core (at most 19 ns in ``func`` and 71 ns in ``shift``, as above), clear
-  the core pipeline (one reset edge) and the handshake. The ring side lowers
-  its request at the edge that sets the flag, and the core's request
-  synchronizer sees it low two or three ``clk_core`` edges later, together
-  with the flag, so before the core leaves reset. Five ``clk_ring`` periods
-  leave about 6 ns to spare in ``func``, and ten leave about 29 ns in
-  ``shift``. A shorter pulse can end before the core reset acts and then
-  leaves the core running.
+  the core pipeline (one reset edge) and the handshake. The ring side
+  lowers its request at the edge after the one that sets the flag, at most
+  20.6 ns after the fall, and the core's request synchronizer sees it low
+  two or three ``clk_core`` edges later, before the core leaves reset. Five
+  ``clk_ring`` periods leave about 3 ns to spare in ``func``, and ten leave
+  about 30 ns in ``shift``. A shorter pulse can end before the core reset
+  acts and then leaves the core running.
 - ``rst_ring_n`` must reach the ring's internal reset (two synchronizer
   stages and one reset edge) and leave the ring side waiting for the core's
   acknowledge to fall (section 8.3). Five periods cover the three that are

@@ -15,3 +15,19 @@ rfe,setup_slack_ns,0.015616
 rfe,synth_cells,48472
 rfe,timed_endpoints,34042
 rfe,wire_length_um,465234
+rfe-metal,bench_context_load_latency_cycles,6
+rfe-metal,bench_det_samples_per_cycle,1.9612
+rfe-metal,bench_timing_loop_latency_cycles,13
+rfe-metal,cell_area_um2,8234.92
+rfe-metal,core_area_um2,24247
+rfe-metal,die_area_um2,24943
+rfe-metal,excepted_endpoints,464
+rfe-metal,exceptions,14
+rfe-metal,hold_slack_ns,0.010987
+rfe-metal,max_delays_ns,0.6
+rfe-metal,period_ns,0.6667
+rfe-metal,power_mw,109.646
+rfe-metal,setup_slack_ns,0.015616
+rfe-metal,synth_cells,48936
+rfe-metal,timed_endpoints,34042
+rfe-metal,wire_length_um,465371

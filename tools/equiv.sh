@@ -46,6 +46,8 @@ coarse_cells: true
 clock: ['clk_core', 'clk_ring']
 control_rule: off
 constants: {scan_en: 0}
+${EQUIV_RESET:+reset: $EQUIV_RESET}
+${EQUIV_RESET_CYCLES:+reset_cycles: $EQUIV_RESET_CYCLES}
 hints: ['inputs/stages']
 threads: $EQUIV_THREADS
 budget_wall_s: $EQUIV_WALL_S

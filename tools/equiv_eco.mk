@@ -2,10 +2,15 @@
 # equiv_eco.mk : eqcheck of each ECO step's netlist against its patched RTL
 # =============================================================================
 
-# The step's netlist is the 1.0 netlist with the edits, so the hints of the
-# 1.0 synthesis name its registers and cones.
+# The hints come from the synthesis of the step's own patched RTL. With the
+# hints of the 1.0 synthesis no relation was found within the budget.
 
 .PHONY: equiv_metal equiv_release
+
+# In release 1.1 the core reset waits for the ring side's flag, so eqcheck
+# no longer finds it unaided: both resets are named and held for long enough
+# to pass two clk_ring and three clk_core flip-flops.
+EQUIV_ECO_RESET = EQUIV_RESET="{rst_core_n: 0, rst_ring_n: 0}" EQUIV_RESET_CYCLES=8
 
 # equiv_eco STEP: reference from the step's patched RTL, netlist with the
 # spares renamed and the clock-gate copies merged, and the check
@@ -24,8 +29,8 @@ $(ECO_DIR)/$(1)/equiv/final_merged.v: $(ECO_DIR)/$(1)/final.def tools/equiv_gate
 	python3 tools/equiv_gate_copies.py $$(@D)/final_renamed.v $$@
 
 equiv_$(1): $(ECO_DIR)/$(1)/equiv/final_merged.v $(ECO_DIR)/$(1)/equiv/ref/rfe.v
-	EQUIV_REF=$(ECO_DIR)/$(1)/equiv/ref/rfe.v EQUIV_STAGES=$(OUT)/synth_stages EQUIV_LIBS="$(strip $(EQUIV_LIBS))" \
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	EQUIV_REF=$(ECO_DIR)/$(1)/equiv/ref/rfe.v EQUIV_STAGES=$(ECO_DIR)/$(1)/synth_stages EQUIV_LIBS="$(strip $(EQUIV_LIBS))" \
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_ECO_RESET) \
 	    tools/equiv.sh $(ECO_DIR)/$(1)/equiv/final_merged.v $(ECO_DIR)/$(1)/equiv/final
 endef
 
