@@ -48,6 +48,7 @@ control_rule: off
 constants: {scan_en: 0}
 ${EQUIV_RESET:+reset: $EQUIV_RESET}
 ${EQUIV_RESET_CYCLES:+reset_cycles: $EQUIV_RESET_CYCLES}
+${EQUIV_UNSET:+unset_registers: $EQUIV_UNSET}
 hints: ['inputs/stages']
 threads: $EQUIV_THREADS
 budget_wall_s: $EQUIV_WALL_S

@@ -8,9 +8,12 @@
 .PHONY: equiv_metal equiv_release
 
 # In release 1.1 the core reset waits for the ring side's flag, so eqcheck
-# no longer finds it unaided: both resets are named and held for long enough
-# to pass two clk_ring and three clk_core flip-flops.
-EQUIV_ECO_RESET = EQUIV_RESET="{rst_core_n: 0, rst_ring_n: 0}" EQUIV_RESET_CYCLES=8
+# no longer finds it unaided (no relation within 500 s). Both resets are
+# named and held for 16 ticks, which pass two clk_ring and three clk_core
+# flip-flops, and registers that no reset sets are chosen after it. The
+# proof then covers the states that follow a reset.
+EQUIV_ECO_RESET = EQUIV_RESET="{rst_core_n: 0, rst_ring_n: 0}" EQUIV_RESET_CYCLES=16 \
+                  EQUIV_UNSET=chosen_after_reset
 
 # equiv_eco STEP: reference from the step's patched RTL, netlist with the
 # spares renamed and the clock-gate copies merged, and the check
@@ -36,3 +39,16 @@ endef
 
 $(eval $(call equiv_eco,metal))
 $(eval $(call equiv_eco,release))
+
+# The release netlist with one inverter made a buffer must fail under the
+# same settings, as not equivalent.
+equiv_release_case: $(ECO_DIR)/release/equiv/final_merged.v $(ECO_DIR)/release/equiv/ref/rfe.v
+	@mkdir -p $(ECO_DIR)/release/equiv/case
+	python3 tests/cases/inverted_gate.py $(ECO_DIR)/release/equiv/final_merged.v $(ECO_DIR)/release/equiv/case/inverted_gate.v
+	@status=0; EQUIV_REF=$(ECO_DIR)/release/equiv/ref/rfe.v EQUIV_STAGES=$(ECO_DIR)/release/synth_stages \
+	    EQUIV_LIBS="$(strip $(EQUIV_LIBS))" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_ECO_RESET) \
+	    tools/equiv.sh $(ECO_DIR)/release/equiv/case/inverted_gate.v $(ECO_DIR)/release/equiv/case/check || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "inverted_gate: not equivalent, as it must be"; \
+	else echo "inverted_gate: eqcheck exit $$status where 1 (not equivalent) was due"; exit 1; fi
+
+.PHONY: equiv_release_case
