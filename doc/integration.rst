@@ -153,8 +153,8 @@ extractions is nearer the real trunk was not settled.
 The shift view holds ``scan_en`` at 1 on the SE pin of each of the 7,933
 chained scan flip-flops instead of on the port, and leaves the test pins of
 the 162 clock gates (149 and the 13 copies of the clock tree) free, with a
-false path to them. Spare flip-flops (``spare*``)
-keep their tied enable. The ASAP7 clock gate has a
+false path to them. Unused spare flip-flops keep their enable tied to their
+group's tie cell, and a used one is held like any chained flip-flop. The ASAP7 clock gate has a
 falling-edge arc under the condition ``ENA + !ENA*SE`` beside a plain arc for
 both edges. Once its test pin is held at 1, the open timer takes that
 condition as true and disables the plain arc, so no rising edge passes the

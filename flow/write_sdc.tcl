@@ -32,13 +32,15 @@ set_propagated_clock [all_clocks]
 # fall alone and disables the plain arc), so it would leave every register
 # behind a gate unclocked. The gates' test pins are left free, so the clock
 # passes them as it does in the layout timer, and their check against scan_en
-# is taken off because scan_en stays at 1 for the whole of shift. Spare
-# flip-flops (spare*) keep their tied scan enable.
+# is taken off because scan_en stays at 1 for the whole of shift. Unused
+# spare flip-flops keep their scan enable tied to their group's tie cell,
+# and a used one is chained like any other.
 if {$::env(HANDOFF_MODE) eq "shift"} {
     set scan_pins {}
     foreach cell [get_cells -filter "ref_name =~ SDFH*"] {
-        if {![string match spare* [get_full_name $cell]]} {
-            lappend scan_pins [get_pins -of_objects $cell -filter "name == SE"]
+        set pin [get_pins -of_objects $cell -filter "name == SE"]
+        if {![string match spare*_low [get_full_name [get_nets -of_objects $pin]]]} {
+            lappend scan_pins $pin
         }
     }
     set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == SE"]
