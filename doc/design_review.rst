@@ -601,13 +601,16 @@ say so. Each case, its fix and what covers it are listed below.
      - serious
      - A metal fix changes V1 and above only, uses spares and existing
        pins, and runs no placement, tree, repair, tie or filler command.
-     - open: no metal-only fix has been made
+     - both fixes of release 1.1 (runs 016, 017): sign-off frozen with
+       ``base_layers``
    * - SC-2
      - A used spare flip-flop on "a leaf of the tree" can miss the hold.
      - moderate
      - It takes the leaf of the gate of its own pipeline stage, and a
-       NAND2 with the core reset on D.
-     - open: rule only
+       NAND2 with the core reset on D. A synchronizer stage has no reset
+       and takes the leaf of its synchronizer.
+     - release 1.1: the flag sample on the core synchronizer's leaf, hold
+       in sign-off slack (run 017)
    * - SC-3
      - Spares serve no function, against the requirement that every cell
        serves the function.
@@ -635,13 +638,15 @@ say so. Each case, its fix and what covers it are listed below.
      - A used spare flip-flop stays off the chains.
      - moderate
      - A fix stitches it into the nearest chain of its domain.
-     - open: rule only
+     - release 1.1: the flag sample on chain 7, scan shift simulation
+       (run 017)
    * - SC-8
      - What the equivalence proof does with the spares was unstated.
      - moderate
      - Their outputs have no load. A fix's proof maps each used spare
        flip-flop to its register.
-     - ``make equiv``, sign-off equivalence
+     - ``make equiv_release`` with the ECO step's register map, sign-off
+       equivalence (run 017)
    * - SC-9
      - Unclocked spare flip-flops in timing were not foreseen.
      - moderate
@@ -668,8 +673,9 @@ say so. Each case, its fix and what covers it are listed below.
    * - SC-13
      - The slack that a fix needs was not stated.
      - minor
-     - About 70 ps at SS for a spare 16 um away.
-     - open: the table gives no slack per group
+     - About 70 ps at SS for a spare 16 um away. The spare table gives the
+       worst setup and hold slack within 16 um of each group.
+     - spare-cell table, ``make handoff_spare_cases``
    * - SC-14
      - Layout figures were tied to a commit, not a run.
      - minor

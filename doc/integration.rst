@@ -65,8 +65,12 @@ structure records, so its checksum changes with every build. Two builds of
 the same layout gave equal netlist, parasitics and DEF, and GDS files that
 differed in those 254 records alone.
 
-The committed views were built at commit ed4c39a, whose layout sign-off
-run 014 passed, and ``MANIFEST`` names that commit.
+The committed views are those of release 1.1. They were built at commit
+4777b05 from the layout of its last ECO step, whose whole sign-off is run
+017, and ``MANIFEST`` names that commit. Release 1.1 keeps every cell, the
+clock tree and the placement of run 014 (run 016), so the figures below
+that were read on the layout of run 014 hold for it unless a release 1.1
+figure is given.
 
 Each clock-to-output arc of a timing view counts from the clock pin and
 holds the insertion delay, the clock-to-Q delay and the output path. The
@@ -92,8 +96,9 @@ The figures below were read back at no output load and with a sharp clock
 edge, on the layout of run 014. The ``rfe.spef`` columns come from the views
 of run 014, which were written on ``rfe.spef``, and the sign-off columns from
 views written from the same layout on sign-off's parasitics, as ``make
-handoff`` now writes them. An input's setup counts from the clock edge at the
-pin, and a negative setup lets the data arrive after that edge.
+handoff`` now writes them. The committed views of release 1.1 give the
+sign-off columns to the 0.1 ps. An input's setup counts from the clock edge
+at the pin, and a negative setup lets the data arrive after that edge.
 
 ===================================== =============== =============== =========== ===========
 Figure                                ``rfe.spef`` SS ``rfe.spef`` FF Sign-off SS Sign-off FF
@@ -150,7 +155,7 @@ each layer, and sign-off's extraction gives the trunk's 0.16 um M6 wires the
 resistance of a 0.032 um wire (11.9 ohm per um). Which of the two
 extractions is nearer the real trunk was not settled.
 
-The shift view holds ``scan_en`` at 1 on the SE pin of each of the 7,933
+The shift view holds ``scan_en`` at 1 on the SE pin of each of the 7,934
 chained scan flip-flops instead of on the port, and leaves the test pins of
 the 162 clock gates (149 and the 13 copies of the clock tree) free, with a
 false path to them. Unused spare flip-flops keep their enable tied to their
@@ -165,7 +170,9 @@ shift. The sign-off command reads the kit's libraries with that condition
 removed, so its shift timing was not affected. The slacks read back at SS
 are listed below. The first three columns come from the views of commit
 c57f446 and, with ``scan_en`` held at the port, of commit 6c94246, both on
-the layout of run 009. The last two come from the views of run 014.
+the layout of run 009. The last two come from the views of run 014, and the
+views of release 1.1 read back 14.07 ps and 15.02 ps of ``func`` setup,
+29.23 ps and 29.19 ps of hold and 309.75 ps and 309.80 ps of shift setup.
 
 =========== ============ ============ ============ ============ ============
 Slack       Layout timer Open timer,  Open timer,  Layout timer Open timer,
@@ -237,9 +244,13 @@ FF. The skew over all flip-flops is 23.2 ps and 2.2 ps at SS.
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous, active low and
 synchronized inside the block. Each must be held low for at least five
-``clk_ring`` periods (25 ns), and either may be used alone. While the core is
-in reset, the ring node answers requests for the core with ERROR, and the
-ring keeps forwarding words for other nodes whatever the state of either
+``clk_ring`` periods in ``func`` (25 ns) and ten in ``shift`` (100 ns), and
+either may be used alone. From release 1.1 the core reset waits for the
+ring side's core-reset flag (the datasheet's section 2.3), so it acts only
+while ``clk_ring`` runs, at most about 19 ns after ``rst_core_n`` falls, and
+a shorter pulse may leave the core running. From the time the flag is set
+until it clears, the ring node answers requests for the core with ERROR, and
+the ring keeps forwarding words for other nodes whatever the state of either
 reset.
 
 4 Register ring
@@ -408,8 +419,10 @@ Chains                         Ports                      Clock      Length Inve
 ============================== ========================== ========== ====== =========
 0, 1, 2, 4, 5, 6, 8, 9, 10,    ``scan_in[n]``,            clk_core   518    no
 12, 13                         ``scan_out[n]``
-3, 7, 11, 14                   ``scan_in[n]``,            clk_core   519    yes
+3, 11, 14                      ``scan_in[n]``,            clk_core   519    yes
                                ``scan_out[n]``
+7                              ``scan_in[7]``,            clk_core   520    no
+                               ``scan_out[7]``
 15                             ``scan_in[15]``,           clk_ring   159    yes
                                ``scan_out[15]``
 ============================== ========================== ========== ====== =========
@@ -430,7 +443,8 @@ Item            Setting
 Scan enable     ``scan_en``, active high
 Shift clocks    ``clk_core`` and ``clk_ring``, each 10 ns (100 MHz), the
                 period of the shift constraints
-Flip-flops      8,013: 7,933 on chains and 80 unused spares off them
+Flip-flops      8,013: 7,934 on chains, one of them a used spare, and 79
+                unused spares off them
 Clock gates     162 (149 and 13 copies made by the clock tree), open while
                 ``scan_en`` is 1, with 6,873 of the chained flip-flops
                 behind them
@@ -439,7 +453,7 @@ Reset inputs    no effect, because every flip-flop takes SI
 
 At ``scan_en`` = 1 every scan flip-flop takes SI and every clock gate passes
 its clock, because ``scan_en`` drives the test pin (SE) of each gate. The
-table's generator checks that ``scan_en`` reaches all 7,933 scan muxes and
+table's generator checks that ``scan_en`` reaches all 7,934 scan muxes and
 all 162 gates without inversion, and that the SE = 1 input of the scan cell
 selects SI. Both clocks can pulse together, since each chain lies in one
 domain. The shift testbench drives them from one source.
@@ -454,14 +468,16 @@ stages of the reset synchronizers, and the synchronized resets come from
 registers on the chains, so the reset state during a capture is the one that
 was shifted in.
 
-The first stages of the five synchronizers lie on chains, and no chain ends
+The first stages of the six synchronizers lie on chains, and no chain ends
 on one, so ``scan_out`` never carries a first stage's bit straight out. They
-are listed below.
+are listed below. The sixth is the spare flip-flop that samples the ring
+side's core-reset flag in release 1.1 (the datasheet's section 2.3).
 
 ================================================== ===== ======== ==============
 First stage                                        Chain Position Fed from
 ================================================== ===== ======== ==============
-``u_context.u_request_sync.first_stage``           7     518      ``clk_ring``
+``spare_eq_2_flop_0``                              7     127      ``clk_ring``
+``u_context.u_request_sync.first_stage``           7     519      ``clk_ring``
 ``u_core_reset.u_sync.first_stage``                6     6        ``rst_core_n``
 ``u_ring.u_ack_sync.first_stage``                  15    80       ``clk_core``
 ``u_ring.u_core_reset_sync.first_stage``           15    29       ``rst_core_n``
@@ -473,7 +489,7 @@ setup is only bounded (600 ps, clock latency ignored). The ``clk_core`` tree
 is about 131 ps later than the ``clk_ring`` tree at SS (section 2), so with
 both clocks pulsed in one capture a register fed from the other domain can
 take the value launched on the same edge. A capture must therefore pulse one
-clock only, or the pattern generator must treat as unknown the 80
+clock only, or the pattern generator must treat as unknown the 81
 ``clk_core`` and 33 ``clk_ring`` flip-flops whose D is fed from the other
 domain, which the table lists by name. This rule follows from the
 constraints and was not simulated.
@@ -485,14 +501,15 @@ can be written during shift.
 7.3 Spare flip-flops
 --------------------
 
-Spare flip-flops are on no chain and have their clocks tied off. The
-generator lists as spares the unchained scan flip-flops whose names match
-``spare*``, and it fails on any other unchained scan flip-flop, on a flip-flop without a scan mux, on a
+Unused spare flip-flops are on no chain and have their clocks tied off. A
+used one is stitched into the chain link nearest to it, preferably one of
+its own clock leaf, like any other scan flip-flop. The generator lists as
+spares the unchained scan flip-flops whose names match ``spare*``, and it fails on any other unchained scan flip-flop, on a flip-flop without a scan mux, on a
 chained flip-flop with a tied clock and on a chain that mixes clocks.
 ``make handoff_cases`` adds one tied-off flip-flop to a copy of the netlist.
 Named ``spare_flop_0`` it is listed as a spare, and named ``lost_flop`` it
-fails the table. The committed table of run 014 lists the 80 spare
-flip-flops.
+fails the table. The committed table of release 1.1 lists 79 unused spare
+flip-flops and the used one on chain 7.
 
 7.4 Checks made
 ---------------

@@ -993,7 +993,9 @@ reset (active low), so that QN gives the register in true polarity with the
 synchronous reset to zero of section 2.3. The fix stitches it into the
 nearest chain of its own domain (SI from the predecessor, QN to the
 successor's SI, SE on ``scan_en``), and the scan shift test takes the chain
-lengths from the netlist.
+lengths from the netlist. A flip-flop that serves as a synchronizer stage,
+as the flag sample of release 1.1 does (section 2.3), has no reset and takes
+the leaf of the synchronizer that it joins.
 
 The groups are shared among the units in proportion to their logic. A
 register belongs to the unit that its name starts with, and a gate to the
@@ -1037,8 +1039,8 @@ and on each spare that it uses before it reconnects them, puts it back
 afterwards, and the table of the new layout marks the spares that it used.
 A spare 16 um from the point of a fix adds about 70 ps at SS to the path, so
 a fix needs that much slack on the paths it touches. Its equivalence proof
-gets a map from each spare flip-flop that it uses to the changed RTL
-register, with the inversion of QN.
+gets a map from each spare flip-flop that it uses to the register of the
+patched RTL, which each ECO step writes.
 
 The slack near a group is the worst setup slack of the functional mode at
 SS, and the worst hold slack at FF, over the register endpoints whose pins
@@ -1057,22 +1059,32 @@ spares' inputs are constant from their tie cells, so timing sees their
 flip-flops as unclocked and no constraint names a spare. Each tie net has
 37 loads, which no fanout limit of the library or the constraints bounds.
 
-The figures of the layout of run 014 are listed below. The spares' share
-of the cells counts every spare cell against the 48,472 cells of synthesis,
-and the distance is the Manhattan distance from each other placed cell to
-the centre of the nearest group. The slack near a group is that of the
-spare-cell table, made from the sign-off parasitics of run 014.
+The figures of the layout of run 014 are listed below, with those of
+release 1.1 (run 017) where they differ. The spares' share of the cells
+counts every spare cell against the 48,472 cells of synthesis, and the
+distance is the Manhattan distance from each other placed cell to the
+centre of the nearest group. The slack near a group is that of the
+spare-cell table, made from the sign-off parasitics of each layout.
 
-=================================== =========================================
-Figure                              Run 014
-=================================== =========================================
-Spare cells                         600 and 40 tie-low cells, 1.2% of the
-                                    cells of synthesis
-Area                                82.2 um2, 0.34% of the core
-Flavour                             608 LVT and 32 RVT (``u_ring``)
-Distance to the nearest group       half of the cells within 10.3 um, 90%
-                                    within 19.0 um, 99% within 42.5 um
-Setup slack near a group, SS        15.6 to 115.0 ps, 38 groups below 70 ps
-Hold slack near a group, FF         11.0 to 17.9 ps
-Used spares                         none
-=================================== =========================================
+=================================== ============================= ==========================
+Figure                              Run 014                       Release 1.1
+=================================== ============================= ==========================
+Spare cells                         600 and 40 tie-low cells,     as run 014
+                                    1.2% of the cells of
+                                    synthesis
+Area                                82.2 um2, 0.34% of the core   as run 014
+Flavour                             608 LVT and 32 RVT            as run 014
+                                    (``u_ring``)
+Distance to the nearest group       half of the cells within      as run 014
+                                    10.3 um, 90% within 19.0 um,
+                                    99% within 42.5 um
+Setup slack near a group, SS        15.6 to 115.0 ps, 38 groups   15.5 to 115.0 ps, 38
+                                    below 70 ps                   groups below 70 ps
+Hold slack near a group, FF         11.0 to 17.9 ps               11.0 to 17.9 ps
+Used spares                         none                          8 in 3 groups: 2 INVx2 and
+                                                                  2 NOR2x1 of spare_eq_18 and
+                                                                  the BUFx4f of spare_eq_11
+                                                                  (RS-9), a flip-flop, a
+                                                                  NOR2x1 and an INVx2 of
+                                                                  spare_eq_2 (RS-6)
+=================================== ============================= ==========================
