@@ -295,7 +295,8 @@ HANDOFF_HOLD_TSV    = $(HANDOFF_WORK)/spare_hold.tsv
 
 .PHONY: handoff_spare_cases
 
-handoff_spare_cases: $(HANDOFF_DEF) $(HANDOFF_WORK)/spare_setup.tsv $(HANDOFF_HOLD_TSV) $(HANDOFF_ROOT)/scripts/spare_table.py
+handoff_spare_cases: $(HANDOFF_DEF) $(HANDOFF_DIR)/rfe_spares.txt $(HANDOFF_WORK)/spare_setup.tsv $(HANDOFF_HOLD_TSV) \
+                     $(HANDOFF_ROOT)/scripts/spare_table.py
 	rm -f $(HANDOFF_WORK)/case_no_such_slack.tsv
 	grep -v '^ *- spare_' $(HANDOFF_DEF) > $(HANDOFF_WORK)/case_no_spares.def
 	$(call handoff_case,no_spares,$(call handoff_spare_table,$(HANDOFF_WORK)/case_no_spares.def,\
@@ -312,11 +313,13 @@ handoff_spare_cases: $(HANDOFF_DEF) $(HANDOFF_WORK)/spare_setup.tsv $(HANDOFF_HO
 	@$(call handoff_spare_table,$(HANDOFF_WORK)/case_used_spares.def,$(HANDOFF_WORK)/spare_setup.tsv,$(HANDOFF_HOLD_TSV),\
 	    $(HANDOFF_WORK)/case_used_spares.txt) > $(HANDOFF_WORK)/case_used_spares.log 2>&1 \
 	    || { cat $(HANDOFF_WORK)/case_used_spares.log; echo "used_spares: the table failed on a fix"; exit 1; }
-	@used=$$(awk '$$NF == "used" {print $$1}' $(HANDOFF_WORK)/case_used_spares.txt | tr '\n' ' '); \
-	if [ "$$used" != "spare_capture_0_buf_0 spare_capture_0_inv_0 spare_capture_0_inv_1 " ] \
-	        || ! grep -q '^# 3 spares used' $(HANDOFF_WORK)/case_used_spares.txt; then \
-	    echo "used_spares: marked '$$used', not the three spares of the fix"; exit 1; \
-	else echo "used_spares: the three spares of the fix are marked, as they must be"; fi
+	@before=$$(awk '$$NF == "used" {print $$1}' $(HANDOFF_DIR)/rfe_spares.txt); \
+	expected=$$(printf '%s\n' $$before spare_capture_0_buf_0 spare_capture_0_inv_0 spare_capture_0_inv_1 | sort | tr '\n' ' '); \
+	used=$$(awk '$$NF == "used" {print $$1}' $(HANDOFF_WORK)/case_used_spares.txt | sort | tr '\n' ' '); \
+	count=$$(( $$(printf '%s\n' $$before | grep -c .) + 3 )); \
+	if [ "$$used" != "$$expected" ] || ! grep -q "^# $$count spares used" $(HANDOFF_WORK)/case_used_spares.txt; then \
+	    echo "used_spares: marked '$$used', not the layout's used spares and the three of the fix"; exit 1; \
+	else echo "used_spares: the three spares of the fix are marked beside the layout's $$((count - 3)), as they must be"; fi
 
 # =============================================================================
 # Top-level route trial

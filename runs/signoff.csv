@@ -31,3 +31,19 @@ rfe-metal,setup_slack_ns,0.015616
 rfe-metal,synth_cells,48936
 rfe-metal,timed_endpoints,34042
 rfe-metal,wire_length_um,465371
+rfe-release,bench_context_load_latency_cycles,6
+rfe-release,bench_det_samples_per_cycle,1.9612
+rfe-release,bench_timing_loop_latency_cycles,13
+rfe-release,cell_area_um2,8234.92
+rfe-release,core_area_um2,24247
+rfe-release,die_area_um2,24943
+rfe-release,excepted_endpoints,468
+rfe-release,exceptions,14
+rfe-release,hold_slack_ns,0.010987
+rfe-release,max_delays_ns,0.6
+rfe-release,period_ns,0.6667
+rfe-release,power_mw,109.65
+rfe-release,setup_slack_ns,0.015494
+rfe-release,synth_cells,48548
+rfe-release,timed_endpoints,34046
+rfe-release,wire_length_um,465449
