@@ -233,7 +233,8 @@ release: eco_release handoff
 
 .PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci signoff release
 
-# Pictures of the final layout for the README and runs/
+# Pictures of the release layout for the README and runs/
+PICTURE_DEF := $(RELEASE_DIR)/final.def
 include flow/pictures.mk
 
 # =============================================================================

@@ -555,12 +555,80 @@ def draw_routed(design, path, width_pixels):
 
 
 # =============================================================================
+# Spare cells used by a fix
+# =============================================================================
+
+def draw_eco(design, path, width_pixels):
+    # A spare is used when one of its nets is not its group's tie net. The
+    # nets of the used spares are those that a metal fix routed.
+    spare_nets = {}
+    for net, pins, routing in design.nets:
+        for cell, pin in pins:
+            if cell.startswith("spare_"):
+                spare_nets.setdefault(cell, []).append((net, routing))
+    used = sorted(cell for cell, nets in spare_nets.items()
+                  if any(not re.match(r"spare_\w+_low$", net) for net, routing in nets))
+    if not used:
+        fail("no used spare cell in the layout")
+    groups = sorted({re.match(r"(spare_[a-z]+_\d+)_", cell).group(1) for cell in used})
+    colours = [0xD62728, 0x1F77B4, 0x2CA02C, 0x9467BD, 0xFF7F0E]
+
+    picture = Picture()
+    cell_layer = picture.layer(0xE6E6E6)
+    group_layers = {group: picture.layer(colours[index % len(colours)]) for index, group in enumerate(groups)}
+    outline_layer = picture.layer(0x000000)
+    text_layer = picture.layer(0x000000)
+
+    for name, (master, kind, box) in design.cells.items():
+        if kind != "BLOCK":
+            picture.box(cell_layer, box)
+    picture.frame(outline_layer, design.die)
+    for name, box in macro_boxes(design):
+        picture.frame(outline_layer, box)
+        picture.centred_lines(text_layer, macro_function(name), box, 2.0)
+
+    # Wires of each used spare's nets, drawn a little wide, and the spare
+    # itself marked by a square of 4 um
+    wire = 0
+    drawn = set()
+    for cell in used:
+        group = re.match(r"(spare_[a-z]+_\d+)_", cell).group(1)
+        layer = group_layers[group]
+        for net, routing in spare_nets[cell]:
+            if re.match(r"spare_\w+_low$", net) or net in drawn:
+                continue
+            drawn.add(net)
+            for metal, start, end in segments(routing):
+                (x0, y0), (x1, y1) = sorted([start, end])
+                picture.box(layer, db.DBox(x0 / design.dbu - 0.15, y0 / design.dbu - 0.15,
+                                           x1 / design.dbu + 0.15, y1 / design.dbu + 0.15))
+                wire += (x1 - x0) + abs(y1 - y0)
+        box = design.cells[cell][2]
+        centre = box.center()
+        picture.box(layer, db.DBox(centre.x - 2.0, centre.y - 2.0, centre.x + 2.0, centre.y + 2.0))
+
+    height = 3.0
+    x = design.die.right + 6.0
+    y = design.die.top - height
+    picture.label(text_layer, "Used spares", x, y, height)
+    for group in groups:
+        y -= 1.8 * height
+        count = sum(1 for cell in used if cell.startswith(group + "_"))
+        legend_entry(picture, group_layers[group], text_layer, "%-14s%2d" % (group[len("spare_"):], count), x, y, height)
+    area = db.DBox(design.die.left - 3.0, design.die.bottom - 3.0,
+                   x + 1.8 * height + picture.label_width("%-14s%2d" % ("", 0), height) + 6.0, design.die.top + 3.0)
+    picture.save(path, area, width_pixels)
+    print("eco: %s, %d used spares in %d groups, %d nets, wire %.0f um"
+          % (path, len(used), len(groups), len(drawn), wire / design.dbu))
+
+
+# =============================================================================
 # Command line
 # =============================================================================
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["placement", "density", "routed"])
+    parser.add_argument("kind", choices=["placement", "density", "routed", "eco"])
     parser.add_argument("def_file")
     parser.add_argument("image")
     parser.add_argument("--lef", action="append", required=True)
@@ -574,6 +642,8 @@ def main():
         draw_placement(design, arguments.image, arguments.pixels)
     elif arguments.kind == "density":
         draw_density(design, directions, arguments.image, arguments.pixels, arguments.tile)
+    elif arguments.kind == "eco":
+        draw_eco(design, arguments.image, arguments.pixels)
     else:
         draw_routed(design, arguments.image, arguments.pixels)
     return 0
