@@ -35,4 +35,6 @@ Run   EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC    Area um2
 013   20      timing     +10.35  0          +6.2                      24,943 die
 014   20      sign-off   +15.62  0          +11.0    0         0      24,943 die
 015   20      release    +15.62  0          +11.0    0         0      24,943 die
+016   20      sign-off   +15.62  0          +11.0    0         0      24,943 die
+017   20      sign-off   +15.49  0          +11.0    0         0      24,943 die
 ===== ======= ========== ======= ========== ======== ========= ====== ============
