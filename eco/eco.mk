@@ -74,6 +74,10 @@ ECO_RELEASE_SPEF ?= $(ECO_METAL_SPEF)
 
 ECO_COMMON := $(FLOW_COMMON) flow/eco_common.tcl
 
+# Start databases, written by the stage that writes each DEF
+$(RESULTS)/6_final.odb: $(OUT)/final.def ;
+$(call ECO_FLOW_RESULTS,eco_metal)/6_final.odb: $(ECO_DIR)/metal/final.def ;
+
 # eco_step STEP,VARIANT,START_ODB,SPEF,SCRIPT: one ECO step to its final DEF,
 # netlist and GDS in build/eco/STEP
 define eco_step
