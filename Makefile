@@ -210,8 +210,8 @@ check_vt_cases:
 
 ci: signoff_ci final eco_release check_floorplan check_floorplan_cases check_route check_route_release check_route_cases \
     check_vt check_vt_cases check_clock check_clock_cases check_bumps check_bumps_case scan_sim scan_sim_case \
-    xsim xsim_case early equiv_release equiv_case handoff handoff_cases views_rebuilt handoff_top handoff_top_cases \
-    mutant_proof
+    xsim xsim_case early equiv_release equiv_release_case equiv_case handoff handoff_cases views_rebuilt handoff_top \
+    handoff_top_cases mutant_proof
 
 OWN_CHECKS = check_floorplan check_route check_route_release check_vt check_clock check_bumps scan_sim xsim \
              equiv_release handoff_cases handoff_top handoff_top_cases mutant_proof
