@@ -31,7 +31,7 @@ $(ECO_DIR)/$(1)/equiv/final_merged.v: $(ECO_DIR)/$(1)/final.def tools/equiv_gate
 	python3 tools/equiv_rename.py $(ECO_DIR)/$(1)/final.v $(ECO_DIR)/$(1)/registers.txt $$(@D)/final_renamed.v
 	python3 tools/equiv_gate_copies.py $$(@D)/final_renamed.v $$@
 
-equiv_$(1): $(ECO_DIR)/$(1)/equiv/final_merged.v $(ECO_DIR)/$(1)/equiv/ref/rfe.v
+equiv_$(1): $(ECO_DIR)/$(1)/equiv/final_merged.v $(ECO_DIR)/$(1)/equiv/ref/rfe.v $(ECO_DIR)/$(1)/synth.v
 	EQUIV_REF=$(ECO_DIR)/$(1)/equiv/ref/rfe.v EQUIV_STAGES=$(ECO_DIR)/$(1)/synth_stages EQUIV_LIBS="$(strip $(EQUIV_LIBS))" \
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) $(EQUIV_ECO_RESET) \
 	    tools/equiv.sh $(ECO_DIR)/$(1)/equiv/final_merged.v $(ECO_DIR)/$(1)/equiv/final
@@ -42,7 +42,7 @@ $(eval $(call equiv_eco,release))
 
 # The release netlist with one inverter made a buffer must fail under the
 # same settings, as not equivalent.
-equiv_release_case: $(ECO_DIR)/release/equiv/final_merged.v $(ECO_DIR)/release/equiv/ref/rfe.v
+equiv_release_case: $(ECO_DIR)/release/equiv/final_merged.v $(ECO_DIR)/release/equiv/ref/rfe.v $(ECO_DIR)/release/synth.v
 	@mkdir -p $(ECO_DIR)/release/equiv/case
 	python3 tests/cases/inverted_gate.py $(ECO_DIR)/release/equiv/final_merged.v $(ECO_DIR)/release/equiv/case/inverted_gate.v
 	@status=0; EQUIV_REF=$(ECO_DIR)/release/equiv/ref/rfe.v EQUIV_STAGES=$(ECO_DIR)/release/synth_stages \
