@@ -53,7 +53,10 @@ the step ended with the flow's figures of 1.0 (setup +14.07 ps, hold
 
 The ten nets rerouted are the two comparator nets, the servo bit and its
 buffered branch, the four new nets and the two tie nets of the used groups.
-The router left no marker.
+Their wires were destroyed inside an incremental global route, and the
+detailed router left no marker. No filler was taken out or put back, since
+a metal step moves no cell and runs no filler command, and the layout has
+no metal fill to redo.
 
 The first whole sign-off of the step failed in equiv and rtl on 65
 registers of the servo demodulator. The RS-9 patch had added the servo bit

@@ -10,7 +10,7 @@ servo-gate edges; a register-ring node on its own 200 MHz clock loads them.
 The block is one flat level, `rfe`, with 12 SRAM macros, and the SoC
 carries two instances of it.
 
-![Cells of rfe by unit and macros by function in the final layout, drawn by make pictures with runs/rfe_density.png and runs/rfe_routed.png](runs/rfe_placement.png)
+![Cells of rfe by unit and macros by function in the release layout, drawn by make pictures with runs/rfe_density.png and runs/rfe_routed.png](runs/rfe_placement.png)
 
 The placement picture above, the wire density (`runs/rfe_density.png`), the
 routing (`runs/rfe_routed.png`) and the spare cells that release 1.1 uses
@@ -23,7 +23,7 @@ are in `runs/`, and the hand-off views are in `views/`.
 
 Release 1.1 fixes two faults of release 1.0 that the SoC would see, found in
 the design review (review cases RS-6 and RS-9), as an ECO on the signed-off
-1.0 database. Release 1.0's RTL, bench, constraints and flow scripts are
+1.0 database. Release 1.0's RTL, bench, constraints and layout flow are
 unchanged, and `make final` still rebuilds its database (commit c98155f,
 tag `v1.0`, run 014). The changes are patches in `eco/`, which `make`
 applies to a copy of the sources, and two scripted metal steps on the 1.0
