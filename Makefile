@@ -193,10 +193,9 @@ check_route_cases:
 	    echo "route cases: the check passed markers and negative slack"; exit 1; \
 	else echo "route cases: failed as it must"; fi
 
-# The frozen 1.0 sources keep their bench, and release 1.1 is judged in full.
+# Release 1.1's sources, as patched, and their bench
 signoff_ci: eco_sources
-	signoff run signoff/rfe.toml --only lock,design,bench --out $(BUILD)/signoff_ci
-	signoff run signoff/rfe_release.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_release
+	signoff run signoff/rfe_release.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 
 # SLVT share of the placed cells against the specification's 35%
 check_vt: $(RELEASE_DIR)/final.def
@@ -208,30 +207,35 @@ check_vt_cases:
 	    echo "vt case: the check passed a layout over the SLVT limit"; exit 1; \
 	else echo "vt case: failed as it must"; fi
 
-ci: signoff_ci final eco_release check_floorplan check_floorplan_cases check_route check_route_release check_route_cases \
-    check_vt check_vt_cases check_clock check_clock_cases check_bumps check_bumps_case scan_sim scan_sim_case \
-    xsim xsim_case early equiv_release equiv_release_case equiv_case handoff handoff_cases views_rebuilt handoff_top \
-    handoff_top_cases mutant_proof
+ci: signoff_ci final eco_release check_floorplan check_route check_route_release check_vt check_clock check_bumps \
+    scan_sim xsim early equiv_release handoff views_rebuilt handoff_top mutant_proof
 
 OWN_CHECKS = check_floorplan check_route check_route_release check_vt check_clock check_bumps scan_sim xsim \
-             equiv_release handoff_cases handoff_top handoff_top_cases mutant_proof
+             equiv_release handoff_top mutant_proof
+
+# Each own check on a bad input, which must fail. CI leaves them out to keep
+# to its time, and the whole sign-off and the release run them.
+CASES = check_floorplan_cases check_route_cases check_vt_cases check_clock_cases check_bumps_case scan_sim_case \
+        xsim_case equiv_release_case equiv_case handoff_cases handoff_top_cases
+
+cases: $(CASES)
 
 # The whole sign-off of 1.0, of each ECO step and of release 1.1, then the own
-# checks on release 1.1, outside CI
+# checks and their bad inputs on release 1.1, outside CI
 signoff: final
 	signoff run signoff/rfe.toml --out $(BUILD)/signoff_full
 	$(MAKE) --no-print-directory eco_metal
 	signoff run signoff/rfe_metal.toml --out $(BUILD)/signoff_metal
 	$(MAKE) --no-print-directory eco_release handoff
 	signoff run signoff/rfe_release.toml --out $(BUILD)/signoff_release
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
 
 # Release 1.1 with the release bars, under which nothing may be open
 release: eco_release handoff
 	signoff run signoff/rfe_release.toml --release --out $(BUILD)/signoff_release_bars
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
 
-.PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci signoff release
+.PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci cases signoff release
 
 # Pictures of the release layout for the README and runs/
 PICTURE_DEF := $(RELEASE_DIR)/final.def
