@@ -166,17 +166,17 @@ feed and test two instances from these views.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the 1.0 bench, and
-the release 1.1 bench with mutants and coverage, through the sign-off
-command; the 1.0 flow to GDS, sign-off's extraction of it, both ECO steps
-through detailed routing and the route check of each; the floorplan, Vt,
-clock and bump-file checks (each also on a bad input); the scan shift
-simulation through every chain and the four-state reset simulation of
-release 1.1; the early constraint check; the eqcheck proof of the release
-netlist against its patched RTL, and a bad input of the proof on the 1.0
-netlist; the hand-off views with their read-backs; the proof that the
-committed views equal the rebuilt ones; the top-level route trial; and the
-proof of the surviving mutant. CI took CI_MINUTES minutes on a clean clone of
+The test command is `bash .ci/run`, which runs `make ci`: the release 1.1
+bench with mutants and coverage through the sign-off command; the 1.0 flow
+to GDS, sign-off's extraction of it, both ECO steps through detailed routing
+and the route check of each; the floorplan, Vt, clock and bump-file checks;
+the scan shift simulation through every chain and the four-state reset
+simulation of release 1.1; the early constraint check; the eqcheck proof of
+the release netlist against its patched RTL; the hand-off views with their
+read-backs; the proof that the committed views equal the rebuilt ones; the
+top-level route trial; and the proof of the surviving mutant. `make cases`
+runs each own check on a bad input, which must fail, and `make signoff` and
+`make release` run it too. CI took CI_MINUTES minutes on a clean clone of
 commit CI_COMMIT.
 
 From a clean clone, `make` rebuilds every result from committed files into
