@@ -224,14 +224,14 @@ cases: $(CASES)
 # checks and their bad inputs on release 1.1, outside CI
 signoff: final
 	signoff run signoff/rfe.toml --out $(BUILD)/signoff_full
-	$(MAKE) --no-print-directory eco_metal
+	$(MAKE) --no-print-directory eco_metal eco_synth
 	signoff run signoff/rfe_metal.toml --out $(BUILD)/signoff_metal
 	$(MAKE) --no-print-directory eco_release handoff
 	signoff run signoff/rfe_release.toml --out $(BUILD)/signoff_release
 	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
 
 # Release 1.1 with the release bars, under which nothing may be open
-release: eco_release handoff
+release: eco_synth eco_release handoff
 	signoff run signoff/rfe_release.toml --release --out $(BUILD)/signoff_release_bars
 	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
 
@@ -351,7 +351,8 @@ $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_NETLIST): $(RELEASE_DIR)/final.def ;
 $(BUILD)/signoff_parasitics/parasitics/SS.spef: $(OUT)/final.def
 	signoff run signoff/rfe.toml --only parasitics --out $(BUILD)/signoff_parasitics
 
-$(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/parasitics/FF.spef &: $(RELEASE_DIR)/final.def
+$(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/parasitics/FF.spef &: $(RELEASE_DIR)/final.def \
+        $(RELEASE_DIR)/src/design.json
 	signoff run signoff/rfe_release.toml --only parasitics --out $(HANDOFF_SIGNOFF)
 
 # Committed views in views/ against the ones just built
