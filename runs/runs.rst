@@ -37,4 +37,5 @@ Run   EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC    Area um2
 015   20      release    +15.62  0          +11.0    0         0      24,943 die
 016   20      sign-off   +15.62  0          +11.0    0         0      24,943 die
 017   20      sign-off   +15.49  0          +11.0    0         0      24,943 die
+018   20      release    +15.49  0          +11.0    0         0      24,943 die
 ===== ======= ========== ======= ========== ======== ========= ====== ============
