@@ -56,7 +56,14 @@ moved, and sign-off's frozen check holds every base layer of 1.0.
   (integration notes, section 1). The spare table gives the slack near
   each group and marks the eight used spares.
 
-Release 1.1 is signed off by run 017, the whole sign-off of
+Release 1.1 is commit 94b8210, tagged `v1.1`. Its release run (run 018)
+rebuilt it from a clean clone with `build/` empty, ran the whole sign-off
+with the release bars, the own checks and their bad inputs, and ended in
+**SIGNOFF PASS** (31 checks, record included) in 38 minutes. It reproduced
+the layouts of runs 014, 016 and 017 byte for byte, so the figures below
+hold for the release. Later commits on the branch change documents only.
+
+Release 1.1 was first signed off by run 017, the whole sign-off of
 `signoff/rfe_release.toml` at commit 93f3176 on the layout of the last ECO
 step, which ended in **SIGNOFF PASS** (30 checks), with every own check
 passing on the same layout. The metal step alone is signed off by run 016
@@ -101,7 +108,8 @@ figure that rests on the SRAMs is an estimate.
 
 Run 017 gave **SIGNOFF PASS** (30 checks passed; antenna, levels and faults
 do not apply, and the record was written by that run), and every own check
-passed on the same layout. `signoff/pending` is empty.
+passed on the same layout. The release run (run 018, `runs/018_release.rst`)
+passed with the release bars. `signoff/pending` is empty.
 
 Closed in release 1.1 (runs 016 and 017):
 
