@@ -39,6 +39,14 @@ because the release target did not build the patched sources. The release
 and sign-off targets now build them and their synthesis first, and the run
 was started again from an empty folder.
 
-Not run: ``make signoff`` as one command, whose parts (the whole sign-off of
-release 1.0 in run 014, of the metal step in run 016 and of release 1.1 in
-runs 017 and 018) were each run on their own.
+``make signoff`` was then run as one command from another clean clone of
+commit e588a83, which changes only documents after the release. It signed
+off release 1.0, the metal step and release 1.1 in turn, each in a whole
+run, and ran the own checks and their bad inputs on release 1.1, in 56
+minutes, with CI running beside it for part of the time.
+
+::
+
+    SIGNOFF PASS rfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfe-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfe-release: 31 passed; not applicable: antenna, levels, faults

@@ -61,7 +61,10 @@ rebuilt it from a clean clone with `build/` empty, ran the whole sign-off
 with the release bars, the own checks and their bad inputs, and ended in
 **SIGNOFF PASS** (31 checks, record included) in 38 minutes. It reproduced
 the layouts of runs 014, 016 and 017 byte for byte, so the figures below
-hold for the release. Later commits on the branch change documents only.
+hold for the release. `make signoff` from a clean clone of e588a83 passed
+the whole sign-off of 1.0, the metal step and 1.1 in turn, with the own
+checks (56 minutes, run 018). Later commits on the branch change documents
+only.
 
 Release 1.1 was first signed off by run 017, the whole sign-off of
 `signoff/rfe_release.toml` at commit 93f3176 on the layout of the last ECO
