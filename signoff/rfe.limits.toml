@@ -54,7 +54,7 @@ load_ff = 10
 name = "fmt_*"
 modes = ["func"]
 input_pct = [0.0, 50.0]
-output_pct = [0.0, 40.0]
+output_ns = [0.0, 0.27]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
