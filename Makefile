@@ -27,8 +27,12 @@ OUT          := $(BUILD)/rfe
 # ECO step on the 1.0 database (eco/eco.mk).
 RELEASE_DIR     := $(BUILD)/eco/release
 RELEASE_RESULTS := $(FLOW_WORK)/results/asap7/rfe/eco_release
+# Layout settings: flow/config.mk for release 1.x; a derivative names its own
+# file last, which reads flow/config.mk and changes what differs.
+FLOW_CONFIGS ?= flow/config.mk
+FLOW_SCRIPTS ?=
 FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) EQ_TAPS=$(EQ_TAPS) \
+                DESIGN_CONFIG=$(CURDIR)/$(lastword $(FLOW_CONFIGS)) WORK_HOME=$(FLOW_WORK) EQ_TAPS=$(EQ_TAPS) \
                 RFE_NETLIST=$(CURDIR)/$(OUT)/synth.v $(LAYOUT_VARS)
 
 .PHONY: all synth floorplan place cts route eco final check_floorplan check_floorplan_cases early clean FORCE
@@ -48,7 +52,7 @@ $(BUILD)/stamps/$(1): $(2) FORCE
 endef
 
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
-FLOW_COMMON  := flow/config.mk flow/layer_rc.tcl tools/tools.mk
+FLOW_COMMON  := $(FLOW_CONFIGS) flow/layer_rc.tcl tools/tools.mk $(FLOW_SCRIPTS)
 FLOORPLAN_IN := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_IN     := flow/place_rows.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl flow/place_post.tcl flow/spares.tcl flow/place_repair.tcl
 CTS_IN       := flow/cts.tcl flow/post_cts.tcl
@@ -360,3 +364,9 @@ views_rebuilt: handoff
 	signoff run signoff/rfe_release.toml --only rebuilt --out $(BUILD)/signoff_views
 
 .PHONY: views_rebuilt
+
+# =============================================================================
+# Derivative rfe18
+# =============================================================================
+
+include rfe18/rfe18.mk

@@ -5,7 +5,7 @@
 BUMPS_DEF   ?= $(OUT)/final.def
 BUMPS_DIR   := signoff/bumps
 BUMPS_CASES := $(BUILD)/cases
-BUMPS_ARGS  := --pitch 25 --pad 16 --feeds 5 --layer M9
+BUMPS_ARGS  := --pitch 25 --pad 16 --feeds 5 --layer M9 $(BUMPS_MORE)
 
 # Orientation, net of the site at the offset, offset in x and y (um)
 BUMP_ALIGNMENTS := \
