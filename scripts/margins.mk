@@ -7,6 +7,7 @@ MARGINS_SIGNOFF ?= build/signoff_timing
 MARGINS_DIR     ?= build/margins
 MARGINS_TABLE   ?= runs/path_groups.rst
 MARGINS_THREADS := 2
+MARGINS_CONFIG  ?= signoff/rfe.toml
 MARGINS_CASES   := tests/cases
 
 MARGINS_SESSIONS := func_SS func_FF shift_SS shift_FF
@@ -25,10 +26,10 @@ margins_session = MODE=$(1) CORNER=$(2) SDC_FILE=$(3) DEF_FILE=$(MARGINS_DEF) \
 # =============================================================================
 
 # The report reads what sign-off extracted, so its timing group runs first.
-$(eval $(call stamp,margins_signoff,$(MARGINS_DEF) $(CONSTRAINTS) signoff/rfe.toml))
+$(eval $(call stamp,margins_signoff,$(MARGINS_DEF) $(CONSTRAINTS) $(MARGINS_CONFIG)))
 
 $(MARGINS_SIGNOFF)/report.json: $(BUILD)/stamps/margins_signoff
-	signoff run signoff/rfe.toml --only timing --out $(MARGINS_SIGNOFF)
+	signoff run $(MARGINS_CONFIG) --only timing --out $(MARGINS_SIGNOFF)
 
 # =============================================================================
 # Sessions and table

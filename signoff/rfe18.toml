@@ -4,7 +4,7 @@
 
 include = ["signoff/rfe18.limits.toml", "signoff/rfe18_bumps/$bumps.toml"]
 name    = "rfe18"
-design  = "build/rfe18/src/design.json"
+design  = "build/rfe18/rfe/src/design.json"
 patience = 3
 
 # Bump alignment of the static drop, one of the files in signoff/rfe18_bumps
