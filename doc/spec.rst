@@ -19,10 +19,14 @@ servo fields. Every cycle that is not a hold cycle it sends two equalized
 the formatter. The SoC holds two copies of the block.
 
 The block is one flat level named ``rfe`` on ASAP7. The parameter
-``EQ_TAPS`` sets the equalizer taps per reader, from 8 to 20. Section 9 gives
-the value chosen from the first synthesis count. The ports, registers and
-the register ring are given in the interface specification, which is part of
-this datasheet.
+``EQ_TAPS`` sets the equalizer taps per reader, from 8 to 20. The block is
+built in two configurations, each a layout of its own. Release 1.x has
+``EQ_TAPS`` = 20, the value chosen from the first synthesis count
+(section 9.1). The derivative rfe18 has ``EQ_TAPS`` = 18 and is built from
+release 1.1's sources. Where the two differ, this datasheet gives both, and
+everything else holds for both. The ports, registers and the register ring
+are given in the interface specification, which is part of this
+datasheet.
 
 Throughout, a sample is a signed integer, shifts of signed values are
 arithmetic, ``sat_n(v)`` clips ``v`` to the range of an ``n``-bit two's-
@@ -130,18 +134,22 @@ Both resets may be asserted and released together or in any order.
 2.4 Clock trees
 ---------------
 
-``clk_core`` clocks 7,774 flip-flops, 149 clock gates and the 14 clock pins
-of the twelve memory macros. Of the flip-flops, 901 hang on the clock
-directly and the rest behind the gates, 9 to 73 behind each (run 009). The tree is
-rooted at the ``clk_core`` pin in the middle of the west edge and is built
-in the parts listed below.
+In release 1.x, ``clk_core`` clocks 7,774 flip-flops, 149 clock gates and
+the 14 clock pins of the twelve memory macros. Of the flip-flops, 901 hang
+on the clock directly and the rest behind the gates, 9 to 73 behind each
+(run 009). In rfe18 it clocks the 7,217 flip-flops of its 15 scan chains
+(run 020) and the 13 clock pins of the eleven macros. The tree is built by
+the same rules in both configurations, and the figures of this section are
+those of release 1.x. It is rooted at the ``clk_core`` pin in the middle of
+the west edge and is built in the parts listed below.
 
 =========== ============================================================
 Part        Construction
 =========== ============================================================
 Trunk       buffered levels from the pin to the leaf drivers, across the
-            197 um core on M6 (horizontal) and M7 (vertical), with a
-            non-default rule of 0.16 um width and twice the spacing
+            core (197 um in release 1.x, 189 um in rfe18) on M6
+            (horizontal) and M7 (vertical), with a non-default rule of
+            0.16 um width and twice the spacing
 Gates       each clock gate beside its flip-flops, with a copy for each
             group of them where they span more than 60 um; ICGx1 in LVT
             as synthesized, never resized or swapped by the tree step
@@ -680,7 +688,7 @@ holds one 64-bit word of every entry.
 ============ =============== =======================================================
 Macro        Ring base       Word content
 ============ =============== =======================================================
-Tap 0 to 6   0x0000 + 0x200n taps 3n to 3n+2 of reader a and of reader b;
+Tap n        0x0000 + 0x200n taps 3n to 3n+2 of reader a and of reader b;
                              bits 63:60 zero
 Reader a     0x1000          reader a timing, gain, offset, delay; F
 Reader b     0x1200          reader b timing, gain, offset, delay
@@ -691,8 +699,22 @@ Tap macro ``n`` holds taps ``3n`` to ``3n+2`` of both readers, so each macro
 can lie beside the taps that it holds at any ``EQ_TAPS`` (section 9.3). In its word, bits
 ``10q+9`` to ``10q`` hold reader a's tap ``3n+q`` for ``q`` = 0 to 2 and
 reader b's tap ``3n+q-3`` for ``q`` = 3 to 5. The tap macro count is
-``ceil(EQ_TAPS / 3)``, seven at 20 taps, and taps past ``EQ_TAPS - 1`` are
-unused (written as zero). The reader words are laid out as follows.
+``ceil(EQ_TAPS / 3)``, and the slot of a tap past ``EQ_TAPS - 1`` is unused
+and written as zero. The macros of the two configurations are listed below.
+
+================================ ======================= =======================
+Figure                           Release 1.x             rfe18
+================================ ======================= =======================
+``EQ_TAPS``                      20                      18
+Tap macros                       7 (n = 0 to 6)          6 (n = 0 to 5)
+Last tap macro                   6: taps 18 and 19,      5: taps 15 to 17, full
+                                 bits 29:20 and 59:50
+                                 zero
+Context macros                   10                      9
+Macros in all                    12                      11
+================================ ======================= =======================
+
+The reader words are laid out as follows.
 
 ======== ======== ============================================================
 Bits     Field    Use
@@ -731,7 +753,8 @@ the edge that registered the new gate.
 Edge Action
 ==== ===========================================================================
 1    entry index ``{gate, band}`` registered; write-back decision taken
-2    all context macros read at that index
+2    all context macros read at that index (ten in release 1.x, nine in
+     rfe18)
 3    macro outputs registered
 4    first distribution stage
 5    second distribution stage
@@ -766,7 +789,13 @@ cycle after another, so no ring access delays one. The new context is loaded
 at edge 6, 6 cycles after the edge that registers the gate and 7 after the
 formatter's edge that launches it, so the bound has one cycle to spare. With
 shorter levels the delays of successive switches can add up, and no bound is
-given.
+given. The edge table, the 8-cycle bound and the 10-cycle gate levels are
+the same in both configurations.
+
+The context controller is never held (section 4), so a hold at any edge of
+the switch, 1 to 9, moves none of its edges. A hold at edge 6 leaves the
+load its priority, because a context load writes its registers even at the
+end of a hold cycle (section 4). This holds in both configurations.
 
 The loaded registers are the tap accumulators, ``PH_a``, ``PH_b``, ``F``,
 ``GA``, ``OA``, ``T`` and ``D`` of each reader, and the servo parameters.
@@ -858,18 +887,36 @@ The first synthesis count sets ``EQ_TAPS``, which may be set from 8 to 20.
 The plan's first estimate of about 81,000 cells at 18 taps was corrected to
 the measured size. Synthesis gave 27,635 cells at 8 taps, 44,013 at 18 and
 48,303 at 20 (run 001), which is about 1,720 cells for each tap of each
-reader over a base of about 13,900 cells, so ``EQ_TAPS`` is 20 and the
-planned size is about 48,500 cells. The netlist of run 009 has 48,472
-cells. Nothing was added to reach a size and nothing was cut to fit one.
+reader over a base of about 13,900 cells, so ``EQ_TAPS`` is 20 in release
+1.x and the planned size is about 48,500 cells. The netlist of run 009 has
+48,472 cells. Nothing was added to reach a size and nothing was cut to fit
+one.
+
+The derivative rfe18 takes the block at the planned 18 taps. Its estimate
+was about 44,600 cells, the 44,013 of run 001 with the RTL changes made
+since. Synthesis of release 1.1's sources at 18 taps gave 44,594 cells,
+7,376 of them registers (run 019), so the estimate holds.
+The sizes of the two configurations are listed below.
+
+==================== ========================== ==========================
+Figure               Release 1.x                rfe18
+==================== ========================== ==========================
+``EQ_TAPS``          20                         18
+Estimate             about 48,500 cells         about 44,600 cells
+Synthesis            48,472 cells (run 009)     44,594 cells, 7,376
+                                                registers (run 019)
+==================== ========================== ==========================
 
 9.2 Memories
 ------------
 
-The block holds 12 macros at ``EQ_TAPS`` = 20, each behind a wrapper:
-two ``fakeregfile_128x64`` (1R1W, 8.36 x 33.60 um) for the alignment delays
-behind ``rfe_sram_128x64_1r1w``, and ten ``fakeram_256x64`` (1RW,
-16.72 x 42.00 um) behind ``rfe_sram_256x64``: seven for the taps, two for
-the reader contexts and one for the servo context. Both macro kinds have only a
+The block holds 12 macros in release 1.x and 11 in rfe18, each behind a
+wrapper. Two ``fakeregfile_128x64`` (1R1W, 8.36 x 33.60 um) hold the
+alignment delays behind ``rfe_sram_128x64_1r1w``. The others are
+``fakeram_256x64`` (1RW, 16.72 x 42.00 um) behind ``rfe_sram_256x64``, ten
+in release 1.x and nine in rfe18. Of these, the tap macros are seven in
+release 1.x and six in rfe18 (section 7.1), two hold the reader contexts and
+one the servo context. Both macro kinds have only a
 typical timing view (218 ps clock to output), so every figure that rests on
 them is an estimate. Both clock pins of the 1R1W macro take ``clk_core``.
 
@@ -888,8 +935,8 @@ West     AFE pins in the middle of the west edge, the 1R1W macros in the
          two reader context macros
 Centre   the two interleaved tap rows, tap 0 at the east end; the tap macros
          along the south edge in back-to-back pairs, each under the taps it
-         holds; with an odd count, the macro of taps 0 to 2 on the north edge
-         above the east end
+         holds; with an odd count (release 1.x), the macro of taps 0 to 2 on
+         the north edge above the east end
 East     row sums, rounding, slicer, error signs, the detector registers and
          the ``det_`` pins
 North    servo demodulator, the servo context macro, ``fmt_`` pins
@@ -900,6 +947,61 @@ The two rows interleave by tap group. From the east end, each group of both
 rows takes a span of the centre in proportion to its cells, row b east of
 row a, so that every group lies over the tap macros that hold its taps or,
 where a macro serves two groups, beside it.
+
+Release 1.x has seven tap macros, so six lie along the south edge in three
+back-to-back pairs and tap macro 0 lies alone on the north edge above the east end. rfe18 has six, in
+three back-to-back pairs along the south edge, each pair under the taps that
+it holds, and no tap macro on the north edge. Its macros are placed as
+listed below, by lower-left corner in die coordinates, from its first
+floorplan (run 020).
+
+========== ========================== ================== ===========
+Macro      Kind                       Lower left (um)    Orientation
+========== ========================== ================== ===========
+Delay a    ``fakeregfile_128x64``     1.130, 85.728      MY
+Delay b    ``fakeregfile_128x64``     1.130, 1.152       MY
+Reader a   ``fakeram_256x64``         25.440, 77.328     R0
+Reader b   ``fakeram_256x64``         25.440, 1.152      R0
+Tap 5      ``fakeram_256x64``         56.528, 1.152      R0
+Tap 4      ``fakeram_256x64``         73.498, 1.152      MY
+Tap 3      ``fakeram_256x64``         100.468, 1.152     R0
+Tap 2      ``fakeram_256x64``         117.438, 1.152     MY
+Tap 1      ``fakeram_256x64``         144.408, 1.152     R0
+Tap 0      ``fakeram_256x64``         161.378, 1.152     MY
+Servo      ``fakeram_256x64``         110.763, 77.328    MY
+========== ========================== ================== ===========
+
+The tap rows of rfe18 are fenced over the pairs, from y = 51.15 um, 8 um
+above the south macros, up to y = 109.34 um, 10 um below the north edge of
+the core. The fences are listed below, with the servo fence along the north
+edge.
+
+=================== ===================== ==================================
+Fence               x (um)                Over
+=================== ===================== ==================================
+``rfe_taps_a2/b2``  56.5 to 94.2          tap macros 5 and 4
+``rfe_taps_a1/b1``  94.2 to 143.6         tap macros 3 and 2, notched round
+                                          the servo macro
+``rfe_taps_a0/b0``  143.6 to 180.2        tap macros 1 and 0
+``rfe_taps_servo``  north strip and the   servo demodulator and the servo
+                    notch, 56.5 to 180.2  context ranks
+=================== ===================== ==================================
+
+The pins of rfe18 stand on the same edges as in release 1.x, in the spans
+below (run 020). The south pins lie in the channels between the tap pairs,
+1 um inside each channel.
+
+====== ================================== ==================================
+Edge   Pins                               Span (um)
+====== ================================== ==================================
+West   ``afe_``, ``clk_core``             y 36.75 to 83.73
+East   ``det_``                           y 36.13 to 84.29
+North  ``fmt_``                           x 129.48 to 167.48
+South  ``ring_``, ``clk_ring``, resets    channel x 90.22 to 100.47, between
+                                          the west and middle pairs
+South  ``scan_``                          channel x 134.16 to 144.41, between
+                                          the middle and east pairs
+====== ================================== ==================================
 
 The error sign travels east to west along the array and the samples west to
 east, each through two register ranks of equal depth to every tap group.
@@ -918,17 +1020,28 @@ spare (section 9.6) is stitched by placement into one of 15 chains in
 ``clk_core`` or the one chain (``scan_in[15]``) in ``clk_ring``, so no
 chain crosses a domain. No chain ends on the first stage of a
 synchronizer. Clock gates are ASAP7 ICG cells behind ``rfe_clock_gate``,
-whose test enable is
-``scan_en``. Groups of 9 to 73 flip-flops share a gate (run 009).
+whose test enable is ``scan_en``. In release 1.x, groups of 9 to 73
+flip-flops share a gate (run 009).
+
+The chains of rfe18 are listed below (run 020). They hold the 7,376
+registers of synthesis. The 80 spare flip-flops are tied off and in no
+chain, so the layout holds 7,456 scan flip-flops.
+
+=============================== ============ ============================
+Chains                          Domain       Flip-flops in each
+=============================== ============ ============================
+``scan_in[14:0]``, 15 chains    ``clk_core`` 481, two of them 482 (7,217)
+``scan_in[15]``, 1 chain        ``clk_ring`` 159
+=============================== ============ ============================
 
 9.5 RTL freeze and outline
 --------------------------
 
-The RTL is frozen at the commit that declares it in the README, after the
-first whole sign-off run (run 005). From then on an RTL change needs a
-reason from a report, a review or a failing test.
+The RTL of release 1.x is frozen at the commit that declares it in the
+README, after the first whole sign-off run (run 005). From then on an RTL
+change needs a reason from a report, a review or a failing test.
 
-The outline is derived from that run's netlist. Synthesis gives 47,939
+Its outline is derived from that run's netlist. Synthesis gives 47,939
 cells. The floorplan adds the area of the scan flip-flops, 2,000 hold
 buffers and the tap cells to the cells and the twelve macros (7,584 um2),
 and sizes a 1.6:1 core for 63% utilization. The result is a core of
@@ -941,6 +1054,28 @@ synthesis to 48,472 cells. The flow keeps the frozen outline, which the new
 netlist fills to 63.6% placed and 65.1% routed (run 009). With the spare
 cells, the own clock tree and the fenced tap rows of run 014, the core is
 64.3% full placed and 65.7% routed.
+
+The RTL of rfe18 is release 1.1's, with both fixes of release 1.1, and is
+frozen from the start. Its outline was derived from its first synthesis by
+the same method and fixed before its first floorplan (run 019). The
+floorplan adds the growth of the scan flip-flops (538 um2), the 2,000 hold
+buffers (146 um2) and the tap cells (122 um2) to the cells (6,395 um2) and
+the eleven macros (6,882 um2), and sizes a 1.6:1 core for 63% utilization
+inside the same 1.08 um margin. The outlines of the two configurations are
+listed below.
+
+==================== ============================== ==============================
+Figure               Release 1.x                    rfe18
+==================== ============================== ==============================
+Netlist              47,939 cells (run 005)         44,594 cells (run 019)
+Macros               twelve, 7,584 um2              eleven, 6,882 um2
+Core                 196.938 x 123.120 um, 1.600:1  189.108 x 118.260 um, 1.599:1
+Die                  199.098 x 125.280 um           191.268 x 120.420 um
+Die area             24,943 um2                     23,032.5 um2
+==================== ============================== ==============================
+
+The die area of rfe18 joins the specification's locked limits before its
+closure.
 
 9.6 Spare cells
 ---------------
@@ -1004,8 +1139,8 @@ pins. Cells that belong to no unit are not counted. Two groups go to each
 unit whose share is below two, and the others are shared by largest
 remainder. Within a unit, the sites follow from halving its cells along the
 longer side until each part holds one group, and each site is on the cell
-nearest the median of its part. The cells that each unit holds by that
-count at global placement, and its groups, are listed below.
+nearest the median of its part. In release 1.x, the cells that each unit
+holds by that count at global placement, and its groups, are listed below.
 
 ============= ================ =======
 Unit          Cells            Groups
@@ -1017,6 +1152,21 @@ Unit          Cells            Groups
 ``u_capture`` 3,002            2
 ``u_timing``  1,343            2
 ``u_ring``    525              2
+============= ================ =======
+
+rfe18 carries the same 40 groups of the same content, shared by the same
+rule. The unit counts of its placement (run 020) give the groups below.
+
+============= ================ =======
+Unit          Cells            Groups
+============= ================ =======
+``u_eq``      26,645           21
+``u_context`` 7,193            6
+``u_servo``   3,916            3
+``u_interp``  3,285            3
+``u_capture`` 3,350            3
+``u_timing``  1,475            2
+``u_ring``    547              2
 ============= ================ =======
 
 The flow adds the groups after global placement, ahead of repair and
@@ -1088,3 +1238,8 @@ Used spares                         none                          8 in 3 groups:
                                                                   NOR2x1 and an INVx2 of
                                                                   spare_eq_2 (RS-6)
 =================================== ============================= ==========================
+
+In rfe18 the 600 spare cells are 1.3% of the 44,594 cells of synthesis, and
+with the 40 tie-low cells they are 1.3% of the 48,313 cells placed in
+run 020. The distances and the slack near the groups of rfe18 are not yet
+measured.
