@@ -12,7 +12,9 @@ Mevagissey-RFE read front end: interface
 All ports are synchronous to the clock in the last column except the clocks
 and resets. Budgets are for ``func`` and count from the mean clock arrival at
 the block's registers. In ``shift`` every port has 5 ns of input and
-output delay against its test clock.
+output delay against its test clock. The ports, budgets and registers are
+the same in both configurations, release 1.x and rfe18, which differ only in
+the ring's tap words (section 2).
 
 ====== ========================= ===== ===== ========= ==============================
 Edge   Port                      Dir   Width Clock     Budget
@@ -109,10 +111,34 @@ Context words are at ``base + 2 * entry + half`` for the macros of the
 datasheet's section 7.1, with half 0 the bits 31:0 and half 1 the bits 63:32.
 A write to half 0 only loads a ring-side staging register. A write to half 1
 writes the whole 64-bit word, ``{data, staging}``, into the macro. A read of
-either half reads the macro. Tap macros past ``ceil(EQ_TAPS / 3) - 1``
-and every other address are unmapped. The core addresses are the control
-registers, every context-word read and every half-1 write. Half-0 writes and
-NODE are served on the ring side.
+either half reads the macro. The core addresses are the control registers,
+every context-word read and every half-1 write. Half-0 writes and NODE are
+served on the ring side.
+
+The tap macros are ``ceil(EQ_TAPS / 3)``, so the two configurations differ
+only in the number of tap words. Tap macro ``n`` has its words from
+``0x0000 + 0x200n``, for ``n`` = 0 to 6 in release 1.x and 0 to 5 in rfe18.
+The address map of each configuration is given below.
+
+================= =============== =============== ===============
+Words             Macro           Release 1.x     rfe18
+================= =============== =============== ===============
+0x0000 to 0x0BFF  tap 0 to 5      mapped          mapped
+0x0C00 to 0x0DFF  tap 6           mapped          unmapped
+0x0E00 to 0x0FFF  none            unmapped        unmapped
+0x1000 to 0x11FF  reader a        mapped          mapped
+0x1200 to 0x13FF  reader b        mapped          mapped
+0x1400 to 0x15FF  servo           mapped          mapped
+0x2000 to 0x2003  control         mapped          mapped
+0x3000            NODE            mapped          mapped
+================= =============== =============== ===============
+
+Every other address is unmapped in both. A write or read of an unmapped
+word, of either half, is answered with ERROR (section 3.2) and is not taken.
+It sends no request to the core and leaves the node's state, its staging
+register and any held read result as they were, so the next access is
+served as usual. In rfe18 this is the answer to every access to the words of
+tap macro 6 (0x0C00 to 0x0DFF), which exists only at 20 taps.
 
 3 Register ring
 ===============
