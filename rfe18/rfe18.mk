@@ -30,8 +30,8 @@ R18_MAKE = $(MAKE) --no-print-directory BUILD=$(R18_DIR) EQ_TAPS=18 \
            MARGINS_CONFIG=signoff/rfe18.toml MARGINS_DEF=$(R18_OUT)/final.def MARGINS_SIGNOFF=$(R18_DIR)/signoff_timing \
            MARGINS_DIR=$(R18_DIR)/margins MARGINS_TABLE=runs/rfe18_path_groups.rst
 
-# Published clock insertion of the derivative
-R18_CLOCK_NOTES := doc/integration.rst
+# Published clock insertion of the derivative, in the datasheet
+R18_CLOCK_NOTES := doc/spec.rst
 
 R18_STAGES := synth floorplan place cts route eco final
 R18_CHECKS := check_floorplan check_route check_vt check_clock check_bumps scan_sim xsim margins
