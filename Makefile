@@ -212,7 +212,7 @@ check_vt_cases:
 	else echo "vt case: failed as it must"; fi
 
 ci: signoff_ci final eco_release check_floorplan check_route check_route_release check_vt check_clock check_bumps \
-    scan_sim xsim early equiv_release handoff views_rebuilt handoff_top mutant_proof
+    scan_sim xsim early equiv_release handoff views_rebuilt handoff_top mutant_proof rfe18_ci
 
 OWN_CHECKS = check_floorplan check_route check_route_release check_vt check_clock check_bumps scan_sim xsim \
              equiv_release handoff_top mutant_proof
@@ -225,7 +225,8 @@ CASES = check_floorplan_cases check_route_cases check_vt_cases check_clock_cases
 cases: $(CASES)
 
 # The whole sign-off of 1.0, of each ECO step and of release 1.1, then the own
-# checks and their bad inputs on release 1.1, outside CI
+# checks and their bad inputs on release 1.1, and then the derivative rfe18
+# with its own checks, outside CI
 signoff: final
 	signoff run signoff/rfe.toml --out $(BUILD)/signoff_full
 	$(MAKE) --no-print-directory eco_metal eco_synth
@@ -233,6 +234,7 @@ signoff: final
 	$(MAKE) --no-print-directory eco_release handoff
 	signoff run signoff/rfe_release.toml --out $(BUILD)/signoff_release
 	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
+	$(MAKE) --no-print-directory rfe18_signoff
 
 # Release 1.1 with the release bars, under which nothing may be open
 release: eco_synth eco_release handoff

@@ -27,10 +27,10 @@ start  = "build/rfe/final.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 reason = "release 1.1 is made in metal on the layout of release 1.0"
 
-# Targets of release 1.1, from the plan of the two changes: ten spare cells
-# change their connections (four gates and a buffer for RS-9, two
-# flip-flops, a NAND2 and an inverter for RS-6) and none is added, removed
-# or moved. The router may move wires of neighbouring nets as well.
+# Targets of release 1.1, from the two changes: eight spare cells change
+# their connections (four gates and a buffer for RS-9, a flip-flop, a NOR2
+# and an inverter for RS-6) and none is added, removed or moved. The router
+# may move wires of neighbouring nets as well.
 [[goal]]
 figure = "cells_added"
 max = 0
