@@ -72,3 +72,15 @@ rfe18_checks: $(addprefix rfe18_,$(R18_CHECKS)) rfe18_equiv
 rfe18_ci: rfe18_signoff_ci rfe18_check_route rfe18_early rfe18_equiv
 
 include tools/equiv_rfe18.mk
+
+# Pictures of the derivative's final layout in runs/
+R18_PICTURES := runs/rfe18_placement.png runs/rfe18_density.png runs/rfe18_routed.png
+
+runs/rfe18_%.png: $(R18_OUT)/final.def flow/pictures.py
+	@$(PICTURE_PYTHON) flow/pictures.py $* $< $@ $(addprefix --lef ,$(PICTURE_LEFS)) \
+	    > $(R18_DIR)/$*_png.log 2>&1 || { tail -20 $(R18_DIR)/$*_png.log; exit 1; }
+	@grep -E '^(pictures|$*):' $(R18_DIR)/$*_png.log
+
+.PHONY: rfe18_pictures
+rfe18_pictures: rfe18_final $(R18_PICTURES)
+all: rfe18_pictures
