@@ -215,12 +215,12 @@ ci: signoff_ci final eco_release check_floorplan check_route check_route_release
     scan_sim xsim early equiv_release handoff views_rebuilt handoff_top mutant_proof rfe18_ci
 
 OWN_CHECKS = check_floorplan check_route check_route_release check_vt check_clock check_bumps scan_sim xsim \
-             equiv_release handoff_top mutant_proof
+             equiv_release handoff_top mutant_proof check_layouts
 
 # Each own check on a bad input, which must fail. CI leaves them out to keep
 # to its time, and the whole sign-off and the release run them.
 CASES = check_floorplan_cases check_route_cases check_vt_cases check_clock_cases check_bumps_case scan_sim_case \
-        xsim_case equiv_release_case equiv_case handoff_cases handoff_top_cases
+        xsim_case equiv_release_case equiv_case handoff_cases handoff_top_cases check_layouts_case
 
 cases: $(CASES)
 
@@ -372,3 +372,35 @@ views_rebuilt: handoff
 # =============================================================================
 
 include rfe18/rfe18.mk
+
+# =============================================================================
+# Released layouts rebuilt
+# =============================================================================
+
+# Release 1.0 and both ECO steps against their signed-off layouts: DEF and
+# netlist byte for byte, GDS apart from the time stamps that it is written with
+LAYOUTS_LIST ?= runs/layouts.sha256
+
+define check_layouts
+	@status=0; while read -r sum file; do \
+	    case "$$sum" in '#'*|'') continue;; esac; \
+	    case "$$file" in \
+	        *.gds) got=$$(python3 scripts/gds_compare.py --digest "$$file" | cut -d' ' -f1);; \
+	        *) got=$$(sha256sum < "$$file" | cut -d' ' -f1);; \
+	    esac; \
+	    if [ "$$got" = "$$sum" ]; then echo "PASS layout      $$file"; \
+	    else echo "FAIL layout      $$file is $$got"; status=1; fi; \
+	done < $(1); exit $$status
+endef
+
+check_layouts: $(RELEASE_DIR)/final.def $(EQUIV_NETLIST)
+	$(call check_layouts,$(LAYOUTS_LIST))
+
+# A list with one wrong sum must fail.
+check_layouts_case: $(RELEASE_DIR)/final.def $(EQUIV_NETLIST)
+	@if $(MAKE) --no-print-directory check_layouts LAYOUTS_LIST=tests/cases/layouts_wrong.sha256 \
+	        > $(BUILD)/layouts_case.log 2>&1; then \
+	    echo "layouts_wrong: the check passed a wrong sum"; exit 1; \
+	else grep '^FAIL' $(BUILD)/layouts_case.log; echo "layouts_wrong: failed as it must"; fi
+
+.PHONY: check_layouts check_layouts_case
