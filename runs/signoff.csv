@@ -47,3 +47,19 @@ rfe-release,setup_slack_ns,0.015494
 rfe-release,synth_cells,48548
 rfe-release,timed_endpoints,34046
 rfe-release,wire_length_um,465449
+rfe18,bench_context_load_latency_cycles,6
+rfe18,bench_det_samples_per_cycle,1.9612
+rfe18,bench_timing_loop_latency_cycles,13
+rfe18,cell_area_um2,7590.7
+rfe18,core_area_um2,22363.9
+rfe18,die_area_um2,23032.5
+rfe18,excepted_endpoints,468
+rfe18,exceptions,14
+rfe18,hold_slack_ns,0.007247
+rfe18,max_delays_ns,0.6
+rfe18,period_ns,0.6667
+rfe18,power_mw,101.698
+rfe18,setup_slack_ns,0.020022
+rfe18,synth_cells,44583
+rfe18,timed_endpoints,31640
+rfe18,wire_length_um,398943
