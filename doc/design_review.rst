@@ -766,3 +766,290 @@ the two documents. Each case, its fix and what covers it are listed below.
      - The minimum in ``shift`` is ten ``clk_ring`` periods (100 ns), which
        also covers the core reset's wait for the flag (71 ns).
      - none: the bench runs at the ``func`` clocks
+
+8 Findings on the derivative rfe18
+==================================
+
+The derivative rfe18 of the plan's section 10 was read against the
+requirements and the plan by a reviewer who had no part in the change. The
+reading covered the datasheet's sections 1, 2.4, 7.1, 7.2 and 9.1 to 9.6,
+the interface specification's sections 1 to 4, the derivative's make rules,
+layout settings, sizing patch, sign-off configuration, limits and bump
+files, the released layout scripts and make rules that it runs unchanged,
+the bump generator, and the ring node's decode and the context controller
+in the RTL. The figures come from the logs of runs 019 and 020 and from the
+report of the derivative's first whole sign-off (run 022). Nothing was built
+for this review. Only the clock check was run, on the arrival files that
+the derivative's make wrote for the layout of runs 020 and 022 (DV-9).
+Cases DV-1 to DV-5 were found on the plan before the derivative was built
+and are repeated with what now covers them. Each case, its fix and what
+covers it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DV-1
+     - With F at its limit, P wraps so that the hold falls on edge 6 of a
+       switch, where every tap and loop register loads, while the plan calls
+       the taps held and the load not held.
+     - minor
+     - Not adopted. A context load writes its registers at a held edge too
+       (datasheet 7.2). That mixes the partial sums in flight with the new
+       taps exactly as a switch without a hold does, so nothing is lost and
+       the 8-cycle bound holds.
+     - Required: a bench case with a hold on each edge of a switch, 1 to 9, in
+       both configurations, against the model. The bench has no such case.
+       ``test=switch`` compares 400 gate changes with the model at F = 900, a
+       hold about every 74 cycles (run 022), but does not count the edges that
+       the holds meet. Open.
+   * - DV-2
+     - Six tap macros in a smaller core need other macro places than release
+       1.x, so an edit of a shared layout script for the derivative can move a
+       cell that an ECO step of release 1.1 uses, and only a rebuild would
+       show it.
+     - serious
+     - The RTL, bench, constraints and layout scripts of release 1.x keep
+       their release 1.1 contents. The derivative has its own layout settings,
+       read after the released ones, and takes its own script wherever a step
+       differs.
+     - run 023: release 1.0 and both ECO steps rebuilt from a clean clone, DEF
+       and netlists equal to runs 014, 016 and 017 byte for byte and GDS apart
+       from time stamps; ``make check_layouts`` in the own checks
+   * - DV-3
+     - At 18 taps a write to tap word 6 of an entry (0x0C00 to 0x0DFF) must be
+       neither taken and dropped nor passed to another macro. The core takes
+       the macro from address bits 11:9, and 6 is reader a's macro at 18 taps.
+     - minor
+     - The node decodes the configuration's tap macro count. Such an access is
+       unmapped, answered ERROR and sends no core request. The interface
+       specification, section 2, gives the map of each configuration.
+     - ``test=ring`` reads word 0x0C00 at 18 taps and gets ERROR (run 022).
+       The write, and the access after each, are open (DV-13).
+   * - DV-4
+     - The derivative's RTL is frozen from its start, so a run before its
+       outline is fixed has no die-area limit.
+     - minor
+     - The outline is derived from the first synthesis and fixed before the
+       first floorplan (run 019). The die area joins the locked limits before
+       the closure runs.
+     - floorplan check (run 020) and the die-area goal, which is not yet in
+       the limits (DV-7). Open.
+   * - DV-5
+     - The formatter outputs were budgeted at 40%, which is 266.7 ps, 3.3 ps
+       kinder than the required 270 ps.
+     - minor
+     - The locked limits of both configurations give the ``fmt_`` outputs 0.27
+       ns, as the constraints already did.
+     - sign-off port budgets (run 022)
+   * - DV-6
+     - In the layout of run 020 the placement repair drives the enable of
+       ``u_context.gen_tap[5].u_read_rank.u_gate`` and that of its copy
+       ``_copy1`` through two separate inverters of one net (``net5082`` to
+       ``net5083`` and to ``net5084``). The gate-copy merge of the project's
+       equivalence proof follows buffers only, finds two different roots and
+       refuses, so the proof does not run on rfe18 (run 020). CI now runs that
+       proof for the derivative, so it fails on every landing whatever lands.
+       No full proof of the derivative's netlist exists either, because
+       sign-off's RTL check in run 022 rests 121 compare points on random
+       cycles.
+     - serious
+     - Required: the merge follows inverters as well as buffers and compares
+       the root net together with its polarity, and a bad input of two
+       inverters fed from different nets must be refused. The proofs of
+       release 1.x must still pass with it. Until then the miss stands in the
+       pending list.
+     - open
+   * - DV-7
+     - The locked limits of rfe18 hold no die-area goal, so run 022 passed its
+       goals with no outline item, although the datasheet's section 9.5 and
+       DV-4 put the die area in the limits before the closure. A core of
+       192.240 x 120.150 um (1.600:1, 3.1 um wider and 1.9 um taller) would
+       raise no item in that sign-off, nor in the floorplan check, which
+       bounds only the aspect (within 2%) and the utilization (within 3
+       points, about 62% here). The runs table rounds the die area to 23,032
+       um2, which the layout's 23,032.49 um2 exceeds, so a goal copied from it
+       would fail the correct layout.
+     - minor
+     - Required: the locked limits of rfe18 gain a die-area goal from 191.268
+       x 120.420 um, whose maximum is not below 23,032.49 um2 (23,033 um2, as
+       release 1.x rounds 24,942.997 up to 24,943), and the whole sign-off is
+       repeated with it.
+     - open
+   * - DV-8
+     - The plan asks for at most 3% per rail at every supported bump
+       alignment. Run 022 read the stated alignment only (R0, VDD site at
+       12.5, 12.5 um), 1.27% on VDD and 1.56% on VSS. The other 13 files of
+       the derivative's bump folder were only checked to equal what the
+       generator writes (run 020). ``make ir_alignments`` names the release
+       configuration whichever make runs it, so in the derivative's make it
+       would read release 1.0's layout and bump files, and the derivative has
+       no target of its own. On release 1.x the 14 rows differ by up to 0.7
+       points on one rail.
+     - minor
+     - Required: the alignment run takes its sign-off configuration as a
+       setting, as the margins report does. The derivative's make gives its
+       own configuration and has a target for it, and the integration notes,
+       section 5, give the derivative's table.
+     - open
+   * - DV-9
+     - The integration notes, section 2, tell the SoC to line up its
+       neighbouring registers with the block's mean register arrival, and
+       publish 208 and 132 ps for ``clk_core`` and 78 and 48 ps for
+       ``clk_ring`` at SS and FF, which are release 1.x's. The derivative's
+       layout has 203.4 and 131.4 ps, and 90.9 and 58.3 ps, now in the
+       datasheet's section 2.4. An integrator of rfe18 who follows the notes
+       sets ``clk_ring`` 12.9 ps and ``clk_core`` 4.6 ps away from the mean.
+       Against the notes' table the clock check fails ``clk_ring`` by 12.9 ps
+       at SS and 10.3 ps at FF, beyond its 5 ps.
+     - minor
+     - Required: the integration notes give the insertion of each
+       configuration, rfe18's from its signed-off layout, and each figure
+       stands in one place. The derivative's Liberty views carry its own
+       insertion.
+     - the derivative's clock check against the datasheet's table (run 020,
+       PASS); the notes open
+   * - DV-10
+     - The derivative's make sets only the hand-off netlist. The hand-off
+       folder and the folder of committed views keep their defaults, which are
+       taken from the checkout and not from the build folder
+       (``build/handoff`` and ``views/``). The hand-off database is named
+       after the release step's flow variant, which the derivative's flow does
+       not have, and the rule for the hand-off parasitics runs the release 1.1
+       sign-off configuration. A hand-off of rfe18 made in its make would
+       overwrite release 1.1's views with views partly built on release 1.1's
+       parasitics, and the released ``clean`` in that make would delete
+       ``build/handoff``. No derivative target does this yet.
+     - minor
+     - Required: before the derivative gets a hand-off target, its make sets
+       its own hand-off and views folders, its own final database and a
+       parasitics rule on its own sign-off configuration. That configuration
+       gains the rebuilt-view entries of its committed views.
+     - open
+   * - DV-11
+     - ``make signoff`` now ends with the derivative's whole sign-off. The
+       sign-off record has no row for rfe18, so run 022 ended FAIL on its
+       record item alone, and ``make signoff`` fails at its last step after
+       release 1.1 has passed.
+     - minor
+     - Required: once the die-area goal has joined (DV-7), the derivative's
+       whole sign-off runs once with its record written, and the row is
+       committed.
+     - open
+   * - DV-12
+     - A plain ``make`` now builds the derivative's pictures, and with them
+       its sources, synthesis and whole flow (about 10 minutes in run 020), so
+       a fault in the derivative fails the released default target. ``make
+       ci`` now also runs the derivative's bench with mutants and coverage,
+       its flow through routing, its early check and its proof. The 27 minutes
+       of CI in the README were measured before that, against the 30 minutes
+       aimed at.
+     - minor
+     - Required: the README states that ``make``, ``make ci`` and ``make
+       signoff`` build both configurations, and CI is timed again on a clean
+       clone. Past 30 minutes, part of the derivative's share leaves CI for
+       ``make signoff``, as release 1.1's bad-input cases did.
+     - not run
+   * - DV-13
+     - The interface specification, section 2, says that an unmapped access of
+       either half leaves the staging register and a held read result as they
+       were. The ring run's only unmapped context access at 18 taps is a read
+       of 0x0C00, followed by an unmapped control write. A node that loaded
+       its staging register from a half-0 write to 0x0C00 would turn half 0 of
+       0x0A00, half 0 of 0x0C00 and half 1 of 0x0A01 into a wrong low half in
+       tap macro 5, and one that released a held result on an unmapped read
+       would lose it. No run would show either.
+     - minor
+     - None in the design, where both follow from one mapped test in the ring
+       node. Required in the bench at 18 taps: that sequence, a half-1 write
+       to 0x0C01, and an unmapped read while a read result is held followed by
+       its fetch, each against the model.
+     - open
+   * - DV-14
+     - The interface specification gives one ring-side staging register and
+       the word ``{data, staging}``, but not that the register serves every
+       context word and keeps its value after a half-1 write. Half 0 of tap
+       macro 5's word of entry 3 (0x0A06) and then half 1 of reader a's word
+       of entry 3 (0x1007) write the tap word's low half into reader a, and
+       two half-1 writes after one half-0 write store the same low half twice.
+       A model with a staging register per word, or one cleared on use,
+       disagrees with the RTL. This holds in both configurations.
+     - minor
+     - Required: the interface specification, section 2, states that one
+       staging register serves every context word, that a half-1 write uses it
+       and leaves it as it was, and that only a taken half-0 context write or
+       a ring reset changes it.
+     - open; ``test=ring`` always writes half 0 and then half 1 of one word
+   * - DV-15
+     - The data entry of band 5 is in use with its write-back armed. The
+       master reads half 0 of tap word 0 of entry 5 (0x000A), the servo gate
+       rises, and the read of half 1 (0x000B) waits for the switch and is
+       issued after edge 9, when the adapted taps have been written back.
+       Reader b's tap 0 lies in bits 39:30, so the two reads give its bits
+       31:30 from the old word and bits 39:32 from the new one, a coefficient
+       that the macro never held. The interface specification, section 4,
+       gives ring writes against the write-back but not reads. This holds in
+       both configurations.
+     - minor
+     - Required: the interface specification, section 4, gives the outcome
+       (each half is read at its own issue edge, so the two halves of the data
+       entry in use can lie on either side of a write-back), and the
+       integration notes tell firmware to read that entry with CTRL.ENABLE
+       clear.
+     - open
+   * - DV-16
+     - The layout settings of the released make became a list, and the bump
+       generator gained the limits file and target that it names. For release
+       1.x the list holds the one file it held before, so every stamp hashes
+       the same files with the same contents (the released build's floorplan
+       stamp equals the hash of its inputs as the changed make lists them,
+       computed for this review), and the generator's defaults write the
+       released bump files unchanged. Apart from DV-10, the derivative's make
+       writes only in its build folder, its bump folder, its margins table and
+       its pictures.
+     - not a fault
+     - none needed
+     - run 023, ``make check_layouts``, the released bump check
+   * - DV-17
+     - The outline and budgets were recomputed. 6,395 + 538 + 146 + 122 +
+       6,882 um2 is 14,083 um2, which at 63% needs 22,354 um2, so 1.6:1 gives
+       189.12 um, set to the site as 189.108 um, and 118.19 um, set to 438
+       rows as 118.260 um (1.599:1, 22,364 um2, 63.0%). The eleven macros are
+       2 x 280.90 + 9 x 702.24 = 6,881.95 um2. The die of 191.268 x 120.420 um
+       is 23,032.49 um2, given as 23,032.5 um2 in the datasheet's section 9.5
+       and run 019. The port registers lie within 14.2 ps of the mean against
+       the 30 ps allowed, and the tightest port budget leaves 67 ps at SS
+       (``afe_gain_b``).
+     - not a fault
+     - none needed
+     - run 019 (outline), run 022 (die area, clock check, port timing)
+   * - DV-18
+     - Each tap pair stands under the fences of the group whose taps it holds
+       (x 56.5 to 94.2, 94.2 to 143.6 and 143.6 to 180.2 um). The channels
+       between the tap pairs are 10.25 um wide as in release 1.x, and hold the
+       ring pins (x 90.22 to 100.47 um) and the scan pins (x 134.16 to 144.41
+       um) 1 um inside. The channel west of tap macro 5 is 14.4 um. With no
+       tap macro on the north edge, tap macro 0 stands at the east end of the
+       south edge with its pins east, 12.1 um from the core edge where release
+       1.x left 24.3 um beside tap macro 1, and the servo strip runs to the
+       east end of the array. The servo macro's notch splits the fences of
+       group 1 as in release 1.x. Run 020 put in 1,213 hold buffers against
+       the 2,000 allowed, its density peaked at 55% west of tap macro 5, and
+       the router ended without a violation.
+     - not a fault
+     - none needed
+     - runs 020 and 022 (hold +7.2 ps at FF, routing clean), floorplan check
+   * - DV-19
+     - The mutant that survives in run 022 (the read enable of reader b's
+       delay macro held at 1) is the one that survives in release 1.x. The
+       capture unit is the same at 18 taps, and the released mutant proof
+       shows that the mutant cannot be observed. The derivative's own checks
+       do not run that proof.
+     - not a fault
+     - None in the design. The derivative's run record names the proof.
+     - ``make mutant_proof`` (same capture unit)
