@@ -1,4 +1,4 @@
-# Mevagissey-RFE read front end, release 1.1
+# Mevagissey-RFE read front end, release 1.1 and derivative rfe18
 
 Mevagissey-RFE is the read front end of one actuator of a two-reader TDMR
 hard-disk SoC, on ASAP7 at 1.5 GHz. Two readers each deliver two 7-bit ADC
@@ -8,7 +8,9 @@ the symbol grid with coupled timing loops, combines them in one adaptive
 fields. Contexts for 128 bands live in ten 256x64 macros and are switched on
 servo-gate edges; a register-ring node on its own 200 MHz clock loads them.
 The block is one flat level, `rfe`, with 12 SRAM macros, and the SoC
-carries two instances of it.
+carries two instances of it. The SoC's second product takes the derivative
+rfe18, the same design at 18 taps per reader with 11 macros on an outline of
+its own (see below).
 
 ![Cells of rfe by unit and macros by function in the release layout, drawn by make pictures with runs/rfe_density.png and runs/rfe_routed.png](runs/rfe_placement.png)
 
@@ -24,8 +26,8 @@ are in `runs/`, and the hand-off views are in `views/`.
 Release 1.1 fixes two faults of release 1.0 that the SoC would see, found in
 the design review (review cases RS-6 and RS-9), as an ECO on the signed-off
 1.0 database. Release 1.0's RTL, bench, constraints and layout flow are
-unchanged, and `make final` still rebuilds its database (commit c98155f,
-tag `v1.0`, run 014). The changes are patches in `eco/`, which `make`
+unchanged, and `make final` still rebuilds its database (release 1.0 is
+commit c98155f, run 014). The changes are patches in `eco/`, which `make`
 applies to a copy of the sources, and two scripted metal steps on the 1.0
 database, `make eco_metal` and `make eco_release`. Both changes were made
 with spare cells and existing pins alone, so no cell was added, removed or
@@ -56,7 +58,7 @@ moved, and sign-off's frozen check holds every base layer of 1.0.
   (integration notes, section 1). The spare table gives the slack near
   each group and marks the eight used spares.
 
-Release 1.1 is commit 94b8210, tagged `v1.1`. Its release run (run 018)
+Release 1.1 is commit 94b8210. Its release run (run 018)
 rebuilt it from a clean clone with `build/` empty, ran the whole sign-off
 with the release bars, the own checks and their bad inputs, and ended in
 **SIGNOFF PASS** (31 checks, record included) in 38 minutes. It reproduced
@@ -73,39 +75,79 @@ passing on the same layout. The metal step alone is signed off by run 016
 (`signoff/rfe_metal.toml`, SIGNOFF PASS, 29 checks), whose frozen table
 keeps `base_layers`.
 
+## Derivative rfe18
+
+rfe18 is the block at the planned size, `EQ_TAPS` = 18, with six tap
+macros in three back-to-back pairs along the south edge (11 macros, nine
+read on a context switch), as a new layout on an outline of its own. It is
+release 1.1's sources with both fixes in RTL: `make rfe18_sources` applies
+every patch of release 1.1 and then `rfe18/taps.patch` to a copy in
+`build/rfe18`, and the released stages and own checks run on it through a
+make of their own (`rfe18/rfe18.mk`), with `rfe18/config.mk` as its only
+new layout setting, so no released result is read or written. Its sign-off
+configuration is `signoff/rfe18.toml`, with `signoff/rfe18.limits.toml` and
+bump files of its own in `signoff/rfe18_bumps`.
+
+- **Sizing and outline (run 019, commit 182425e):** synthesis gave 44,594
+  cells, against the plan's estimate of about 44,600. The outline was
+  derived from that netlist by the released method and fixed before the
+  first floorplan: a 189.108 x 118.260 um core (1.599:1) in a 191.268 x
+  120.420 um die, **23,032.5 um2**. That die area is not yet in the locked
+  limits; it joins them before the closure of rfe18.
+- **First layout (run 020):** the released scripts placed it unchanged;
+  placement was judged first (+13.1 ps at SS with ideal clocks, floorplan
+  check passed), global routing left no edge short of tracks, and the
+  router ended with no marker. Pictures: `runs/rfe18_placement.png`,
+  `runs/rfe18_density.png`, `runs/rfe18_routed.png`.
+- **First whole sign-off (run 022):** __VERDICT__ on the layout of run 020,
+  both modes, SS, TT and FF. Every check that judges the layout, timing,
+  drop, power, bench, mutants and coverage passed; see the table below.
+- **Release 1.x unchanged (run 023):** a clean clone rebuilt release 1.0
+  and both ECO steps, whose DEF and netlists equal those of runs 014, 016
+  and 017 byte for byte and whose GDS equal them apart from time stamps
+  (`make check_layouts`).
+
+Its closure, hand-off views and release follow once its die area is in the
+locked limits.
+
 ## Targets and results
 
-Every figure below comes from run 017 (commit 93f3176, the whole sign-off
-with `--record`, both modes, SS, TT and FF) and the own checks on the same
-layout, unless it names another run. Sign-off timing uses extracted
-parasitics, 5% OCV and typical-only SRAM views with 10% derate, so every
-figure that rests on the SRAMs is an estimate.
+The release 1.1 figures come from run 017 (commit 93f3176, the whole
+sign-off with `--record`, both modes, SS, TT and FF) and the own checks on
+the same layout, unless they name another run. The rfe18 figures come from
+run 022 (commit f2e5785, the whole sign-off of `signoff/rfe18.toml` with
+`--record` on the layout of run 020) and the own checks on that layout
+(run 020). Sign-off timing uses extracted parasitics, 5% OCV and
+typical-only SRAM views with 10% derate, so every figure that rests on the
+SRAMs is an estimate.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Setup, `clk_core` 0.6667 ns, func SS | 0 ps | +15.5 ps (`afe_adc_b[6]` into its port register) |
-| Setup inside the block, func SS | 0 ps | +19.1 ps (equalizer row a, run 014, `runs/path_groups.rst`) |
-| Hold, FF, both modes | 0 ps | +11.0 ps |
-| Detector samples per cycle | at least 1.96 | 1.9612 (bench workload) |
-| Interpolator input to phase update | at most 14 cycles | 13, one hold inside (bench) |
-| Servo-gate edge to new context | at most 8 cycles | 6 (bench) |
-| No ring request taken while the core reset is active | none | 0 of 80 taken requests in 200 reset trials (bench run `reset_meet`) |
-| SLVT share of cells | at most 35% | 22.2% (LVT 30.7%, RVT 47.1%) |
-| Static drop per rail, stated bump alignment | at most 3% | VDD 1.20%, VSS 1.77% |
-| Static drop, every supported alignment | at most 3% | at most 1.77% (run 014, integration notes, section 5) |
-| Outline | 1.6:1 at 63% | 196.9 x 123.1 um core, 1.600:1 (frozen); 64.3% placed, 65.7% routed |
-| Die area | 24,900 to 24,943 um2 | 24,943 um2 |
-| Cells added, removed, moved against 1.0 | 0 (goals) | 0, 0, 0; 19 nets rerouted (goal at most 120) |
-| Router and DRC markers | 0 | 0 and 0 |
-| Port registers about the mean register arrival | within 30 ps | 6.9 ps (SS), 10.4 ps (FF) |
-| Clock insertion to the mean register arrival, `clk_core` | published | 208 ps (SS), 132 ps (FF) |
-| Clock-pin slew at TT | at most 60 ps | 33.1 ps |
-| Bench runs | 12 of 12 | 12 pass, on RTL and on both netlists |
-| Coverage, lines and branches | 90% | 99.2% and 96.5% |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 100% |
-| Power, workload at TT | | 109.65 mW, of which the clock tree 5.74 mW |
-| Synthesized cells | about 48,500 planned, at most 97,000 | 48,548 (patched RTL) at `EQ_TAPS` = 20 |
-| Spare cells | about 1% | 600 in 40 groups (1.2%), 8 used |
+| Target | Limit | Release 1.1 | rfe18 |
+|---|---|---|---|
+| Setup, `clk_core` 0.6667 ns, func SS | 0 ps | +15.5 ps (`afe_adc_b[6]` into its port register) | +20.0 ps |
+| Setup inside the block, func SS | 0 ps | +19.1 ps (equalizer row a, run 014, `runs/path_groups.rst`) | see `runs/rfe18_path_groups.rst` where built |
+| Hold, FF, both modes | 0 ps | +11.0 ps | +7.2 ps |
+| Detector samples per cycle | at least 1.96 | 1.9612 (bench workload) | 1.9612 |
+| Interpolator input to phase update | at most 14 cycles | 13, one hold inside (bench) | 13 |
+| Servo-gate edge to new context | at most 8 cycles | 6 (bench) | 6 |
+| No ring request taken while the core reset is active | none | 0 of 80 taken requests in 200 reset trials (bench run `reset_meet`) | bench run `reset_meet` passes |
+| SLVT share of cells | at most 35% | 22.2% (LVT 30.7%, RVT 47.1%) | 21.8% (LVT 31.0%, RVT 47.2%) |
+| Static drop per rail, stated bump alignment | at most 3% | VDD 1.20%, VSS 1.77% | worst rail 1.56% |
+| Static drop, every supported alignment | at most 3% | at most 1.77% (run 014, integration notes, section 5) | not run (one alignment only) |
+| Outline | 1.6:1 at 63% | 196.9 x 123.1 um core, 1.600:1 (frozen); 64.3% placed, 65.7% routed | 189.1 x 118.3 um core, 1.599:1 (fixed at run 019); 63.8% placed |
+| Die area | release 1.x: 24,900 to 24,943 um2; rfe18: not yet locked | 24,943 um2 | 23,032.5 um2 |
+| Cells added, removed, moved against 1.0 | 0 (goals) | 0, 0, 0; 19 nets rerouted (goal at most 120) | new layout |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
+| Port registers about the mean register arrival | within 30 ps | 6.9 ps (SS), 10.4 ps (FF) | 14.2 ps (SS), 9.0 ps (FF) |
+| Clock insertion to the mean register arrival, `clk_core` | published | 208 ps (SS), 132 ps (FF) | 203 ps (SS), 131 ps (FF), datasheet 2.4 |
+| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.4 ps |
+| Bench runs | 12 of 12 | 12 pass, on RTL and on both netlists | 12 pass, on RTL and on both netlists |
+| Coverage, lines and branches | 90% | 99.2% and 96.5% | 99.2% and 96.5% |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 100% | 96.7% and 100% |
+| Power, workload at TT | | 109.65 mW, of which the clock tree 5.74 mW | 101.70 mW, of which the clock tree 5.17 mW |
+| Synthesized cells | about 48,500 planned, at most 97,000; rfe18 about 44,600, at most 89,200 | 48,548 (patched RTL) at `EQ_TAPS` = 20 | 44,594 at `EQ_TAPS` = 18 (sign-off counts 44,583) |
+| Spare cells | about 1% | 600 in 40 groups (1.2%), 8 used | 600 in 40 groups (1.3%), none used |
+| Scan shift through every chain | all | 16 of 16 | 16 of 16 |
+| Equivalence of the final netlist to the RTL (own proof) | proved | proved after reset | not run (open, review case DV-6) |
 
 ## Status
 
@@ -148,6 +190,35 @@ Still open:
   datasheet's timing only, since simulation cannot show it;
 - no scan patterns or fault coverage were made.
 
+For rfe18, run 022 gave **SIGNOFF PASS** (28 checks passed, record
+written; frozen, antenna, rebuilt, levels and faults do not apply), and
+these own checks passed on the same layout (run 020): floorplan, route, Vt,
+clock, bump files, scan shift through all 16 chains and the four-state
+reset simulation. Release 1.0 and both ECO steps rebuild to their
+signed-off layouts (run 023). The review of the derivative is in
+`doc/design_review.rst`, section 8 (cases DV-1 to DV-19).
+
+Still open for rfe18:
+
+- the project's equivalence proof of its final netlist was not run: the
+  merge of clock-gate copies refuses a copy whose enable the placement
+  repair fed through another inverter (review case DV-6), so the proof is
+  out of CI too; sign-off's own equivalence and RTL checks pass;
+- its die area (23,032.5 um2) is not in the locked limits yet, so no
+  sign-off run has a die-area goal (DV-4, DV-7);
+- the static drop was read at one bump alignment only (DV-8);
+- the bench holds no case yet of a hold at each edge of a switch (DV-1),
+  and of the unmapped tap word it reads 0x0C00 only, with no write (DV-3,
+  DV-13);
+- the interface specification does not yet state the staging register's
+  sharing and the outcome of a two-half read across a write-back (DV-14,
+  DV-15);
+- its hand-off views, integration notes and margin table follow with its
+  closure; the hand-off settings still point at release 1.1's folders
+  (DV-9, DV-10);
+- CI now builds rfe18 too, and its time on a clean clone is stated below
+  only once measured.
+
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
 **RTL freeze** was declared after run 005 on the RTL of commit e01843b. The
@@ -187,14 +258,21 @@ the release netlist against its patched RTL; the hand-off views with their
 read-backs; the proof that the committed views equal the rebuilt ones; the
 top-level route trial; and the proof of the surviving mutant. `make cases`
 runs each own check on a bad input, which must fail, and `make signoff` and
-`make release` run it too. CI took 27 minutes on a clean clone of
-commit e588a83, with a whole sign-off running beside it.
+`make release` run it too. For rfe18, CI also runs `make rfe18_ci`: its
+bench with mutants and coverage through the sign-off command, its flow
+from synthesis through detailed routing with the route check, and its early
+constraint check. CI took 27 minutes on a clean clone of commit e588a83,
+before rfe18 joined it.
 
 From a clean clone, `make` rebuilds every result from committed files into
 `build/`, release 1.0's layout, the ECO steps, hand-off views and pictures
 included. `make signoff` runs the whole sign-off of release 1.0, then the
 metal step and its sign-off, then release 1.1 with its hand-off views and
-sign-off, and then the own checks on release 1.1. `make release` rebuilds
+sign-off, then the own checks on release 1.1, and then rfe18 with its whole
+sign-off and own checks (`make rfe18_signoff`). The derivative's stages and
+checks are `make rfe18_synth` to `make rfe18_final`, `make rfe18_early`,
+`make rfe18_checks` and `make rfe18_pictures`, and `make check_layouts`
+compares the released layouts with `runs/layouts.sha256`. `make release` rebuilds
 release 1.1 and runs its sign-off with the release bars
 (`signoff run signoff/rfe_release.toml --release`), under which nothing may
 be open, and the own checks. `make margins` writes the margin table, and
