@@ -9,9 +9,10 @@ drivers, so each copy is removed and its output net joined to the original's
 output. That is sound only where the copy and the original have the same
 cell, enable and test-enable nets and the same clock, which is checked first:
 a copy that differs fails here and is never merged. The tree builder may put
-a copy on another leaf of the clock, and repair may buffer an enable, so each
-pin is followed back through buffers to its root net, and the roots of copy
-and original must be equal.
+a copy on another leaf of the clock, and repair may buffer an enable or feed
+it through its own pair of inverters, so each pin is followed back through
+buffers and inverters to its root net, counting the inversions, and copy and
+original must reach the same root with the same polarity.
 """
 
 import re
@@ -19,16 +20,19 @@ import sys
 
 INSTANCE = re.compile(r"\n(\s*)(ICGx\w+)\s+(\\?\S+)\s*\((.*?)\);", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
-BUFFER = re.compile(r"\n\s*(BUF\w+)\s+(\\?\S+)\s*\((.*?)\);", re.S)
+BUFFER = re.compile(r"\n\s*((?:BUF|INV)\w+)\s+(\\?\S+)\s*\((.*?)\);", re.S)
 
 
 def root(net, buffers):
-    """Follows a net back through buffers to the net that no buffer drives."""
+    """Follows a net back through buffers and inverters to the net that none
+    of them drives, with the number of inversions on the way modulo 2."""
     seen = set()
+    inverted = 0
     while net in buffers and net not in seen:
         seen.add(net)
-        net = buffers[net]
-    return net
+        net, inverts = buffers[net]
+        inverted ^= inverts
+    return net, inverted
 
 
 def main():
@@ -43,7 +47,7 @@ def main():
     for match in BUFFER.finditer(text):
         pins = dict(PIN.findall(match.group(3)))
         if "Y" in pins and "A" in pins:
-            buffers[pins["Y"]] = pins["A"]
+            buffers[pins["Y"]] = (pins["A"], int(match.group(1).startswith("INV")))
 
     joined = {}
     removed = []

@@ -9,3 +9,15 @@
 
 rfe18_equiv: $(R18_SOURCES)
 	+$(R18_MAKE) $(EQUIV_ECO_RESET) equiv
+
+# A gate copy whose enable is the inverse of its original's must be refused
+# by the merge, and never reach eqcheck.
+rfe18_equiv_case: rfe18_netlist
+	@mkdir -p $(R18_DIR)/equiv/case
+	python3 tests/cases/gate_copy_polarity.py $(R18_OUT)/final.v $(R18_DIR)/equiv/case/copy_polarity.v
+	@if python3 tools/equiv_gate_copies.py $(R18_DIR)/equiv/case/copy_polarity.v \
+	        $(R18_DIR)/equiv/case/copy_polarity_merged.v > $(R18_DIR)/equiv/case/copy_polarity.log 2>&1; then \
+	    echo "copy_polarity: a gate copy with an inverted enable was merged"; exit 1; \
+	else cat $(R18_DIR)/equiv/case/copy_polarity.log; echo "copy_polarity: refused, as it must be"; fi
+
+.PHONY: rfe18_equiv_case
