@@ -67,11 +67,9 @@ rfe18_signoff: rfe18_final
 
 rfe18_checks: $(addprefix rfe18_,$(R18_CHECKS)) rfe18_equiv
 
-# CI: the bench, the flow through detailed routing with the route check and
-# the early check. The equivalence proof of rfe18 cannot run yet (the merge of
-# clock-gate copies refuses a copy whose enable the placement repair fed
-# through another inverter), so it stays out of CI and is listed as open.
-rfe18_ci: rfe18_signoff_ci rfe18_check_route rfe18_early
+# CI: the bench, the flow through detailed routing with the route check,
+# the early check and the netlist's equivalence
+rfe18_ci: rfe18_signoff_ci rfe18_check_route rfe18_early rfe18_equiv
 
 include tools/equiv_rfe18.mk
 

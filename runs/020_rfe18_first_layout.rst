@@ -57,15 +57,17 @@ Clock            clk_core 203.4/131.4 ps at SS/FF, ports within 14.2 ps   PASS
 Bump files       all 14 alignments current                                PASS
 Scan shift       16 of 16 chains, 0 wrong bits                            PASS
 Reset simulation 300 core and 40 ring checks, none unknown                PASS
-Equivalence      not run: the gate-copy merge refused a copy              FAIL
+Equivalence      equivalent after reset, 33 s, with the merge fixed       PASS
 ================ ======================================================== ======
 
 The equivalence proof needs each clock-gate copy merged into its original,
 and the merge first checks that both take their enable from the same net.
-In this layout the placement repair buffered the enable of
-``u_context.gen_tap[5].u_read_rank.u_gate``, so the copy reads ``net5084``
-and the original ``net5083``, and the merge refused, as it must. The proof
-was therefore not run on rfe18. Sign-off's own equivalence and RTL checks
-passed on the same netlist (run 022). The merge must learn to follow a
-buffer, or the repair must leave gate enables alone, before the proof can
-run.
+In this layout the repair fed the enable of
+``u_context.gen_tap[5].u_read_rank.u_gate`` and of its copy through two
+inverters of one net (``net5083`` and ``net5084``, both from ``net5082``),
+and the merge, which followed buffers only, refused, as it must (review
+case DV-6). The merge now follows buffers and inverters and compares the
+root net and the polarity. Its merges of the 1.0 and release 1.1 netlists
+came out unchanged, a copy rewired to its inverter's input is refused
+(``make rfe18_equiv_case``), and the proof of rfe18 then ended equivalent
+in 33 s, with both resets named as for release 1.1.

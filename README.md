@@ -147,7 +147,7 @@ SRAMs is an estimate.
 | Synthesized cells | about 48,500 planned, at most 97,000; rfe18 about 44,600, at most 89,200 | 48,548 (patched RTL) at `EQ_TAPS` = 20 | 44,594 at `EQ_TAPS` = 18 (sign-off counts 44,583) |
 | Spare cells | about 1% | 600 in 40 groups (1.2%), 8 used | 600 in 40 groups (1.3%), none used |
 | Scan shift through every chain | all | 16 of 16 | 16 of 16 |
-| Equivalence of the final netlist to the RTL (own proof) | proved | proved after reset | not run (open, review case DV-6) |
+| Equivalence of the final netlist to the RTL (own proof) | proved | proved after reset | proved after reset (33 s) |
 
 ## Status
 
@@ -194,16 +194,14 @@ For rfe18, run 022 gave **SIGNOFF PASS** (28 checks passed, record
 written; frozen, antenna, rebuilt, levels and faults do not apply), and
 these own checks passed on the same layout (run 020): floorplan, route, Vt,
 clock, bump files, scan shift through all 16 chains and the four-state
-reset simulation. Release 1.0 and both ECO steps rebuild to their
+reset simulation, and the eqcheck proof of its final netlist against its RTL
+(equivalent in 33 s, after the merge of clock-gate copies learned to follow
+inverters, review case DV-6). Release 1.0 and both ECO steps rebuild to their
 signed-off layouts (run 023). The review of the derivative is in
 `doc/design_review.rst`, section 8 (cases DV-1 to DV-19).
 
 Still open for rfe18:
 
-- the project's equivalence proof of its final netlist was not run: the
-  merge of clock-gate copies refuses a copy whose enable the placement
-  repair fed through another inverter (review case DV-6), so the proof is
-  out of CI too; sign-off's own equivalence and RTL checks pass;
 - its die area (23,032.5 um2) is not in the locked limits yet, so no
   sign-off run has a die-area goal (DV-4, DV-7);
 - the static drop was read at one bump alignment only (DV-8);
@@ -260,8 +258,8 @@ top-level route trial; and the proof of the surviving mutant. `make cases`
 runs each own check on a bad input, which must fail, and `make signoff` and
 `make release` run it too. For rfe18, CI also runs `make rfe18_ci`: its
 bench with mutants and coverage through the sign-off command, its flow
-from synthesis through detailed routing with the route check, and its early
-constraint check. CI took 27 minutes on a clean clone of commit e588a83,
+from synthesis through detailed routing with the route check, its early
+constraint check and the eqcheck proof of its final netlist. CI took 27 minutes on a clean clone of commit e588a83,
 before rfe18 joined it.
 
 From a clean clone, `make` rebuilds every result from committed files into
