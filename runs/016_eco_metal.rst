@@ -87,6 +87,6 @@ Nets rerouted            at most 60     10
 ======================== ============== ============
 
 Sign-off's figures of run 014 and of this step are tabled in run 017 beside
-those of release 1.1. The eqcheck proof of this step's netlist against its
+those of release 1.1. The equivalence proof of this step's netlist against its
 patched RTL found no relation within its 500 s budget with the hints of the
 1.0 synthesis, and passed in 19 s with those of the step's own synthesis.

@@ -142,8 +142,8 @@ and its one survivor is the read enable of a delay macro, as in 1.0.
 
 The own checks on the release layout are the scan shift simulation through
 all 16 chains (chain 7 now 520 flip-flops), the four-state reset simulation
-on the patched RTL, eqcheck of the release netlist against its patched RTL,
-and the Vt, clock, route, bump and hand-off checks. eqcheck found no
+on the patched RTL, the equivalence proof of the release netlist against its patched RTL,
+and the Vt, clock, route, bump and hand-off checks. The equivalence proof found no
 relation within 500 s until both resets were named and held for 16 ticks,
 with registers that no reset sets chosen after it. It then proved the
 netlist in 127 s, so the proof covers the states that follow a reset, and

@@ -28,10 +28,10 @@ of both ECO steps equal those of runs 016 and 017, so every figure of run
 spare table built in the run equals the committed one. Every own check
 passed: floorplan, route (1.0 and both ECO steps), Vt (SLVT 22.2%), clock,
 bump files, scan shift through all 16 chains, the four-state reset
-simulation, eqcheck of the release netlist (EQUIVALENT in 109 s), the
+simulation, the equivalence proof of the release netlist (EQUIVALENT in 109 s), the
 top-level route trial and the mutant proof. Each bad input failed as it
 must, 27 cases in all, among them the scan shift with two scan inputs
-swapped and both eqcheck cases.
+swapped and both equivalence cases.
 
 The first attempt, at commit 65f3f10, stopped before sign-off: the
 extraction step of the release configuration found no design description,

@@ -184,7 +184,7 @@ Still open:
 - `rfe.spef` and the constraint views still come from the layout tool's
   extraction, and which extraction is nearer the real clock trunk was not
   settled (integration notes, section 1);
-- the eqcheck proof of release 1.1 covers the states that follow a reset,
+- the equivalence proof of release 1.1 covers the states that follow a reset,
   with both resets named, since no relation was found without them;
 - a first sample of the flag that resolves late is covered by the
   datasheet's timing only, since simulation cannot show it;
@@ -194,7 +194,7 @@ For rfe18, run 022 gave **SIGNOFF PASS** (28 checks passed, record
 written; frozen, antenna, rebuilt, levels and faults do not apply), and
 these own checks passed on the same layout (run 020): floorplan, route, Vt,
 clock, bump files, scan shift through all 16 chains and the four-state
-reset simulation, and the eqcheck proof of its final netlist against its RTL
+reset simulation, and the equivalence proof of its final netlist against its RTL
 (equivalent in 33 s, after the merge of clock-gate copies learned to follow
 inverters, review case DV-6). Release 1.0 and both ECO steps rebuild to their
 signed-off layouts (run 023). The review of the derivative is in
@@ -251,7 +251,7 @@ bench with mutants and coverage through the sign-off command; the 1.0 flow
 to GDS, sign-off's extraction of it, both ECO steps through detailed routing
 and the route check of each; the floorplan, Vt, clock and bump-file checks;
 the scan shift simulation through every chain and the four-state reset
-simulation of release 1.1; the early constraint check; the eqcheck proof of
+simulation of release 1.1; the early constraint check; the equivalence proof of
 the release netlist against its patched RTL; the hand-off views with their
 read-backs; the proof that the committed views equal the rebuilt ones; the
 top-level route trial; and the proof of the surviving mutant. `make cases`
@@ -259,8 +259,8 @@ runs each own check on a bad input, which must fail, and `make signoff` and
 `make release` run it too. For rfe18, CI also runs `make rfe18_ci`: its
 bench with mutants and coverage through the sign-off command, its flow
 from synthesis through detailed routing with the route check, its early
-constraint check and the eqcheck proof of its final netlist. CI took 27 minutes on a clean clone of commit e588a83,
-before rfe18 joined it.
+constraint check and the equivalence proof of its final netlist. CI took
+27 minutes on a clean clone of commit e588a83, before rfe18 joined it.
 
 From a clean clone, `make` rebuilds every result from committed files into
 `build/`, release 1.0's layout, the ECO steps, hand-off views and pictures
