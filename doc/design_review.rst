@@ -864,7 +864,12 @@ covers it are listed below.
        inverters fed from different nets must be refused. The proofs of
        release 1.x must still pass with it. Until then the miss stands in the
        pending list.
-     - open
+
+       Done: the merge follows buffers and inverters and compares root and
+       polarity. Its merges of the 1.0 and release 1.1 netlists are
+       unchanged, a copy rewired to its inverter's input is refused, and the
+       proof of rfe18 ended equivalent in 33 s.
+     - ``make rfe18_equiv`` and ``make rfe18_equiv_case`` (run 020)
    * - DV-7
      - The locked limits of rfe18 hold no die-area goal, so run 022 passed its
        goals with no outline item, although the datasheet's section 9.5 and
@@ -940,7 +945,11 @@ covers it are listed below.
      - Required: once the die-area goal has joined (DV-7), the derivative's
        whole sign-off runs once with its record written, and the row is
        committed.
-     - open
+
+       The record was written by run 022 itself, which ran again with
+       ``--record`` and passed. A new row follows once the die-area goal
+       joins.
+     - run 022 (record); the die-area rerun is open
    * - DV-12
      - A plain ``make`` now builds the derivative's pictures, and with them
        its sources, synthesis and whole flow (about 10 minutes in run 020), so
