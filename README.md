@@ -124,7 +124,7 @@ SRAMs is an estimate.
 | Target | Limit | Release 1.1 | rfe18 |
 |---|---|---|---|
 | Setup, `clk_core` 0.6667 ns, func SS | 0 ps | +15.5 ps (`afe_adc_b[6]` into its port register) | +20.0 ps |
-| Setup inside the block, func SS | 0 ps | +19.1 ps (equalizer row a, run 014, `runs/path_groups.rst`) | see `runs/rfe18_path_groups.rst` where built |
+| Setup inside the block, func SS | 0 ps | +19.1 ps (equalizer row a, run 014, `runs/path_groups.rst`) | +20.0 ps (equalizer row a, `runs/rfe18_path_groups.rst`) |
 | Hold, FF, both modes | 0 ps | +11.0 ps | +7.2 ps |
 | Detector samples per cycle | at least 1.96 | 1.9612 (bench workload) | 1.9612 |
 | Interpolator input to phase update | at most 14 cycles | 13, one hold inside (bench) | 13 |
@@ -211,9 +211,8 @@ Still open for rfe18:
 - the interface specification does not yet state the staging register's
   sharing and the outcome of a two-half read across a write-back (DV-14,
   DV-15);
-- its hand-off views, integration notes and margin table follow with its
-  closure; the hand-off settings still point at release 1.1's folders
-  (DV-9, DV-10);
+- its hand-off views and integration notes follow with its closure; the
+  hand-off settings still point at release 1.1's folders (DV-9, DV-10);
 - CI now builds rfe18 too, and its time on a clean clone is stated below
   only once measured.
 
