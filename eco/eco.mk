@@ -7,7 +7,8 @@
 # second adds RS-6 and gives release 1.1.
 ECO_DIR           := $(BUILD)/eco
 ECO_METAL_PATCHES := eco/rs9_sam_search.patch $(wildcard eco/rs9_bench.patch)
-ECO_RELEASE_PATCHES := $(ECO_METAL_PATCHES) eco/rs6_core_reset_wait.patch $(wildcard eco/rs6_bench.patch)
+ECO_RELEASE_PATCHES := $(ECO_METAL_PATCHES) eco/rs6_core_reset_wait.patch $(wildcard eco/rs6_bench.patch) \
+                       $(wildcard eco/dv_bench.patch)
 ECO_SOURCES       := design.json $(wildcard rtl/*.sv tb/*.sv models/*.sv)
 
 .PHONY: eco_sources eco_synth

@@ -1,0 +1,262 @@
+# =============================================================================
+# dv_bench.patch : held switch edges and unmapped tap words
+# =============================================================================
+
+--- a/tb/rfe_model.sv
++++ b/tb/rfe_model.sv
+@@ -302,7 +302,15 @@
+   logic        write_lost;
+   logic        fill_pending;
+ 
+-  assign core_reset = !core_sync_2;
++  // The bench reads these flags and not the state names, because the
++  // simulator faults on a hierarchical reference to an enum item of an
++  // instance whose parameter differs from its default.
++  logic        ring_idle;
++  logic        ring_write_data;
++
++  assign core_reset      = !core_sync_2;
++  assign ring_idle       = ring_state == RING_IDLE;
++  assign ring_write_data = ring_state == RING_WRITE_DATA;
+ 
+   // NCO and interpolators use the integer parts
+   always_comb begin
+--- a/tb/rfe_tb.sv
++++ b/tb/rfe_tb.sv
+@@ -855,9 +855,9 @@
+     if (model.request === 1'b1) return 3;
+     command = ring_in_data[31:30];
+     address = ring_in_data[15:0];
+-    if (model.ring_state == model.RING_WRITE_DATA && crosses(COMMAND_WRITE, model.request_address))
++    if (model.ring_write_data === 1'b1 && crosses(COMMAND_WRITE, model.request_address))
+       request_rise = ring_rise_time + 2.0 * RING_HALF;
+-    else if (model.ring_state == model.RING_IDLE && ring_fall_time > ring_rise_time && ring_in_valid === 1'b1 &&
++    else if (model.ring_idle === 1'b1 && ring_fall_time > ring_rise_time && ring_in_valid === 1'b1 &&
+              ring_in_header === 1'b1 && ring_in_data[29:24] === 6'd0 && crosses(command, address))
+       request_rise = ring_rise_time + (command == COMMAND_WRITE ? 4.0 : 2.0) * RING_HALF;
+     else
+@@ -1530,6 +1530,119 @@
+     check(hold_intervals >= 100, "fewer than 100 hold intervals");
+     check(shortest_hold_interval >= 50, "holds closer than 50 cycles");
+     check(sam_after_hold > 0 && servo_after_hold > 0, "no strobe met a hold");
++
++    held_switches();
++  endtask
++
++  // ===========================================================================
++  // Test: a hold at each edge of a context switch
++  // ===========================================================================
++  // Edge of the first hold from now on, 1 being the next edge, with F taking
++  // next_frequency at edge change_edge
++  function automatic int first_held_edge(int next_frequency, int change_edge);
++    int phase;
++    bit held;
++    int frequency;
++    phase = int'(model_nco);
++    held = model_hold === 1'b1;
++    frequency = int'(model_freq);
++    for (int j = 1; j <= 200; j++) begin
++      if (held) return j;
++      held = phase + frequency > 65535;
++      phase = (phase + frequency) % 65536;
++      if (j == change_edge) frequency = next_frequency;
++    end
++    return -1;
++  endfunction
++
++  // Gate change timed so that switch edge held, counted from the edge that
++  // registers the gate, ends a hold cycle. The gate is driven at a falling
++  // edge, so edge 0 is the next rising edge and the load at edge 6 changes F
++  // from the seventh.
++  task automatic held_switch(bit servo, int band, int held, int next_frequency, int level);
++    longint start;
++    int     seen;
++    int     loaded;
++    int     mismatches_before;
++    for (int i = 0; i < 200; i++) begin
++      @(negedge clk_core);
++      if (first_held_edge(next_frequency, 7) == held + 1) break;
++    end
++    fmt_servo_gate = servo;
++    fmt_read_gate = !servo;
++    fmt_band = 7'(band);
++    start = core_edge + 1;
++    mismatches_before = mismatches;
++    seen = -1;
++    loaded = -1;
++    for (int i = 0; i < level; i++) begin
++      @(negedge clk_core);
++      if (model_hold === 1'b1 && seen < 0) seen = int'(core_edge + 1 - start);
++      if (model_context_load === 1'b1 && loaded < 0) loaded = int'(core_edge - start);
++    end
++    check(seen == held, $sformatf("switch to kind %0d registered at core edge %0d: hold at switch edge %0d, %0s %0d",
++                                  servo, start, seen, "expected", held));
++    check(loaded == 6, $sformatf("switch to kind %0d with a hold at edge %0d: context loaded at edge %0d, %0s",
++                                 servo, held, loaded, "expected 6 and within the bound of 8"));
++    check(int'(model_freq) == next_frequency, $sformatf("switch to kind %0d with a hold at edge %0d: F %0d, %0s %0d",
++                                                        servo, held, model_freq, "expected", next_frequency));
++    check(mismatches == mismatches_before,
++          $sformatf("switch to kind %0d with a hold at edge %0d: %0d port mismatches", servo, held,
++                    mismatches - mismatches_before));
++    held_edges[servo][held]++;
++  endtask
++
++  // The data context has F at its limit and the servo context a lower F, so
++  // holds come every 50 or 51 cycles and a lost F load moves them. The taps,
++  // phases and codes differ between the two kinds. A slicer threshold above
++  // every sample keeps the timing error at zero, so F stays as loaded, while
++  // LMS adapts the data taps.
++  int held_edges [2][10];
++
++  task automatic held_switches();
++    context_t    words [2];
++    int          coefficient [TAPS];
++    logic [63:0] expected [TAP_MACROS];
++
++    channel_taps(coefficient);
++    words[0] = make_context(coefficient, reader_word(0, 0, 40, -20, 36, 2047), reader_word(0, 16, 52, -34, 36, 0),
++                            servo_word(20, 12, 40, -24, 0, SAM_PATTERN));
++    main_taps(coefficient, 64, 64);
++    words[1] = make_context(coefficient, reader_word(512, 0, 200, 30, 36, 1290),
++                            reader_word(-512, 16, 180, 22, 36, 0), servo_word(20, 12, 40, -24, 0, SAM_PATTERN));
++    context_write(8, words[0]);
++    context_write(136, words[1]);
++    for (int kind = 0; kind < 2; kind++) begin
++      bound_gain[kind][0]   = words[kind][READER_A][34:27];
++      bound_gain[kind][1]   = words[kind][READER_B][34:27];
++      bound_offset[kind][0] = words[kind][READER_A][42:35];
++      bound_offset[kind][1] = words[kind][READER_B][42:35];
++    end
++    register_write(EQ_CTRL, 32'h00207F02);
++    register_write(LOOP_CTRL, 32'h000011FF);
++    channel.step = 1.0 - 1310.0 / 65536.0;
++    channel.random_data = 1;
++    channel.noise = 2.0;
++    channel.amplitude = 24.0;
++    reload(1, 8);
++    core_wait(20);
++
++    bound_check = 1;
++    for (int held = 1; held <= 9; held++) begin
++      held_switch(1, 8, held, 1290, 40);
++      taps_from_accumulators(captured_coefficient, expected);
++      taps_check(8, expected, $sformatf("write-back with a hold at switch edge %0d", held));
++      held_switch(0, 8, held, 1310, 80);
++    end
++    core_wait(20);
++    bound_check = 0;
++
++    for (int kind = 0; kind < 2; kind++)
++      for (int held = 1; held <= 9; held++)
++        check(held_edges[kind][held] == 1, $sformatf("switch edge %0d held in %0d switches to kind %0d, expected 1",
++                                                     held, held_edges[kind][held], kind));
++    $display("hold: switch edges 1 to 9 held once each in switches to data and to servo, %0d loads checked %0s",
++             bound_edges, "against the gain and offset ports");
+   endtask
+ 
+   // ===========================================================================
+@@ -1937,6 +2050,85 @@
+           $sformatf("read at hop %0d address %h: %b %h, expected %h", hop, address, answer, data, expected));
+   endtask
+ 
++  // A request answered BUSY is sent again; busy counts those answers.
++  task automatic until_taken(logic [1:0] command, logic [15:0] address, logic [31:0] value,
++                             output logic [3:0] answer, output logic [31:0] data, output int busy);
++    busy = 0;
++    do begin
++      ring.transact(command, dut_hop, address, value, answer, data);
++      if (answer === BUSY) busy++;
++    end while (answer === BUSY && busy < 40);
++  endtask
++
++  // Tap word 6 of an entry, at ring address 0x0C00 + 2 * entry + half, is
++  // mapped only where ceil(EQ_TAPS / 3) is 7 or more. Unmapped, each access
++  // is answered ERROR and makes no core request, so the node takes the very
++  // next request without BUSY, no read is held for a fetch and the staging
++  // register keeps its word. Tap word 5 gives the accesses after them.
++  task automatic tap_word_six(int entry);
++    context_t    words;
++    bit          mapped;
++    logic [15:0] address;
++    logic [31:0] staged;
++    logic [31:0] value;
++    logic [31:0] data;
++    logic [3:0]  answer;
++    int          busy;
++
++    mapped = TAP_MACROS > 6;
++    address = 16'h0C00 + 16'(2 * entry);
++    for (int macro = 0; macro < MACROS; macro++) begin
++      words[macro] = {$urandom(), $urandom()};
++      if (macro < TAP_MACROS) words[macro][63:60] = 0;
++    end
++    context_write(entry, words);
++    staged = words[MACROS - 1][31:0];
++
++    // writes
++    for (int half = 0; half < 2; half++) begin
++      value = {4'h0, 12'h6A5, 16'(2 * entry + half)};
++      ring.transact(COMMAND_WRITE, dut_hop, address + 16'(half), value, answer, data);
++      check(answer === (mapped ? TAKEN : ERROR), $sformatf("write to tap word 6 at %h answered %b, expected %b",
++                                                           address + 16'(half), answer, mapped ? TAKEN : ERROR));
++      if (mapped && half == 0) staged = value;
++      if (mapped && half == 1) words[6] = {value, staged};
++    end
++    value = {4'h0, 12'h5A6, 16'(entry)};
++    until_taken(COMMAND_WRITE, word_address(5, entry, 1), value, answer, data, busy);
++    check(answer === TAKEN && (mapped || busy == 0),
++          $sformatf("write to %h after tap word 6 answered %b after %0d BUSY answers", word_address(5, entry, 1),
++                    answer, busy));
++    words[5] = {value, staged};
++    ring_settle();
++
++    // reads, each followed by a fetch
++    for (int half = 0; half < 2; half++) begin
++      ring.transact(COMMAND_READ, dut_hop, address + 16'(half), 0, answer, data);
++      check(answer === (mapped ? TAKEN : ERROR), $sformatf("read of tap word 6 at %h answered %b, expected %b",
++                                                           address + 16'(half), answer, mapped ? TAKEN : ERROR));
++      until_taken(COMMAND_FETCH, address + 16'(half), 0, answer, data, busy);
++      if (mapped)
++        check(answer === (TAKEN | READY) && data === words[6][32 * half +: 32],
++              $sformatf("fetch of tap word 6 at %h: %b %h, expected %h", address + 16'(half), answer, data,
++                        words[6][32 * half +: 32]));
++      else
++        check(answer === ERROR && busy == 0, $sformatf("fetch after tap word 6 at %h answered %b after %0d %0s",
++                                                       address + 16'(half), answer, busy,
++                                                       "BUSY answers, expected ERROR at once"));
++      ring.transact(COMMAND_READ, dut_hop, word_address(5, entry, half), 0, answer, data);
++      check(answer === TAKEN, $sformatf("read of %h after tap word 6 answered %b", word_address(5, entry, half),
++                                        answer));
++      until_taken(COMMAND_FETCH, word_address(5, entry, half), 0, answer, data, busy);
++      check(answer === (TAKEN | READY) && data === words[5][32 * half +: 32],
++            $sformatf("fetch of %h after tap word 6: %b %h, expected %h", word_address(5, entry, half), answer,
++                      data, words[5][32 * half +: 32]));
++    end
++
++    context_check(entry, words, $sformatf("accesses to tap word 6 at %h", address));
++    $display("ring: tap word 6 of entry %0d at %h and %h %0s", entry, address, address + 16'd1,
++             mapped ? "mapped" : "unmapped");
++  endtask
++
+   task automatic test_ring();
+     context_t    words [4];
+     logic [31:0] data;
+@@ -1997,6 +2189,9 @@
+     check(ring.busy_answers - busy_before > 0, "no BUSY answer at full ring rate");
+     for (int i = 0; i < 4; i++) context_check(40 * i + 17, words[i], "full-rate load");
+ 
++    tap_word_six(0);
++    tap_word_six(255);
++
+     // neighbour before and after the design
+     neighbour_rst_core_n = 1;
+     neighbour_rst_ring_n = 1;
+@@ -3311,6 +3506,8 @@
+         bound_offset[kind][reader] = 0;
+       end
+     for (int level = 10; level <= 16; level++) level_histogram[level] = 0;
++    for (int kind = 0; kind < 2; kind++)
++      for (int held = 0; held < 10; held++) held_edges[kind][held] = 0;
+     ring_rise_time = 0;
+     ring_fall_time = 0;
+     measure_wait = 0;
