@@ -205,9 +205,11 @@ Still open for rfe18:
 - its die area (23,032.5 um2) is not in the locked limits yet, so no
   sign-off run has a die-area goal (DV-4, DV-7);
 - the static drop was read at one bump alignment only (DV-8);
-- the bench holds no case yet of a hold at each edge of a switch (DV-1),
-  and of the unmapped tap word it reads 0x0C00 only, with no write (DV-3,
-  DV-13);
+- the bench cases of `eco/dv_bench.patch` (a hold at each switch edge 1 to
+  9 in both directions, DV-1; writes and reads of tap word 6 with the access
+  after each, DV-3 and DV-13) pass in both configurations and failed on
+  their bad inputs, but landed after run 022, so no whole sign-off of
+  either configuration has run with them yet;
 - the interface specification does not yet state the staging register's
   sharing and the outcome of a two-half read across a write-back (DV-14,
   DV-15);
