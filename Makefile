@@ -211,8 +211,19 @@ check_vt_cases:
 	    echo "vt case: the check passed a layout over the SLVT limit"; exit 1; \
 	else echo "vt case: failed as it must"; fi
 
-ci: signoff_ci final eco_release check_floorplan check_route check_route_release check_vt check_clock check_bumps \
-    scan_sim xsim early equiv_release handoff views_rebuilt handoff_top mutant_proof rfe18_ci
+ci_release: signoff_ci final eco_release check_floorplan check_route check_route_release check_vt check_clock \
+    check_bumps scan_sim xsim early equiv_release handoff views_rebuilt handoff_top mutant_proof
+
+# The derivative's share runs beside release 1.x's, each flow on its own eight
+# threads, to keep CI near 30 minutes. Its output follows once both have ended.
+ci:
+	@mkdir -p $(BUILD)/rfe18
+	@$(MAKE) --no-print-directory rfe18_ci > $(BUILD)/rfe18/ci.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory ci_release; release=$$?; \
+	wait $$derivative; status=$$?; \
+	echo "==== rfe18: make rfe18_ci"; cat $(BUILD)/rfe18/ci.log; \
+	echo "ci: release 1.x exit $$release, rfe18 exit $$status"; \
+	test $$release -eq 0 -a $$status -eq 0
 
 OWN_CHECKS = check_floorplan check_route check_route_release check_vt check_clock check_bumps scan_sim xsim \
              equiv_release handoff_top mutant_proof check_layouts
@@ -241,7 +252,7 @@ release: eco_synth eco_release handoff
 	signoff run signoff/rfe_release.toml --release --out $(BUILD)/signoff_release_bars
 	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
 
-.PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci cases signoff release
+.PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci ci_release cases signoff release
 
 # Pictures of the release layout for the README and runs/
 PICTURE_DEF := $(RELEASE_DIR)/final.def
