@@ -28,14 +28,15 @@ R18_MAKE = $(MAKE) --no-print-directory BUILD=$(R18_DIR) EQ_TAPS=18 \
            RELEASE_DIR=$(R18_OUT) HANDOFF_NETLIST=$(R18_DIR)/handoff/rfe.v CLOCK_DIR=$(R18_DIR)/clock CLOCK_NOTES=$(R18_CLOCK_NOTES) \
            BUMPS_DIR=signoff/rfe18_bumps BUMPS_MORE="--limits signoff/rfe18.limits.toml --target rfe18_bumps" \
            MARGINS_CONFIG=signoff/rfe18.toml MARGINS_DEF=$(R18_OUT)/final.def MARGINS_SIGNOFF=$(R18_DIR)/signoff_timing \
-           MARGINS_DIR=$(R18_DIR)/margins MARGINS_TABLE=runs/rfe18_path_groups.rst
+           MARGINS_DIR=$(R18_DIR)/margins MARGINS_TABLE=runs/rfe18_path_groups.rst \
+           IR_ALIGNMENTS_CONFIG=signoff/rfe18.toml
 
 # Published clock insertion of the derivative, in the datasheet
 R18_CLOCK_NOTES := doc/spec.rst
 
 R18_STAGES := synth floorplan place cts route eco final
 R18_CHECKS := check_floorplan check_route check_vt check_clock check_bumps scan_sim xsim margins
-R18_OTHER  := bumps
+R18_OTHER  := bumps ir_alignments
 
 .PHONY: rfe18_sources rfe18_netlist $(addprefix rfe18_,$(R18_STAGES) $(R18_CHECKS) $(R18_OTHER)) rfe18_early rfe18_signoff rfe18_ci \
         rfe18_checks

@@ -54,12 +54,13 @@ check_bumps_case: $(BUMPS_DEF) scripts/power_sources.py
 	else grep '^FAIL' $(BUMPS_CASES)/bumps_moved_point.log; echo "bumps_moved_point: failed as it must"; fi
 
 # Static drop at every alignment, one sign-off run each with its own folder
-IR_ALIGNMENTS_DIR := $(BUILD)/signoff_ir
+IR_ALIGNMENTS_DIR    := $(BUILD)/signoff_ir
+IR_ALIGNMENTS_CONFIG ?= signoff/rfe.toml
 
 ir_alignments: $(BUMPS_DEF)
 	@mkdir -p $(IR_ALIGNMENTS_DIR)
 	@status=0; $(foreach alignment,$(BUMP_ALIGNMENTS), \
-	    signoff run signoff/rfe.toml -D bumps=$(call bump_name,$(alignment)) --only ir -v \
+	    signoff run $(IR_ALIGNMENTS_CONFIG) -D bumps=$(call bump_name,$(alignment)) --only ir -v \
 	        --out $(IR_ALIGNMENTS_DIR)/$(call bump_name,$(alignment)) \
 	        > $(IR_ALIGNMENTS_DIR)/$(call bump_name,$(alignment)).log 2>&1 || status=1; \
 	    grep -E 'drop/|FAIL|ERROR' $(IR_ALIGNMENTS_DIR)/$(call bump_name,$(alignment)).log \
