@@ -261,7 +261,12 @@ one ``clk_ring`` cycle later and decrements the hop count of every header,
 so the master addresses the node by the number of nodes before it. A ring
 must have at most 64 nodes. Firmware must program every context entry that
 it will use before it sets CTRL.ENABLE after a core reset, and keep SP at
-or below 8 and SF at or below 12.
+or below 8 and SF at or below 12. The data entry in use is written back
+with its adapted taps at the end of each switch away from it, so firmware
+that reads its taps must first clear CTRL.ENABLE and then wait for
+STATUS.10 (switch busy) to read 0. Otherwise the two halves of one word can
+come from either side of a write-back (the interface specification,
+section 4).
 
 The formatter must hold the servo gate at each level for at least 10
 ``clk_core`` cycles, so that every context switch meets the 8-cycle bound.

@@ -110,8 +110,13 @@ core reset came while it was pending, and a write of 1 clears it.
 Context words are at ``base + 2 * entry + half`` for the macros of the
 datasheet's section 7.1, with half 0 the bits 31:0 and half 1 the bits 63:32.
 A write to half 0 only loads a ring-side staging register. A write to half 1
-writes the whole 64-bit word, ``{data, staging}``, into the macro. A read of
-either half reads the macro. The core addresses are the control registers,
+writes the whole 64-bit word, ``{data, staging}``, into the macro. One
+staging register serves every context word of every macro, and a half-1
+write uses it and leaves it as it was. Two half-1 writes after one half-0
+write therefore store the same low half, and a half-0 write to one macro's
+word followed by a half-1 write to another's puts that low half into the
+second. Only a taken half-0 context write or a ring reset, which clears it,
+changes the staging register. A read of either half reads the macro. The core addresses are the control registers,
 every context-word read and every half-1 write. Half-0 writes and NODE are
 served on the ring side.
 
@@ -273,6 +278,13 @@ the switch                     then compares the gate with the kind in use and
                                datasheet's section 7.2 gives.
 Ring write to a context entry  The macro holds the ring's word. The taps in use
 that is in use                 are not reloaded until the next switch.
+Ring reads of the two halves   Each half is read from the macro at its own
+of the data entry in use       issue edge. A write-back between the two issues
+                               gives one half from the old word and one from
+                               the adapted word, so the pair can form a
+                               coefficient that the macro never held.
+                               Firmware reads that entry with CTRL.ENABLE
+                               clear and STATUS.10 at 0.
 Two ring requests              One is held; the other is answered BUSY.
 Core reset during a handshake  The ring side lowers ``req``. A read is answered
                                ERROR at its fetch, a write sets WRITE_LOST.
