@@ -53,16 +53,22 @@ check_bumps_case: $(BUMPS_DEF) scripts/power_sources.py
 	    echo "bumps_moved_point: the check passed a moved feed point"; exit 1; \
 	else grep '^FAIL' $(BUMPS_CASES)/bumps_moved_point.log; echo "bumps_moved_point: failed as it must"; fi
 
-# Static drop at every alignment, one sign-off run each with its own folder
+# Static drop at every alignment, one sign-off run each with its own folder.
+# The runs are independent, so make -j runs several at once.
 IR_ALIGNMENTS_DIR    := $(BUILD)/signoff_ir
 IR_ALIGNMENTS_CONFIG ?= signoff/rfe.toml
+IR_ALIGNMENT_NAMES   := $(foreach alignment,$(BUMP_ALIGNMENTS),$(call bump_name,$(alignment)))
 
-ir_alignments: $(BUMPS_DEF)
+.PHONY: $(addprefix ir_alignment_,$(IR_ALIGNMENT_NAMES))
+
+$(addprefix ir_alignment_,$(IR_ALIGNMENT_NAMES)): ir_alignment_%: $(BUMPS_DEF)
 	@mkdir -p $(IR_ALIGNMENTS_DIR)
-	@status=0; $(foreach alignment,$(BUMP_ALIGNMENTS), \
-	    signoff run $(IR_ALIGNMENTS_CONFIG) -D bumps=$(call bump_name,$(alignment)) --only ir -v \
-	        --out $(IR_ALIGNMENTS_DIR)/$(call bump_name,$(alignment)) \
-	        > $(IR_ALIGNMENTS_DIR)/$(call bump_name,$(alignment)).log 2>&1 || status=1; \
-	    grep -E 'drop/|FAIL|ERROR' $(IR_ALIGNMENTS_DIR)/$(call bump_name,$(alignment)).log \
-	        | sed 's|^|$(call bump_name,$(alignment)): |';) \
-	exit $$status
+	@rm -f $(IR_ALIGNMENTS_DIR)/$*.status
+	@signoff run $(IR_ALIGNMENTS_CONFIG) -D bumps=$* --only ir -v --out $(IR_ALIGNMENTS_DIR)/$* \
+	    > $(IR_ALIGNMENTS_DIR)/$*.log 2>&1; echo $$? > $(IR_ALIGNMENTS_DIR)/$*.status
+
+ir_alignments: $(addprefix ir_alignment_,$(IR_ALIGNMENT_NAMES))
+	@status=0; for name in $(IR_ALIGNMENT_NAMES); do \
+	    grep -E 'drop/|FAIL|ERROR' $(IR_ALIGNMENTS_DIR)/$$name.log | sed "s|^|$$name: |"; \
+	    test "$$(cat $(IR_ALIGNMENTS_DIR)/$$name.status)" = 0 || { echo "$$name: sign-off run failed"; status=1; }; \
+	done; exit $$status
