@@ -212,17 +212,20 @@ check_vt_cases:
 	else echo "vt case: failed as it must"; fi
 
 ci_release: signoff_ci final eco_release check_floorplan check_route check_route_release check_vt check_clock \
-    check_bumps scan_sim xsim early equiv_release handoff views_rebuilt handoff_top mutant_proof
+    check_bumps scan_sim xsim early equiv_release handoff views_rebuilt handoff_top
 
-# The derivative's share runs beside release 1.x's, each flow on its own eight
-# threads, to keep CI near 30 minutes. Its output follows once both have ended.
+# The derivative's share and the mutant proof, which read no released layout,
+# run beside the rest, each flow on its own eight threads, to keep CI near 30
+# minutes. Their output follows once both parts have ended.
+ci_side: rfe18_ci mutant_proof
+
 ci:
-	@mkdir -p $(BUILD)/rfe18
-	@$(MAKE) --no-print-directory rfe18_ci > $(BUILD)/rfe18/ci.log 2>&1 & derivative=$$!; \
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci_side > $(BUILD)/ci_side.log 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory ci_release; release=$$?; \
-	wait $$derivative; status=$$?; \
-	echo "==== rfe18: make rfe18_ci"; cat $(BUILD)/rfe18/ci.log; \
-	echo "ci: release 1.x exit $$release, rfe18 exit $$status"; \
+	wait $$side; status=$$?; \
+	echo "==== make ci_side (rfe18_ci mutant_proof)"; cat $(BUILD)/ci_side.log; \
+	echo "ci: ci_release exit $$release, ci_side exit $$status"; \
 	test $$release -eq 0 -a $$status -eq 0
 
 OWN_CHECKS = check_floorplan check_route check_route_release check_vt check_clock check_bumps scan_sim xsim \
@@ -252,7 +255,7 @@ release: eco_synth eco_release handoff
 	signoff run signoff/rfe_release.toml --release --out $(BUILD)/signoff_release_bars
 	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
 
-.PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci ci_release cases signoff release
+.PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci ci_release ci_side cases signoff release
 
 # Pictures of the release layout for the README and runs/
 PICTURE_DEF := $(RELEASE_DIR)/final.def
