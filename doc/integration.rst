@@ -320,6 +320,29 @@ MY          12.5, 25    VDD       1.26%     1.39%
 MY          12.5, 25    VSS       1.42%     1.32%
 =========== =========== ========= ========= =========
 
+The derivative rfe18 supports the same rows. Its drops, given below, were
+read in the same way on its layout of run 020 with its own feed-point files
+(``make rfe18_ir_alignments``, run 024), and the worst is 1.76% on VDD.
+
+=========== =========== ========= ========= =========
+Orientation Offset um   Site net  VDD drop  VSS drop
+=========== =========== ========= ========= =========
+R0          12.5, 12.5  VDD       1.27%     1.56%
+R0          12.5, 12.5  VSS       1.56%     1.30%
+R0          25, 12.5    VDD       1.46%     1.13%
+R0          25, 12.5    VSS       1.29%     1.28%
+R0          12.5, 25    VDD       1.48%     1.30%
+R0          12.5, 25    VSS       1.26%     1.46%
+R0          25, 25      VDD       1.28%     1.31%
+R0          25, 25      VSS       1.46%     1.12%
+MY          12.5, 12.5  VDD       1.46%     1.12%
+MY          12.5, 12.5  VSS       1.29%     1.33%
+MY          25, 12.5    VDD       1.47%     1.72%
+MY          25, 12.5    VSS       1.76%     1.50%
+MY          12.5, 25    VDD       1.27%     1.31%
+MY          12.5, 25    VSS       1.46%     1.13%
+=========== =========== ========= ========= =========
+
 Every peak lies at one of the two delay macros in the west corners. Other
 placements are not supported. In R90 and R270 the M9 straps would run across
 the SoC's own M9, and MX, R180 and offsets other than those above have not
