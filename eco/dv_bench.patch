@@ -1,10 +1,10 @@
 # =============================================================================
-# dv_bench.patch : held switch edges and unmapped tap words
+# dv_bench.patch : held switch edges, tap word 6 and staging
 # =============================================================================
 
 --- a/tb/rfe_model.sv
 +++ b/tb/rfe_model.sv
-@@ -302,7 +302,15 @@
+@@ -302,7 +302,17 @@
    logic        write_lost;
    logic        fill_pending;
  
@@ -14,10 +14,12 @@
 +  // instance whose parameter differs from its default.
 +  logic        ring_idle;
 +  logic        ring_write_data;
++  logic        ring_read_done;
 +
 +  assign core_reset      = !core_sync_2;
 +  assign ring_idle       = ring_state == RING_IDLE;
 +  assign ring_write_data = ring_state == RING_WRITE_DATA;
++  assign ring_read_done  = ring_state == RING_READ_DONE;
  
    // NCO and interpolators use the integer parts
    always_comb begin
@@ -155,7 +157,7 @@
    endtask
  
    // ===========================================================================
-@@ -1937,6 +2050,85 @@
+@@ -1937,6 +2050,178 @@
            $sformatf("read at hop %0d address %h: %b %h, expected %h", hop, address, answer, data, expected));
    endtask
  
@@ -238,20 +240,119 @@
 +             mapped ? "mapped" : "unmapped");
 +  endtask
 +
++  // A read result waits for its fetch while tap word 6 of the entry is read
++  // and written. Unmapped at 18 taps, these are answered ERROR and leave the
++  // result and the staging register as they were. Mapped at 20 taps, they
++  // find the node holding the result and are answered BUSY.
++  task automatic held_read(int entry, inout context_t words);
++    bit          mapped;
++    logic [3:0]  expected;
++    logic [15:0] address;
++    logic [15:0] held;
++    logic [1:0]  command;
++    logic [31:0] low;
++    logic [31:0] value;
++    logic [31:0] data;
++    logic [3:0]  answer;
++    int          busy;
++
++    mapped = TAP_MACROS > 6;
++    expected = mapped ? BUSY : ERROR;
++    low = {16'h3C5A, 16'(entry)};
++    until_taken(COMMAND_WRITE, word_address(5, entry, 0), low, answer, data, busy);
++    check(answer === TAKEN, $sformatf("write to %h answered %b", word_address(5, entry, 0), answer));
++
++    for (int half = 0; half < 2; half++) begin
++      held = word_address(5, entry, half);
++      address = 16'h0C00 + 16'(2 * entry + half);
++      until_taken(COMMAND_READ, held, 0, answer, data, busy);
++      check(answer === TAKEN, $sformatf("read of %h answered %b", held, answer));
++      for (int i = 0; i < 40 && model.ring_read_done !== 1'b1; i++) ring.idle(1);
++      check(model.ring_read_done === 1'b1, $sformatf("read of %h not held after 40 ring cycles", held));
++
++      // read and write of tap word 6, in turn
++      for (int access = 0; access < 2; access++) begin
++        command = access == half ? COMMAND_READ : COMMAND_WRITE;
++        ring.transact(command, dut_hop, address, {16'hE6E6, 16'(access)}, answer, data);
++        check(answer === expected, $sformatf("%0s %h while the read of %h is held answered %b, expected %b",
++                                             command == COMMAND_READ ? "read of" : "write to", address, held,
++                                             answer, expected));
++      end
++
++      ring.transact(COMMAND_FETCH, dut_hop, held, 0, answer, data);
++      check(answer === (TAKEN | READY) && data === words[5][32 * half +: 32],
++            $sformatf("fetch of %h after accesses to %h: %b %h, expected %h", held, address, answer, data,
++                      words[5][32 * half +: 32]));
++
++      // access after the fetch
++      if (half == 0) begin
++        value = {4'h0, 12'hB5C, 16'(entry)};
++        ring.transact(COMMAND_WRITE, dut_hop, word_address(5, entry, 1), value, answer, data);
++        check(answer === TAKEN, $sformatf("write to %h after the fetch answered %b", word_address(5, entry, 1),
++                                          answer));
++        words[5] = {value, low};
++      end else begin
++        ring.transact(COMMAND_READ, dut_hop, word_address(READER_A, entry, 1), 0, answer, data);
++        check(answer === TAKEN, $sformatf("read of %h after the fetch answered %b",
++                                          word_address(READER_A, entry, 1), answer));
++        until_taken(COMMAND_FETCH, word_address(READER_A, entry, 1), 0, answer, data, busy);
++        check(answer === (TAKEN | READY) && data === words[READER_A][63:32],
++              $sformatf("fetch of %h after the fetch: %b %h, expected %h", word_address(READER_A, entry, 1),
++                        answer, data, words[READER_A][63:32]));
++      end
++    end
++    $display("ring: read results of entry %0d held across accesses to tap word 6 (%0s)", entry,
++             mapped ? "BUSY" : "ERROR");
++  endtask
++
++  // One staging register serves the context words of every macro, and a
++  // half-1 write uses it without changing it. Half 0 of tap word 5 goes into
++  // reader a's word, and half 0 of reader b's word into both reader b's and
++  // tap word 0.
++  task automatic shared_staging(int entry, inout context_t words);
++    logic [15:0] address [5];
++    logic [31:0] value [5];
++    logic [31:0] data;
++    logic [3:0]  answer;
++    int          busy;
++
++    address[0] = word_address(5, entry, 0);
++    address[1] = word_address(READER_A, entry, 1);
++    address[2] = word_address(READER_B, entry, 0);
++    address[3] = word_address(READER_B, entry, 1);
++    address[4] = word_address(0, entry, 1);
++    foreach (value[i]) value[i] = $urandom();
++    value[4][31:28] = 0;
++    foreach (address[i]) begin
++      until_taken(COMMAND_WRITE, address[i], value[i], answer, data, busy);
++      check(answer === TAKEN, $sformatf("write to %h answered %b", address[i], answer));
++    end
++    words[READER_A] = {value[1], value[0]};
++    words[READER_B] = {value[3], value[2]};
++    words[0] = {value[4], value[2]};
++    $display("ring: staging of entry %0d shared by tap words 0 and 5 and both readers", entry);
++  endtask
++
    task automatic test_ring();
      context_t    words [4];
      logic [31:0] data;
-@@ -1997,6 +2189,9 @@
+@@ -1995,7 +2280,14 @@
+     ring.stream(dut_hop, addresses, values);
+     $display("ring: %0d writes at full rate, %0d BUSY answers", addresses.size(), ring.busy_answers - busy_before);
      check(ring.busy_answers - busy_before > 0, "no BUSY answer at full ring rate");
-     for (int i = 0; i < 4; i++) context_check(40 * i + 17, words[i], "full-rate load");
- 
+-    for (int i = 0; i < 4; i++) context_check(40 * i + 17, words[i], "full-rate load");
++    held_read(17, words[0]);
++    shared_staging(17, words[0]);
++    for (int i = 0; i < 4; i++)
++      context_check(40 * i + 17, words[i], i == 0 ? "full-rate load, held reads and shared staging"
++                                                  : "full-rate load");
++
 +    tap_word_six(0);
 +    tap_word_six(255);
-+
+ 
      // neighbour before and after the design
      neighbour_rst_core_n = 1;
-     neighbour_rst_ring_n = 1;
-@@ -3311,6 +3506,8 @@
+@@ -3311,6 +3603,8 @@
          bound_offset[kind][reader] = 0;
        end
      for (int level = 10; level <= 16; level++) level_histogram[level] = 0;
