@@ -211,20 +211,21 @@ check_vt_cases:
 	    echo "vt case: the check passed a layout over the SLVT limit"; exit 1; \
 	else echo "vt case: failed as it must"; fi
 
-ci_release: signoff_ci final eco_release check_floorplan check_route check_route_release check_vt check_clock \
-    check_bumps scan_sim xsim early equiv_release handoff views_rebuilt handoff_top
+ci_release: final eco_release check_floorplan check_route check_route_release check_vt check_clock check_bumps \
+    scan_sim xsim early equiv_release handoff views_rebuilt handoff_top
 
-# The derivative's share and the mutant proof, which read no released layout,
-# run beside the rest, each flow on its own eight threads, to keep CI near 30
-# minutes. Their output follows once both parts have ended.
-ci_side: rfe18_ci mutant_proof
+# Release 1.1's bench, the derivative's share and the mutant proof read no
+# released layout, so they run beside the rest, each flow on its own eight
+# threads, to keep CI near 30 minutes. The patched sources, which both parts
+# read, are made first. The side's output follows once both parts have ended.
+ci_side: signoff_ci rfe18_ci mutant_proof
 
-ci:
+ci: eco_sources
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci_side > $(BUILD)/ci_side.log 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory ci_release; release=$$?; \
 	wait $$side; status=$$?; \
-	echo "==== make ci_side (rfe18_ci mutant_proof)"; cat $(BUILD)/ci_side.log; \
+	echo "==== make ci_side (signoff_ci rfe18_ci mutant_proof)"; cat $(BUILD)/ci_side.log; \
 	echo "ci: ci_release exit $$release, ci_side exit $$status"; \
 	test $$release -eq 0 -a $$status -eq 0
 
