@@ -804,10 +804,12 @@ covers it are listed below.
        taps exactly as a switch without a hold does, so nothing is lost and
        the 8-cycle bound holds.
      - Required: a bench case with a hold on each edge of a switch, 1 to 9, in
-       both configurations, against the model. The bench has no such case.
-       ``test=switch`` compares 400 gate changes with the model at F = 900, a
-       hold about every 74 cycles (run 022), but does not count the edges that
-       the holds meet. Open.
+       both configurations, against the model.
+
+       Done: the hold run times a gate change so that the hold falls on each
+       of edges 1 to 9 once, in switches to data and to servo, and compares
+       every port with the model. It failed on a scratch RTL in which the load
+       lost to the hold. ``test=hold`` at 18 and 20 taps (run 024).
    * - DV-2
      - Six tap macros in a smaller core need other macro places than release
        1.x, so an edit of a shared layout script for the derivative can move a
@@ -829,8 +831,10 @@ covers it are listed below.
      - The node decodes the configuration's tap macro count. Such an access is
        unmapped, answered ERROR and sends no core request. The interface
        specification, section 2, gives the map of each configuration.
-     - ``test=ring`` reads word 0x0C00 at 18 taps and gets ERROR (run 022).
-       The write, and the access after each, are open (DV-13).
+     - ``test=ring`` writes and reads both halves of tap word 6 of entries 0
+       and 255 and serves a tap word 5 access after each, ERROR at 18 taps
+       and taken at 20, and each bad RTL that maps the word at 18 taps fails
+       it (run 024)
    * - DV-4
      - The derivative's RTL is frozen from its start, so a run before its
        outline is fixed has no die-area limit.
@@ -901,7 +905,11 @@ covers it are listed below.
        setting, as the margins report does. The derivative's make gives its
        own configuration and has a target for it, and the integration notes,
        section 5, give the derivative's table.
-     - open
+
+       Done: ``make rfe18_ir_alignments`` runs the 14 rows on the
+       derivative's layout and bump files, at most 1.76% (MY, VSS site at
+       25, 12.5 um, on VDD), and the integration notes give its table.
+     - run 024
    * - DV-9
      - The integration notes, section 2, tell the SoC to line up its
        neighbouring registers with the block's mean register arrival, and
@@ -963,7 +971,12 @@ covers it are listed below.
        signoff`` build both configurations, and CI is timed again on a clean
        clone. Past 30 minutes, part of the derivative's share leaves CI for
        ``make signoff``, as release 1.1's bad-input cases did.
-     - not run
+
+       Done otherwise: CI keeps the whole derivative's share and runs it,
+       with release 1.1's bench and the mutant proof, beside the release
+       path, which reads none of them. The README states what each target
+       builds.
+     - CI timed on clean clones (run 024)
    * - DV-13
      - The interface specification, section 2, says that an unmapped access of
        either half leaves the staging register and a held read result as they
@@ -978,7 +991,14 @@ covers it are listed below.
        node. Required in the bench at 18 taps: that sequence, a half-1 write
        to 0x0C01, and an unmapped read while a read result is held followed by
        its fetch, each against the model.
-     - open
+
+       Done: the ring run writes half 0 and half 1 of tap word 6 and then
+       half 1 of tap word 5, which must take the low half staged before, and
+       holds a read result of tap word 5 across a read and a write of tap word
+       6 (ERROR at 18 taps, BUSY at 20) before fetching it. A scratch RTL that
+       released the held result on an unmapped read failed it, and the bench
+       before this case passed that RTL.
+     - ``test=ring`` at 18 and 20 taps (run 024)
    * - DV-14
      - The interface specification gives one ring-side staging register and
        the word ``{data, staging}``, but not that the register serves every
@@ -993,7 +1013,11 @@ covers it are listed below.
        staging register serves every context word, that a half-1 write uses it
        and leaves it as it was, and that only a taken half-0 context write or
        a ring reset changes it.
-     - open; ``test=ring`` always writes half 0 and then half 1 of one word
+     - Stated in the interface specification, section 2. ``test=ring`` writes
+       half 0 of tap word 5 and half 1 of reader a's word of one entry, and
+       two half-1 writes (reader b, tap word 0) after one half-0 write, at 18
+       and 20 taps (run 024). A scratch RTL that cleared the staging register
+       after a half-1 write failed it.
    * - DV-15
      - The data entry of band 5 is in use with its write-back armed. The
        master reads half 0 of tap word 0 of entry 5 (0x000A), the servo gate
@@ -1010,7 +1034,11 @@ covers it are listed below.
        entry in use can lie on either side of a write-back), and the
        integration notes tell firmware to read that entry with CTRL.ENABLE
        clear.
-     - open
+
+       Done: section 4 of the interface specification gives the outcome, and
+       the integration notes, section 4, tell firmware to clear CTRL.ENABLE
+       and wait for STATUS.10 (switch busy) to read 0 first.
+     - documents only; no bench case reads across a write-back
    * - DV-16
      - The layout settings of the released make became a list, and the bump
        generator gained the limits file and target that it names. For release
