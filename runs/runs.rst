@@ -42,4 +42,5 @@ Run   Config      EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC  
 020   rfe18       18      flow       +10.77  0          +6.81    0 short   0      23,032 die
 022   rfe18       18      sign-off   +20.02  0          +7.25    0 short   0      23,032 die
 023   rfe         20      rebuild                                                 24,943 die
+024   rfe18       18      sign-off   +20.02  0          +7.25    0 short   0      23,032 die
 ===== =========== ======= ========== ======= ========== ======== ========= ====== ============
