@@ -974,8 +974,8 @@ covers it are listed below.
 
        Done otherwise: CI keeps the whole derivative's share and runs it,
        with release 1.1's bench and the mutant proof, beside the release
-       path, which reads none of them. The README states what each target
-       builds.
+       path, which reads none of them, and took 23.3 minutes on a clean clone
+       of commit ef556f5. The README states what each target builds.
      - CI timed on clean clones (run 024)
    * - DV-13
      - The interface specification, section 2, says that an unmapped access of

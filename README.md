@@ -65,8 +65,9 @@ with the release bars, the own checks and their bad inputs, and ended in
 the layouts of runs 014, 016 and 017 byte for byte, so the figures below
 hold for the release. `make signoff` from a clean clone of e588a83 passed
 the whole sign-off of 1.0, the metal step and 1.1 in turn, with the own
-checks (56 minutes, run 018). Later commits on the branch change documents
-only.
+checks (56 minutes, run 018). Later commits add the derivative rfe18 and,
+through `eco/dv_bench.patch`, new cases to release 1.1's bench. Release
+1.1's RTL, constraints, layout scripts and layouts are unchanged (run 023).
 
 Release 1.1 was first signed off by run 017, the whole sign-off of
 `signoff/rfe_release.toml` at commit 93f3176 on the layout of the last ECO
@@ -99,9 +100,15 @@ bump files of its own in `signoff/rfe18_bumps`.
   check passed), global routing left no edge short of tracks, and the
   router ended with no marker. Pictures: `runs/rfe18_placement.png`,
   `runs/rfe18_density.png`, `runs/rfe18_routed.png`.
-- **First whole sign-off (run 022):** __VERDICT__ on the layout of run 020,
-  both modes, SS, TT and FF. Every check that judges the layout, timing,
-  drop, power, bench, mutants and coverage passed; see the table below.
+- **First whole sign-off (run 022):** SIGNOFF PASS on the layout of run
+  020, both modes, SS, TT and FF, with release 1.1's bench at 18 taps.
+- **New bench cases, drop and CI (run 024, commit 42ed283):** the bench
+  patch gained a hold at each edge of a context switch, accesses to the
+  tap word that 18 taps lack, a read result held across them, and one
+  staging register shared by every context word (review cases DV-1, DV-3,
+  DV-13, DV-14), in both configurations. The whole sign-off with them
+  gave SIGNOFF PASS again with the figures of run 022, and the static
+  drop at all 14 supported bump alignments is at most 1.76%.
 - **Release 1.x unchanged (run 023):** a clean clone rebuilt release 1.0
   and both ECO steps, whose DEF and netlists equal those of runs 014, 016
   and 017 byte for byte and whose GDS equal them apart from time stamps
@@ -115,9 +122,9 @@ locked limits.
 The release 1.1 figures come from run 017 (commit 93f3176, the whole
 sign-off with `--record`, both modes, SS, TT and FF) and the own checks on
 the same layout, unless they name another run. The rfe18 figures come from
-run 022 (commit f2e5785, the whole sign-off of `signoff/rfe18.toml` with
-`--record` on the layout of run 020) and the own checks on that layout
-(run 020). Sign-off timing uses extracted parasitics, 5% OCV and
+run 024 (commit 42ed283, the whole sign-off of `signoff/rfe18.toml` with
+`--record` on the layout of run 020, equal in every figure to run 022 at
+commit f2e5785) and the own checks on that layout (run 020). Sign-off timing uses extracted parasitics, 5% OCV and
 typical-only SRAM views with 10% derate, so every figure that rests on the
 SRAMs is an estimate.
 
@@ -130,9 +137,11 @@ SRAMs is an estimate.
 | Interpolator input to phase update | at most 14 cycles | 13, one hold inside (bench) | 13 |
 | Servo-gate edge to new context | at most 8 cycles | 6 (bench) | 6 |
 | No ring request taken while the core reset is active | none | 0 of 80 taken requests in 200 reset trials (bench run `reset_meet`) | bench run `reset_meet` passes |
+| Hold at each switch edge 1 to 9, both directions | against the model | 18 switches match (bench run `hold`, CI) | 18 switches match (bench run `hold`) |
+| Unmapped tap word 6 | ERROR, no core request | mapped at 20 taps (bench run `ring`, CI) | ERROR for reads and writes, held read kept (bench run `ring`) |
 | SLVT share of cells | at most 35% | 22.2% (LVT 30.7%, RVT 47.1%) | 21.8% (LVT 31.0%, RVT 47.2%) |
 | Static drop per rail, stated bump alignment | at most 3% | VDD 1.20%, VSS 1.77% | worst rail 1.56% |
-| Static drop, every supported alignment | at most 3% | at most 1.77% (run 014, integration notes, section 5) | not run (one alignment only) |
+| Static drop, every supported alignment | at most 3% | at most 1.77% (run 014, integration notes, section 5) | at most 1.76% (run 024, integration notes, section 5) |
 | Outline | 1.6:1 at 63% | 196.9 x 123.1 um core, 1.600:1 (frozen); 64.3% placed, 65.7% routed | 189.1 x 118.3 um core, 1.599:1 (fixed at run 019); 63.8% placed |
 | Die area | release 1.x: 24,900 to 24,943 um2; rfe18: not yet locked | 24,943 um2 | 23,032.5 um2 |
 | Cells added, removed, moved against 1.0 | 0 (goals) | 0, 0, 0; 19 nets rerouted (goal at most 120) | new layout |
@@ -190,33 +199,32 @@ Still open:
   datasheet's timing only, since simulation cannot show it;
 - no scan patterns or fault coverage were made.
 
-For rfe18, run 022 gave **SIGNOFF PASS** (28 checks passed, record
-written; frozen, antenna, rebuilt, levels and faults do not apply), and
+For rfe18, runs 022 and 024 gave **SIGNOFF PASS** (28 checks passed,
+record written; frozen, antenna, rebuilt, levels and faults do not apply),
+run 024 with every new bench case, and
 these own checks passed on the same layout (run 020): floorplan, route, Vt,
 clock, bump files, scan shift through all 16 chains and the four-state
 reset simulation, and the equivalence proof of its final netlist against its RTL
 (equivalent in 33 s, after the merge of clock-gate copies learned to follow
 inverters, review case DV-6). Release 1.0 and both ECO steps rebuild to their
-signed-off layouts (run 023). The review of the derivative is in
+signed-off layouts (run 023). The static drop at every supported bump
+alignment passed (run 024, DV-8). The interface specification states the
+shared staging register and the outcome of a two-half read across a
+write-back (DV-14, DV-15). The review of the derivative is in
 `doc/design_review.rst`, section 8 (cases DV-1 to DV-19).
 
 Still open for rfe18:
 
 - its die area (23,032.5 um2) is not in the locked limits yet, so no
   sign-off run has a die-area goal (DV-4, DV-7);
-- the static drop was read at one bump alignment only (DV-8);
-- the bench cases of `eco/dv_bench.patch` (a hold at each switch edge 1 to
-  9 in both directions, DV-1; writes and reads of tap word 6 with the access
-  after each, DV-3 and DV-13) pass in both configurations and failed on
-  their bad inputs, but landed after run 022, so no whole sign-off of
-  either configuration has run with them yet;
-- the interface specification does not yet state the staging register's
-  sharing and the outcome of a two-half read across a write-back (DV-14,
-  DV-15);
+- no bench case reads the two halves of a data entry across a write-back;
+  DV-15 is stated in the documents only;
+- release 1.1's bench with the new cases has passed its bench, mutants and
+  coverage (CI), but no whole sign-off of release 1.1 has run with them;
 - its hand-off views and integration notes follow with its closure; the
-  hand-off settings still point at release 1.1's folders (DV-9, DV-10);
-- CI now builds rfe18 too, and its time on a clean clone is stated below
-  only once measured.
+  hand-off settings still point at release 1.1's folders, and the
+  integration notes publish release 1.x's clock insertion only (DV-9,
+  DV-10).
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -260,8 +268,11 @@ runs each own check on a bad input, which must fail, and `make signoff` and
 `make release` run it too. For rfe18, CI also runs `make rfe18_ci`: its
 bench with mutants and coverage through the sign-off command, its flow
 from synthesis through detailed routing with the route check, its early
-constraint check and the equivalence proof of its final netlist. CI took
-27 minutes on a clean clone of commit e588a83, before rfe18 joined it.
+constraint check and the equivalence proof of its final netlist. `make ci`
+runs release 1.1's bench, `make rfe18_ci` and the mutant proof (`make
+ci_side`) beside the rest (`make ci_release`), since they read no released
+layout. CI took 23.3 minutes on a clean clone of commit ef556f5 (run 024), against
+33.5 minutes when the same parts ran one after another.
 
 From a clean clone, `make` rebuilds every result from committed files into
 `build/`, release 1.0's layout, the ECO steps, hand-off views and pictures
@@ -276,7 +287,8 @@ release 1.1 and runs its sign-off with the release bars
 (`signoff run signoff/rfe_release.toml --release`), under which nothing may
 be open, and the own checks. `make margins` writes the margin table, and
 `make ir_alignments` runs the static drop at every supported bump
-alignment.
+alignment (`make -j4 ir_alignments` runs four at once, and `make
+rfe18_ir_alignments` does the same for rfe18).
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts on ASAP7, OpenROAD, the open timer `sta`, KLayout,
