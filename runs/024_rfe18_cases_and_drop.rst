@@ -53,6 +53,21 @@ which the bench before this case passed) and the staging register cleared
 after a half-1 write (DV-14, run at 20 taps only). The ring run grew by 98
 ring cycles, 3.8% at 18 taps.
 
+Release 1.1 with the new cases
+==============================
+
+``signoff run signoff/rfe_release.toml`` then ran the whole sign-off of
+release 1.1's layout of run 017 with the same bench patch at commit af02114
+(17 minutes, after ``make eco_release handoff`` had rebuilt the hand-off
+views). It ended in **SIGNOFF PASS** with 31 checks, its record item
+included, so every recorded figure equals run 017's (setup +15.5 ps, hold
++11.0 ps, goals 1.9612 / 13 / 6). Coverage was 99.19% of lines and 96.49%
+of branches, and 29 of 30 mutants and 20 of 20 control mutants were caught.
+
+::
+
+    SIGNOFF PASS rfe-release: 31 passed; not applicable: antenna, levels, faults
+
 Drop at every alignment
 =======================
 

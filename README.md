@@ -108,7 +108,9 @@ bump files of its own in `signoff/rfe18_bumps`.
   staging register shared by every context word (review cases DV-1, DV-3,
   DV-13, DV-14), in both configurations. The whole sign-off with them
   gave SIGNOFF PASS again with the figures of run 022, and the static
-  drop at all 14 supported bump alignments is at most 1.76%.
+  drop at all 14 supported bump alignments is at most 1.76%. The whole
+  sign-off of release 1.1 with the same cases also passed (31 checks,
+  record included, commit af02114).
 - **Release 1.x unchanged (run 023):** a clean clone rebuilt release 1.0
   and both ECO steps, whose DEF and netlists equal those of runs 014, 016
   and 017 byte for byte and whose GDS equal them apart from time stamps
@@ -219,8 +221,6 @@ Still open for rfe18:
   sign-off run has a die-area goal (DV-4, DV-7);
 - no bench case reads the two halves of a data entry across a write-back;
   DV-15 is stated in the documents only;
-- release 1.1's bench with the new cases has passed its bench, mutants and
-  coverage (CI), but no whole sign-off of release 1.1 has run with them;
 - its hand-off views and integration notes follow with its closure; the
   hand-off settings still point at release 1.1's folders, and the
   integration notes publish release 1.x's clock insertion only (DV-9,
