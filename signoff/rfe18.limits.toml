@@ -91,3 +91,8 @@ max = 14
 figure = "bench_context_load_latency_cycles"
 max = 8
 
+
+[[goal]]
+figure = "die_area_um2"
+min = 22990
+max = 23033
