@@ -251,12 +251,24 @@ signoff: final
 	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
 	$(MAKE) --no-print-directory rfe18_signoff
 
-# Release 1.1 with the release bars, under which nothing may be open
-release: eco_synth eco_release handoff
+# Release 1.1 and rfe18 with the release bars, under which nothing may be
+# open. The two share no result, so rfe18 runs beside release 1.1 once the
+# patched sources that both read are made, and its output follows.
+release: eco_sources
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory rfe18_release > $(BUILD)/release_rfe18.log 2>&1 & rfe18=$$!; \
+	$(MAKE) --no-print-directory release_1_1; release=$$?; \
+	wait $$rfe18; status=$$?; \
+	echo "==== make rfe18_release"; cat $(BUILD)/release_rfe18.log; \
+	echo "release: release_1_1 exit $$release, rfe18_release exit $$status"; \
+	test $$release -eq 0 -a $$status -eq 0
+
+release_1_1: eco_synth eco_release handoff
 	signoff run signoff/rfe_release.toml --release --out $(BUILD)/signoff_release_bars
 	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
 
-.PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci ci_release ci_side cases signoff release
+.PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci ci_release ci_side cases signoff release \
+        release_1_1
 
 # Pictures of the release layout for the README and runs/
 PICTURE_DEF := $(RELEASE_DIR)/final.def
@@ -331,11 +343,12 @@ xsim: $(RELEASE_DIR)/src/design.json
 	@grep -E '^reset' $(XSIM_DIR)/release/sim.log
 
 # The RTL with det_valid left out of the core reset must fail.
-XSIM_CASE_RTL = $(patsubst rtl/rfe_eq_decision.sv,$(XSIM_DIR)/case/rfe_eq_decision.sv,$(RTL))
+XSIM_CASE_SOURCE ?= rtl/rfe_eq_decision.sv
+XSIM_CASE_RTL     = $(patsubst $(XSIM_CASE_SOURCE),$(XSIM_DIR)/case/rfe_eq_decision.sv,$(RTL))
 
 xsim_case:
 	@mkdir -p $(XSIM_DIR)/case
-	bash tests/cases/det_valid_no_reset.sh rtl/rfe_eq_decision.sv $(XSIM_DIR)/case/rfe_eq_decision.sv
+	bash tests/cases/det_valid_no_reset.sh $(XSIM_CASE_SOURCE) $(XSIM_DIR)/case/rfe_eq_decision.sv
 	@if $(MAKE) --no-print-directory xsim_run_case > $(XSIM_DIR)/case/run.log 2>&1; then \
 	    echo "det_valid_no_reset: the reset check passed det_valid without reset"; exit 1; \
 	elif ! grep -q 'control outputs unknown after reset' $(XSIM_DIR)/case/sim.log; then \
@@ -358,6 +371,7 @@ HANDOFF_DEF     := $(RELEASE_DIR)/final.def
 HANDOFF_NETLIST := $(RELEASE_DIR)/final.v
 HANDOFF_GDS     := $(RELEASE_DIR)/final.gds
 HANDOFF_SIGNOFF := $(BUILD)/signoff_parasitics_release
+HANDOFF_CONFIG  ?= signoff/rfe_release.toml
 include scripts/clock.mk
 include scripts/power_sources.mk
 include flow/handoff.mk
@@ -365,7 +379,9 @@ include scripts/mutant_proof.mk
 include scripts/margins.mk
 include eco/eco.mk
 
-$(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_NETLIST): $(RELEASE_DIR)/final.def ;
+# A derivative hands over its base layout, whose database and netlist have
+# rules of their own.
+$(filter-out $(RESULTS)/6_final.odb $(EQUIV_NETLIST),$(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_NETLIST)): $(RELEASE_DIR)/final.def ;
 
 # Sign-off's extraction of a layout, which the ECO steps and the spare table
 # read: the 1.0 layout for the ECO, release 1.1 for the hand-off
@@ -374,11 +390,11 @@ $(BUILD)/signoff_parasitics/parasitics/SS.spef: $(OUT)/final.def
 
 $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/parasitics/FF.spef &: $(RELEASE_DIR)/final.def \
         $(RELEASE_DIR)/src/design.json
-	signoff run signoff/rfe_release.toml --only parasitics --out $(HANDOFF_SIGNOFF)
+	signoff run $(HANDOFF_CONFIG) --only parasitics --out $(HANDOFF_SIGNOFF)
 
 # Committed views in views/ against the ones just built
 views_rebuilt: handoff
-	signoff run signoff/rfe_release.toml --only rebuilt --out $(BUILD)/signoff_views
+	signoff run $(HANDOFF_CONFIG) --only rebuilt --out $(BUILD)/signoff_views
 
 .PHONY: views_rebuilt
 

@@ -222,22 +222,29 @@ published here from the routed run. The Liberty views of section 1 carry the
 block's insertion in every port arc, counted without the SoC's clock driver.
 
 The figures below are the mean clock arrivals at all rising-edge registers,
-with a BUFx2 as the clock port's driver, from the project's clock check on
-the layout of run 014 (commit ed4c39a), which the sign-off timing of that
-run confirms. The clock check (``make check_clock``) fails when a measured
-mean is more than 5 ps from this table, or a port register is more than
-30 ps from the mean.
+with a BUFx2 as the clock port's driver, from the project's clock check. The
+rows of release 1.x (configuration ``rfe``) come from the layout of run 014
+(commit ed4c39a), which the sign-off timing of that run confirms and which
+release 1.1 keeps. The rows of the derivative (``rfe18``) come from its
+signed-off layout of run 020 (sign-off runs 022, 024 and 025). The clock check (``make
+check_clock`` and ``make rfe18_check_clock``) reads the rows of its own
+configuration, and fails when a measured mean is more than 5 ps from them,
+or a port register is more than 30 ps from the mean.
 
-=========== ============== ==============
-Clock       Insertion SS   Insertion FF
-=========== ============== ==============
-clk_core    208 ps         132 ps
-clk_ring    78 ps          48 ps
-=========== ============== ==============
+=============== =========== ============== ==============
+Configuration   Clock       Insertion SS   Insertion FF
+=============== =========== ============== ==============
+rfe             clk_core    208 ps         132 ps
+rfe             clk_ring    78 ps          48 ps
+rfe18           clk_core    203 ps         131 ps
+rfe18           clk_ring    91 ps          58 ps
+=============== =========== ============== ==============
 
 In that layout the port registers lie within 6.9 ps (``clk_core``) and
 1.3 ps (``clk_ring``) of the mean at SS, and within 10.4 ps and 1.8 ps at
-FF. The skew over all flip-flops is 23.2 ps and 2.2 ps at SS.
+FF. The skew over all flip-flops is 23.2 ps and 2.2 ps at SS. In the
+layout of rfe18 they lie within 14.2 ps and 1.7 ps of the mean at SS, and
+the skew is 26.5 ps and 3.0 ps.
 
 3 Resets
 ========

@@ -277,21 +277,8 @@ and flip-flops and not for its few tree buffers. The tree reached 105 ps at
 SS in run 009 and 74 ps in run 010. Its port registers must lie within
 30 ps of its mean, as for ``clk_core``.
 
-The insertion of rfe18 is listed below. Each figure is the mean arrival at
-all rising-edge flip-flops of the clock, with a BUFx2 as the clock port's
-driver, measured by the project's clock check on the first layout of rfe18
-(run 020). The check (``make rfe18_check_clock``) fails when a measured
-mean is more than 5 ps from this table, or a port register is more than
-30 ps from the mean. In that layout the port registers lie within 14.2 ps
-(``clk_core``) and 1.7 ps (``clk_ring``) of the mean at SS, and the skew
-over all flip-flops is 26.5 ps and 3.0 ps at SS.
-
-=========== ============== ==============
-Clock       Insertion SS   Insertion FF
-=========== ============== ==============
-clk_core    203 ps         131 ps
-clk_ring    91 ps          58 ps
-=========== ============== ==============
+The insertion delays that the SoC aligns its neighbouring registers to are
+given for each configuration in the integration notes, section 2.
 
 3 Data flow
 ===========

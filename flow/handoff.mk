@@ -66,9 +66,21 @@ endef
 
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_ODB=$(HANDOFF_ODB)
 
+# Release 1.x hands over the layout tool's extraction. A configuration that
+# names HANDOFF_SPEF_COPY hands over that file, sign-off's extraction, on
+# which its timing views are written as well.
+HANDOFF_SPEF_COPY ?=
+
+ifeq ($(HANDOFF_SPEF_COPY),)
 $(HANDOFF_DIR)/rfe.spef: $(HANDOFF_ODB) $(HANDOFF_ROOT)/flow/write_spef.tcl
 	$(call handoff_session,spef,$(HANDOFF_ENV) HANDOFF_OUT=$@.tmp $(LAYOUT_CMD) $(HANDOFF_ROOT)/flow/write_spef.tcl)
 	$(call handoff_publish,$@,^\*D_NET)
+else
+$(HANDOFF_DIR)/rfe.spef: $(HANDOFF_SPEF_COPY)
+	@mkdir -p $(@D)
+	cp $< $@.tmp
+	$(call handoff_publish,$@,^\*D_NET)
+endif
 
 $(HANDOFF_DIR)/rfe.lef: $(HANDOFF_ODB) $(HANDOFF_ROOT)/flow/write_lef.tcl $(HANDOFF_MK)
 	$(call handoff_session,lef,$(HANDOFF_ENV) HANDOFF_OUT=$@.tmp $(LAYOUT_CMD) $(HANDOFF_ROOT)/flow/write_lef.tcl)

@@ -20,31 +20,41 @@ $(R18_SOURCES): $(ECO_SOURCES) $(R18_PATCHES) rfe18/rfe18.mk
 	sed -i -E 's#"(rtl|tb|models)/#"$(R18_OUT)/src/\1/#; s#"flow/config.mk"#"rfe18/config.mk"#' $@
 
 # The derivative's layout stands where the released make keeps release 1.1
-# (RELEASE_DIR), so the released checks read it unchanged. Its hand-off views
-# follow with its closure, so their netlist is kept apart from the layout's.
+# (RELEASE_DIR), so the released checks read it unchanged. Its hand-off is
+# made from the base layout in a folder of its own, with sign-off's
+# extraction as the hand-off parasitics and under the timing views.
+R18_HANDOFF := $(CURDIR)/$(R18_DIR)/handoff
+R18_SIGNOFF_PARASITICS := $(R18_DIR)/signoff_parasitics
+
 R18_MAKE = $(MAKE) --no-print-directory BUILD=$(R18_DIR) EQ_TAPS=18 \
            FLOW_CONFIGS="flow/config.mk rfe18/config.mk" FLOW_SCRIPTS="$(sort $(wildcard rfe18/*.tcl))" \
            RTL="$$(ls $(R18_OUT)/src/rtl/*.sv | LC_ALL=C sort | tr "\n" " ")" \
-           RELEASE_DIR=$(R18_OUT) HANDOFF_NETLIST=$(R18_DIR)/handoff/rfe.v CLOCK_DIR=$(R18_DIR)/clock CLOCK_NOTES=$(R18_CLOCK_NOTES) \
+           RELEASE_DIR=$(R18_OUT) CLOCK_DIR=$(R18_DIR)/clock CLOCK_NOTES=$(R18_CLOCK_NOTES) CLOCK_CONFIGURATION=rfe18 \
+           HANDOFF_DIR=$(R18_HANDOFF) VIEWS_DIR=$(CURDIR)/views/rfe18 HANDOFF_CONFIG=signoff/rfe18.toml \
+           HANDOFF_ODB=$(CURDIR)/$(R18_DIR)/flow/results/asap7/rfe/base/6_final.odb HANDOFF_NETLIST=$(R18_OUT)/final.v \
+           HANDOFF_SIGNOFF=$(R18_SIGNOFF_PARASITICS) HANDOFF_SPEF_COPY=$(R18_SIGNOFF_PARASITICS)/parasitics/SS.spef \
+           HANDOFF_LIBERTY_SPEF=$(R18_HANDOFF)/rfe.spef \
            BUMPS_DIR=signoff/rfe18_bumps BUMPS_MORE="--limits signoff/rfe18.limits.toml --target rfe18_bumps" \
            MARGINS_CONFIG=signoff/rfe18.toml MARGINS_DEF=$(R18_OUT)/final.def MARGINS_SIGNOFF=$(R18_DIR)/signoff_timing \
            MARGINS_DIR=$(R18_DIR)/margins MARGINS_TABLE=runs/rfe18_path_groups.rst \
-           IR_ALIGNMENTS_CONFIG=signoff/rfe18.toml
+           IR_ALIGNMENTS_CONFIG=signoff/rfe18.toml XSIM_CASE_SOURCE=$(R18_OUT)/src/rtl/rfe_eq_decision.sv
 
-# Published clock insertion of the derivative, in the datasheet
-R18_CLOCK_NOTES := doc/spec.rst
+# Published clock insertion, the derivative's rows of the integration notes
+R18_CLOCK_NOTES := doc/integration.rst
 
 R18_STAGES := synth floorplan place cts route eco final
 R18_CHECKS := check_floorplan check_route check_vt check_clock check_bumps scan_sim xsim margins
-R18_OTHER  := bumps ir_alignments
+R18_OTHER  := bumps ir_alignments handoff views views_rebuilt handoff_top
+R18_CASES  := check_floorplan_cases check_route_cases check_vt_cases check_clock_cases check_bumps_case scan_sim_case \
+              xsim_case margins_cases handoff_cases handoff_top_cases
 
-.PHONY: rfe18_sources rfe18_netlist $(addprefix rfe18_,$(R18_STAGES) $(R18_CHECKS) $(R18_OTHER)) rfe18_early rfe18_signoff rfe18_ci \
-        rfe18_checks
+.PHONY: rfe18_sources rfe18_netlist $(addprefix rfe18_,$(R18_STAGES) $(R18_CHECKS) $(R18_OTHER) $(R18_CASES)) rfe18_early \
+        rfe18_signoff rfe18_ci rfe18_checks rfe18_cases rfe18_release
 
 rfe18_sources: $(R18_SOURCES)
 
 # Each stage and own check of the released flow, in the derivative's build folder
-$(addprefix rfe18_,$(R18_STAGES) $(R18_CHECKS) $(R18_OTHER)): rfe18_%: $(R18_SOURCES)
+$(addprefix rfe18_,$(R18_STAGES) $(R18_CHECKS) $(R18_OTHER) $(R18_CASES)): rfe18_%: $(R18_SOURCES)
 	+$(R18_MAKE) $*
 
 # The final netlist, which the shift simulation reads
@@ -66,7 +76,17 @@ rfe18_signoff: rfe18_final
 	signoff run signoff/rfe18.toml --out $(R18_DIR)/signoff
 	$(MAKE) --no-print-directory rfe18_checks
 
-rfe18_checks: $(addprefix rfe18_,$(R18_CHECKS)) rfe18_equiv
+rfe18_checks: $(addprefix rfe18_,$(R18_CHECKS)) rfe18_equiv rfe18_handoff_top
+
+# Each own check on a bad input, which must fail
+rfe18_cases: $(addprefix rfe18_,$(R18_CASES)) rfe18_equiv_cases
+
+# The release bars, under which nothing may be open, then the own checks and
+# their bad inputs, one make at a time because the stages share their stamps
+rfe18_release: rfe18_final rfe18_handoff
+	signoff run signoff/rfe18.toml --release --out $(R18_DIR)/signoff_release_bars
+	$(MAKE) --no-print-directory rfe18_checks
+	$(MAKE) --no-print-directory rfe18_cases
 
 # CI: the bench, the flow through detailed routing with the route check,
 # the early check and the netlist's equivalence

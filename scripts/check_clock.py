@@ -18,8 +18,11 @@ class CheckError(Exception):
     pass
 
 
-def published_insertion(path):
-    """Insertion table of the integration notes: {clock: {corner: ps}}."""
+def published_insertion(path, configuration):
+    """Insertion table of the integration notes: {clock: {corner: ps}}.
+
+    A table with a Configuration column gives the rows of that configuration
+    alone, and one without it serves a single configuration."""
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -29,7 +32,7 @@ def published_insertion(path):
     heading = None
     for index, line in enumerate(lines):
         cells = re.split(r"\s{2,}", line.strip())
-        if cells[:1] == ["Clock"] and all(f"Insertion {corner}" in cells for corner in CORNERS):
+        if "Clock" in cells and all(f"Insertion {corner}" in cells for corner in CORNERS):
             heading = index
             break
     if heading is None:
@@ -40,6 +43,11 @@ def published_insertion(path):
         raise CheckError(f"insertion table heading in {path} line {heading + 1} has no rules")
     columns = re.split(r"\s{2,}", lines[heading].strip())
     positions = {corner: columns.index(f"Insertion {corner}") for corner in CORNERS}
+    selector = columns.index("Configuration") if "Configuration" in columns else None
+    if selector is None and configuration:
+        raise CheckError(f"insertion table in {path} has no Configuration column for {configuration}")
+    if selector is not None and not configuration:
+        raise CheckError(f"insertion table in {path} has a Configuration column and no configuration was named")
 
     table = {}
     for number in range(heading + 2, len(lines)):
@@ -47,10 +55,15 @@ def published_insertion(path):
         if rule.match(line):
             break
         cells = re.split(r"\s{2,}", line.strip())
-        clock = re.fullmatch(r"``(\w+)``|(\w+)", cells[0]) if cells else None
+        name_cell = cells[columns.index("Clock")] if len(cells) == len(columns) else ""
+        clock = re.fullmatch(r"``(\w+)``|(\w+)", name_cell)
         if len(cells) != len(columns) or not clock:
             raise CheckError(f"unparsed insertion table row in {path} line {number + 1}: {line!r}")
+        if selector is not None and cells[selector] != configuration:
+            continue
         name = clock.group(1) or clock.group(2)
+        if name in table:
+            raise CheckError(f"clock {name} listed twice in the insertion table in {path}")
         table[name] = {}
         for corner, position in positions.items():
             value = re.fullmatch(r"(\d+(?:\.\d+)?) ps", cells[position])
@@ -60,7 +73,7 @@ def published_insertion(path):
     else:
         raise CheckError(f"insertion table in {path} has no closing rule")
     if not table:
-        raise CheckError(f"insertion table in {path} has no rows")
+        raise CheckError(f"insertion table in {path} has no rows" + (f" for {configuration}" if configuration else ""))
     return table
 
 
@@ -144,12 +157,17 @@ def check_corner(corner, clocks, table):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: check_clock.py NOTES SS_CSV FF_CSV")
+    arguments = sys.argv[1:]
+    configuration = None
+    if arguments[:1] == ["--configuration"] and len(arguments) > 1:
+        configuration = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 3:
+        print("usage: check_clock.py [--configuration NAME] NOTES SS_CSV FF_CSV")
         return 2
-    notes, *corner_files = sys.argv[1:]
+    notes, *corner_files = arguments
     try:
-        table = published_insertion(notes)
+        table = published_insertion(notes, configuration)
         arrivals = {corner: read_arrivals(path) for corner, path in zip(CORNERS, corner_files)}
     except CheckError as error:
         print(f"FAIL input       {error}")

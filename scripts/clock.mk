@@ -5,6 +5,7 @@
 CLOCK_DEF     ?= build/rfe/final.def
 CLOCK_DIR     ?= build/clock
 CLOCK_NOTES   ?= doc/integration.rst
+CLOCK_CONFIGURATION ?= rfe
 CLOCK_SDC     ?= constraints/rfe_func.sdc
 CLOCK_THREADS := 2
 CLOCK_CASES   := tests/cases
@@ -38,7 +39,7 @@ $(CLOCK_DIR)/arrivals_ff.csv: $(CLOCK_DIR)/rfe.spef $(CLOCK_SDC) scripts/clock_a
 # Mean register arrival against the published insertion, and port registers
 # against that mean
 check_clock: $(CLOCK_DIR)/arrivals_ss.csv $(CLOCK_DIR)/arrivals_ff.csv
-	python3 scripts/check_clock.py $(CLOCK_NOTES) $^
+	python3 scripts/check_clock.py --configuration $(CLOCK_CONFIGURATION) $(CLOCK_NOTES) $^
 
 # clock_case NAME NOTES SS_CSV FF_CSV PATTERN: the check must fail on exactly
 # one line, and that line must match PATTERN.
@@ -57,6 +58,13 @@ check_clock_cases:
 	@python3 scripts/check_clock.py $(CLOCK_CASES)/clock_notes.rst $(CLOCK_CASES)/clock_ss.csv \
 	    $(CLOCK_CASES)/clock_ff.csv > /dev/null \
 	    || { echo "clock cases: the matching inputs failed"; exit 1; }
+	@python3 scripts/check_clock.py --configuration rfe $(CLOCK_CASES)/clock_notes_configs.rst $(CLOCK_CASES)/clock_ss.csv \
+	    $(CLOCK_CASES)/clock_ff.csv > /dev/null \
+	    || { echo "clock cases: the matching rows of configuration rfe failed"; exit 1; }
+	$(call clock_case,clock_other_configuration,--configuration rfe18 $(CLOCK_CASES)/clock_notes_configs.rst,\
+	    $(CLOCK_CASES)/clock_ss.csv,$(CLOCK_CASES)/clock_ff.csv,^FAIL insertion   clk_core SS)
+	$(call clock_case,clock_no_configuration,--configuration rfe20 $(CLOCK_CASES)/clock_notes_configs.rst,\
+	    $(CLOCK_CASES)/clock_ss.csv,$(CLOCK_CASES)/clock_ff.csv,^FAIL input .*no rows for rfe20)
 	$(call clock_case,clock_port_off,$(CLOCK_CASES)/clock_notes.rst,$(CLOCK_CASES)/clock_port_off_ss.csv,\
 	    $(CLOCK_CASES)/clock_ff.csv,^FAIL port spread clk_core SS: .* 1 beyond 30 ps)
 	$(call clock_case,clock_notes_off,$(CLOCK_CASES)/clock_notes_off.rst,$(CLOCK_CASES)/clock_ss.csv,\

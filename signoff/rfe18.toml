@@ -119,4 +119,20 @@ mode = "func"
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The derivative's views follow with its closure, so nothing is compared yet.
+# make rfe18_views copies these from build/rfe18/handoff, so each must equal
+# the one that make rfe18_handoff builds from the sources.
+[[rebuilt]]
+committed = "views/rfe18/rfe.lef"
+built     = "build/rfe18/handoff/rfe.lef"
+
+[[rebuilt]]
+committed = "views/rfe18/rfe_*.lib"
+built     = "build/rfe18/handoff/rfe_*.lib"
+
+[[rebuilt]]
+committed = "views/rfe18/rfe_*.sdc"
+built     = "build/rfe18/handoff/rfe_*.sdc"
+
+[[rebuilt]]
+committed = "views/rfe18/*.txt"
+built     = "build/rfe18/handoff/*.txt"
