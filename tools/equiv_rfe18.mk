@@ -21,3 +21,9 @@ rfe18_equiv_case: rfe18_netlist
 	else cat $(R18_DIR)/equiv/case/copy_polarity.log; echo "copy_polarity: refused, as it must be"; fi
 
 .PHONY: rfe18_equiv_case
+
+# The released bad inputs on the derivative's netlist, then the copy above
+.PHONY: rfe18_equiv_cases
+
+rfe18_equiv_cases: rfe18_equiv_case
+	+$(R18_MAKE) $(EQUIV_ECO_RESET) equiv_case
