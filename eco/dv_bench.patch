@@ -1,5 +1,5 @@
 # =============================================================================
-# dv_bench.patch : held switch edges, tap word 6 and staging
+# dv_bench.patch : switch holds, tap word 6, staging, reads across write-back
 # =============================================================================
 
 --- a/tb/rfe_model.sv
@@ -157,7 +157,7 @@
    endtask
  
    // ===========================================================================
-@@ -1937,6 +2050,178 @@
+@@ -1937,6 +2050,335 @@
            $sformatf("read at hop %0d address %h: %b %h, expected %h", hop, address, answer, data, expected));
    endtask
  
@@ -333,10 +333,167 @@
 +    $display("ring: staging of entry %0d shared by tap words 0 and 5 and both readers", entry);
 +  endtask
 +
++  // Model edges of one tap word's reads and of the write-back to it. At the
++  // negedge after a core edge, an issued read shows macro_access with the
++  // word that it read still in the macro, and edge 9 shows switch_ended with
++  // the written word in place.
++  bit          watch_pair;
++  int          pair_entry;
++  longint      pair_capture_edge [2];
++  longint      pair_issue_edge [2];
++  logic [63:0] pair_issue_word [2];
++  longint      pair_switch_edge;
++  longint      pair_write_back_edge;
++  logic [63:0] pair_old_word;
++  logic [63:0] pair_new_word;
++
++  always @(negedge clk_core) begin
++    int          half;
++    logic [63:0] word;
++    bit          watched;
++    if (watch_pair) begin
++      word = model.tap_macro[0][pair_entry];
++      half = int'(model.captured_address[0]);
++      watched = (model.captured_address >> 1) == (word_address(0, pair_entry, 0) >> 1);
++      if (model.captured_read === 1'b1 && watched) begin
++        if (model.captured === 1'b1 && pair_capture_edge[half] < 0) pair_capture_edge[half] = core_edge;
++        if (model.macro_access === 1'b1 && pair_issue_edge[half] < 0) begin
++          pair_issue_edge[half] = core_edge;
++          pair_issue_word[half] = word;
++        end
++      end
++      if (model_switch_start === 1'b1 && pair_switch_edge < 0) pair_switch_edge = core_edge;
++      if (model.switch_step == 8) pair_old_word = word;
++      if (model.switch_ended === 1'b1 && model.write_back_decided === 1'b1 &&
++          model.write_back_entry == 8'(pair_entry) && pair_write_back_edge < 0) begin
++        pair_write_back_edge = core_edge;
++        pair_new_word = word;
++      end
++    end
++  end
++
++  // Half 0 of tap word 0 of the data entry in use is read, the servo gate
++  // rises, and the read of half 1 is captured at switch edge 4, so it waits
++  // for the write-back of the adapted taps at edge 9. Each half must be the
++  // model's word at its own issue edge, which gives a pair from both sides
++  // of the write-back (interface specification, section 4).
++  task automatic read_across_write_back(int band);
++    context_t    words [2];
++    int          coefficient [TAPS];
++    logic [63:0] expected [TAP_MACROS];
++    logic [31:0] data [2];
++    logic [31:0] status;
++    logic [31:0] unused;
++    logic [3:0]  answer;
++    logic [15:0] address [2];
++    longint      registered_edge;
++    bit          timed;
++    int          busy;
++
++    address[0] = word_address(0, band, 0);
++    address[1] = word_address(0, band, 1);
++    channel_taps(coefficient);
++    words[0] = make_context(coefficient, reader_word(0, 0, 64, 0, 40, 900), reader_word(0, 8, 64, 0, 40, 0),
++                            servo_word(10, 10, 20, 20, 0, SAM_PATTERN));
++    main_taps(coefficient, 64, 64);
++    words[1] = make_context(coefficient, reader_word(512, 0, 64, 0, 40, 300), reader_word(512, 8, 64, 0, 40, 0),
++                            servo_word(10, 10, 20, 20, 0, SAM_PATTERN));
++    context_write(band, words[0]);
++    context_write(128 + band, words[1]);
++    register_write(EQ_CTRL, 32'h00402010);
++    register_write(LOOP_CTRL, 32'h000011C8);
++    channel.step = 1.0 - 900.0 / 65536.0;
++    channel.amplitude = 24.0;
++    channel.noise = 2.0;
++    channel.random_data = 1;
++
++    // data entry in use, adapting
++    gates(0, 1, band);
++    enable();
++    core_wait(200);
++    register_read(STATUS, status);
++    check(status[10:0] === {3'b011, 8'(band)},
++          $sformatf("STATUS %h before the reads, expected entry %0d in use with its write-back armed", status, band));
++
++    watch_pair = 1;
++    pair_entry = band;
++    for (int half = 0; half < 2; half++) begin
++      pair_capture_edge[half] = -1;
++      pair_issue_edge[half] = -1;
++    end
++    pair_switch_edge = -1;
++    pair_write_back_edge = -1;
++
++    // half 0 before the switch
++    register_read(address[0], data[0]);
++
++    // half 1 during the switch
++    timed = 0;
++    fork
++      ring.transact(COMMAND_READ, dut_hop, address[1], 0, answer, unused);
++      begin
++        for (int i = 0; i < 60 && !timed; i++) begin
++          @(negedge clk_core);
++          timed = edges_to_capture() == 5;
++        end
++        fmt_servo_gate = 1;
++        fmt_read_gate = 0;
++        fmt_band = 7'(band);
++        registered_edge = core_edge + 1;
++      end
++    join
++    check(timed, $sformatf("read of %h: capture edge not found ahead", address[1]));
++    check(answer === TAKEN, $sformatf("read of %h answered %b", address[1], answer));
++    until_taken(COMMAND_FETCH, address[1], 0, answer, data[1], busy);
++    check(answer === (TAKEN | READY), $sformatf("fetch of %h answered %b", address[1], answer));
++    core_wait(5);
++    watch_pair = 0;
++    taps_from_accumulators(captured_coefficient, expected);
++
++    // edges
++    check(pair_issue_edge[0] >= 0 && pair_issue_edge[0] < pair_switch_edge,
++          $sformatf("read of %h issued at core edge %0d, switch started at %0d, expected before it", address[0],
++                    pair_issue_edge[0], pair_switch_edge));
++    check(pair_switch_edge == registered_edge + 1 && pair_write_back_edge == registered_edge + 9,
++          $sformatf("gate registered at core edge %0d: switch started at %0d and wrote back at %0d, %0s",
++                    registered_edge, pair_switch_edge, pair_write_back_edge, "expected edges 1 and 9"));
++    check(pair_capture_edge[1] > pair_switch_edge && pair_capture_edge[1] < pair_write_back_edge,
++          $sformatf("read of %h captured at core edge %0d, expected inside the switch (%0d to %0d)", address[1],
++                    pair_capture_edge[1], pair_switch_edge, pair_write_back_edge));
++    check(pair_issue_edge[1] == pair_write_back_edge + 1,
++          $sformatf("read of %h issued at core edge %0d, expected %0d, the edge after the write-back", address[1],
++                    pair_issue_edge[1], pair_write_back_edge + 1));
++
++    // words on either side of the write-back
++    check(pair_new_word === expected[0], $sformatf("model wrote back %h to tap word 0 of entry %0d, taps give %h",
++                                                   pair_new_word, band, expected[0]));
++    check(pair_old_word[31:0] !== pair_new_word[31:0] && pair_old_word[63:32] !== pair_new_word[63:32],
++          $sformatf("write-back of entry %0d turned tap word 0 from %h into %h, expected both halves to change",
++                    band, pair_old_word, pair_new_word));
++    check(pair_issue_word[0] === pair_old_word && pair_issue_word[1] === pair_new_word,
++          $sformatf("model read tap word 0 of entry %0d as %h and %h, expected %h and %h", band, pair_issue_word[0],
++                    pair_issue_word[1], pair_old_word, pair_new_word));
++    for (int half = 0; half < 2; half++)
++      check(data[half] === pair_issue_word[half][32 * half +: 32],
++            $sformatf("read of %h issued at core edge %0d gave %h, expected %h", address[half],
++                      pair_issue_edge[half], data[half], pair_issue_word[half][32 * half +: 32]));
++    taps_check(band, expected, "write-back between the reads of two halves");
++
++    $display("ring: %h issued at core edge %0d reads %h, tap word 0 of entry %0d before the write-back %h", address[0],
++             pair_issue_edge[0], data[0], band, pair_old_word);
++    $display("ring: gate registered at core edge %0d, %h captured at %0d, write-back at %0d gives %h", registered_edge,
++             address[1], pair_capture_edge[1], pair_write_back_edge, pair_new_word);
++    $display("ring: %h issued at core edge %0d reads %h, write-back changed %0d bits of half 0 and %0d of half 1",
++             address[1], pair_issue_edge[1], data[1], $countones(pair_old_word[31:0] ^ pair_new_word[31:0]),
++             $countones(pair_old_word[63:32] ^ pair_new_word[63:32]));
++    $display("ring: reader b tap 0 is %0d before the write-back, %0d after it and %0d from the two reads",
++             $signed(pair_old_word[39:30]), $signed(pair_new_word[39:30]), $signed({data[1][7:0], data[0][31:30]}));
++  endtask
++
    task automatic test_ring();
      context_t    words [4];
      logic [31:0] data;
-@@ -1995,7 +2280,14 @@
+@@ -1995,7 +2437,14 @@
      ring.stream(dut_hop, addresses, values);
      $display("ring: %0d writes at full rate, %0d BUSY answers", addresses.size(), ring.busy_answers - busy_before);
      check(ring.busy_answers - busy_before > 0, "no BUSY answer at full ring rate");
@@ -352,7 +509,34 @@
  
      // neighbour before and after the design
      neighbour_rst_core_n = 1;
-@@ -3311,6 +3603,8 @@
+@@ -2045,6 +2494,8 @@
+     ring.set_nodes(1);
+     topology = 0;
+     dut_hop = 0;
++
++    read_across_write_back(5);
+   endtask
+ 
+   // ===========================================================================
+@@ -3288,6 +3739,17 @@
+     header_edge = -1;
+     watch_header = 0;
+     watched_address = 0;
++    watch_pair = 0;
++    pair_entry = 0;
++    for (int half = 0; half < 2; half++) begin
++      pair_capture_edge[half] = -1;
++      pair_issue_edge[half] = -1;
++      pair_issue_word[half] = 0;
++    end
++    pair_switch_edge = -1;
++    pair_write_back_edge = -1;
++    pair_old_word = 0;
++    pair_new_word = 0;
+     gate_toggling = 0;
+     toggler_running = 0;
+     model_drops = 0;
+@@ -3311,6 +3773,8 @@
          bound_offset[kind][reader] = 0;
        end
      for (int level = 10; level <= 16; level++) level_histogram[level] = 0;
