@@ -12,19 +12,26 @@ R18_OUT     := $(R18_DIR)/rfe
 R18_SOURCES := $(R18_OUT)/src/design.json
 R18_PATCHES := $(ECO_RELEASE_PATCHES) rfe18/taps.patch
 
+# Only the files whose content changes are replaced in the copy, so that an
+# edit of this file or of one patch does not date every result that reads it.
 $(R18_SOURCES): $(ECO_SOURCES) $(R18_PATCHES) rfe18/rfe18.mk
-	rm -rf $(R18_OUT)/src
+	rm -rf $(R18_OUT)/src.new
+	mkdir -p $(R18_OUT)/src.new
+	cp -r rtl tb models design.json $(R18_OUT)/src.new/
+	for patch in $(R18_PATCHES); do patch -p1 -s -d $(R18_OUT)/src.new < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb|models)/#"$(R18_OUT)/src/\1/#; s#"flow/config.mk"#"rfe18/config.mk"#' $(R18_OUT)/src.new/design.json
 	mkdir -p $(R18_OUT)/src
-	cp -r rtl tb models design.json $(R18_OUT)/src/
-	for patch in $(R18_PATCHES); do patch -p1 -s -d $(R18_OUT)/src < $$patch || exit 1; done
-	sed -i -E 's#"(rtl|tb|models)/#"$(R18_OUT)/src/\1/#; s#"flow/config.mk"#"rfe18/config.mk"#' $@
+	cd $(R18_OUT)/src.new && find . -type f | while read -r file; do cmp -s "$$file" "../src/$$file" \
+	    || { mkdir -p "../src/$$(dirname "$$file")" && cp "$$file" "../src/$$file"; } || exit 1; done
+	cd $(R18_OUT)/src && find . -type f | while read -r file; do [ -e "../src.new/$$file" ] || rm "$$file"; done
+	rm -rf $(R18_OUT)/src.new
 
 # The derivative's layout stands where the released make keeps release 1.1
 # (RELEASE_DIR), so the released checks read it unchanged. Its hand-off is
 # made from the base layout in a folder of its own, with sign-off's
 # extraction as the hand-off parasitics and under the timing views.
 R18_HANDOFF := $(CURDIR)/$(R18_DIR)/handoff
-R18_SIGNOFF_PARASITICS := $(R18_DIR)/signoff_parasitics
+R18_SIGNOFF_PARASITICS := $(R18_DIR)/signoff_parasitics_handoff
 
 R18_MAKE = $(MAKE) --no-print-directory BUILD=$(R18_DIR) EQ_TAPS=18 \
            FLOW_CONFIGS="flow/config.mk rfe18/config.mk" FLOW_SCRIPTS="$(sort $(wildcard rfe18/*.tcl))" \
@@ -89,8 +96,9 @@ rfe18_release: rfe18_final rfe18_handoff
 	$(MAKE) --no-print-directory rfe18_cases
 
 # CI: the bench, the flow through detailed routing with the route check,
-# the early check and the netlist's equivalence
-rfe18_ci: rfe18_signoff_ci rfe18_check_route rfe18_early rfe18_equiv
+# the early check, the netlist's equivalence, and the hand-off with its
+# committed views and the top-level route trial
+rfe18_ci: rfe18_signoff_ci rfe18_check_route rfe18_early rfe18_equiv rfe18_views_rebuilt rfe18_handoff_top
 
 include tools/equiv_rfe18.mk
 
