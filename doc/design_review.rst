@@ -842,8 +842,8 @@ covers it are listed below.
      - The outline is derived from the first synthesis and fixed before the
        first floorplan (run 019). The die area joins the locked limits before
        the closure runs.
-     - floorplan check (run 020) and the die-area goal, which is not yet in
-       the limits (DV-7). Open.
+     - floorplan check (run 020) and the die-area goal of the locked limits
+       (DV-7), which passed in the whole sign-off of run 025
    * - DV-5
      - The formatter outputs were budgeted at 40%, which is 266.7 ps, 3.3 ps
        kinder than the required 270 ps.
@@ -889,7 +889,12 @@ covers it are listed below.
        x 120.420 um, whose maximum is not below 23,032.49 um2 (23,033 um2, as
        release 1.x rounds 24,942.997 up to 24,943), and the whole sign-off is
        repeated with it.
-     - open
+
+       Done: the locked limits give 22,990 to 23,033 um2. The datasheet
+       (section 9.5), the README and the runs table give the die area as
+       23,032.49 um2.
+     - run 025: ``die_area_um2`` 23,032.49 um2 against 22,990 to 23,033,
+       SIGNOFF PASS
    * - DV-8
      - The plan asks for at most 3% per rail at every supported bump
        alignment. Run 022 read the stated alignment only (R0, VDD site at
@@ -925,8 +930,17 @@ covers it are listed below.
        configuration, rfe18's from its signed-off layout, and each figure
        stands in one place. The derivative's Liberty views carry its own
        insertion.
-     - the derivative's clock check against the datasheet's table (run 020,
-       PASS); the notes open
+
+       Done: the integration notes, section 2, hold one insertion table with
+       a row per configuration and clock, and the datasheet's table is
+       removed. The clock check reads the rows of the configuration that it
+       is run for, and a table whose rows of the other configuration differ,
+       or that lacks the named configuration, fails it. The Liberty views of
+       rfe18 are written from its own layout and carry 197.0 and 128.2 ps
+       (``clk_core``) and 84.5 and 55.0 ps (``clk_ring``) at SS and FF.
+     - ``make rfe18_check_clock`` and ``make check_clock`` against the notes
+       (PASS), ``make check_clock_cases``; sign-off's clock arrivals in run
+       025 equal the rfe18 rows (203.4, 131.4, 90.9 and 58.3 ps)
    * - DV-10
      - The derivative's make sets only the hand-off netlist. The hand-off
        folder and the folder of committed views keep their defaults, which are
@@ -943,7 +957,16 @@ covers it are listed below.
        its own hand-off and views folders, its own final database and a
        parasitics rule on its own sign-off configuration. That configuration
        gains the rebuilt-view entries of its committed views.
-     - open
+
+       Done: the derivative's make sets its hand-off folder
+       (``build/rfe18/handoff``), views folder (``views/rfe18``), final
+       database (its base flow's), netlist and a parasitics rule on
+       ``signoff/rfe18.toml``, and its hand-off SPEF is sign-off's
+       extraction. The configuration compares the seven text views of
+       ``views/rfe18``.
+     - run 025: ``make rfe18_views``, then ``make views_rebuilt`` of release
+       1.1 (7 of 7 equal) and ``make check_layouts`` (9 of 9 equal); the
+       rebuilt check of run 025 (7 of 7)
    * - DV-11
      - ``make signoff`` now ends with the derivative's whole sign-off. The
        sign-off record has no row for rfe18, so run 022 ended FAIL on its
@@ -955,9 +978,10 @@ covers it are listed below.
        committed.
 
        The record was written by run 022 itself, which ran again with
-       ``--record`` and passed. A new row follows once the die-area goal
-       joins.
-     - run 022 (record); the die-area rerun is open
+       ``--record`` and passed. Run 025 ran with the die-area goal and
+       ``--record`` and wrote the same 16 figures, so the committed row
+       stands.
+     - runs 022 and 025 (record)
    * - DV-12
      - A plain ``make`` now builds the derivative's pictures, and with them
        its sources, synthesis and whole flow (about 10 minutes in run 020), so
@@ -1038,7 +1062,19 @@ covers it are listed below.
        Done: section 4 of the interface specification gives the outcome, and
        the integration notes, section 4, tell firmware to clear CTRL.ENABLE
        and wait for STATUS.10 (switch busy) to read 0 first.
-     - documents only; no bench case reads across a write-back
+     - ``test=ring`` at 18 and 20 taps (run 026). With entry 5 in use and
+       its write-back armed after 200 adapting cycles, it reads half 0 of tap
+       word 0 (0x000A), raises the servo gate so that the read of half 1
+       (0x000B) is captured at switch edge 4 and issued one edge after the
+       write-back, and checks each half against the model's word at its own
+       issue edge and the write-back against the taps at edge 6. The
+       write-back changed bits of both halves (12 and 12 at 20 taps, 15 and 7
+       at 18), and reader b's tap 0 from the two reads (7 and -1) is a value
+       the macro never held. The RTL, the model and the interface
+       specification agree. Scratch RTLs that kept the word of a half-0 read
+       for the half-1 read, or let a waiting read go before the write-back,
+       failed it, and the bench before this case passed both. One capture
+       edge, one word and one seed are run.
    * - DV-16
      - The layout settings of the released make became a list, and the bump
        generator gained the limits file and target that it names. For release

@@ -205,6 +205,56 @@ meet it, since an edge that misses it is taken one clock cycle later.
 The LEF abstract has been routed only in the small top of section 6, with
 its supplies left unjoined, and that limit stays open.
 
+The derivative rfe18 is handed over in the same files under the same names.
+``make rfe18_handoff`` writes them from its final layout into
+``build/rfe18/handoff``, ``make rfe18_views`` copies the text views into
+``views/rfe18``, and the sign-off of rfe18 compares them with a new build as
+for release 1.1. Its hand-off reads and writes nothing of release 1.1. The
+views of rfe18 differ from those of release 1.1 in their parasitics.
+``rfe.spef`` of rfe18 is a copy of sign-off's own extraction of the final
+layout (the platform's rules with the kit's via resistances), and every
+timing view of rfe18 is written on that file. The table below gives the
+extraction behind each view of both configurations.
+
+========================== ============================ ============================
+View                       Release 1.1                  rfe18
+========================== ============================ ============================
+``rfe.spef``               layout tool's extraction     sign-off's extraction
+``rfe_SS.lib``,            sign-off's method, extracted sign-off's extraction, the
+``rfe_FF.lib``             again by the clock check     hand-off ``rfe.spef``
+``rfe_func.sdc``,          layout tool's extraction     sign-off's extraction, the
+``rfe_shift.sdc``          (``rfe.spef``)               hand-off ``rfe.spef``
+``rfe_spares.txt`` slack   sign-off's extraction        sign-off's extraction
+========================== ============================ ============================
+
+Sign-off's extraction writes the same parasitics at every corner, and two
+runs of it on one layout differ only in the date line of the SPEF, so the
+checksum of ``rfe.spef`` in ``views/rfe18/MANIFEST`` changes with each
+build as that of the GDS does. The figures below were read back from the
+views of rfe18 built at commit 1f64d4a from the layout of run 020, on which
+the whole sign-off of rfe18 (run 025) was run. The views of release 1.1 are
+given beside them for comparison.
+
+===================================== =============== =============== =========== ===========
+Figure                                Release 1.1 SS  Release 1.1 FF  rfe18 SS    rfe18 FF
+===================================== =============== =============== =========== ===========
+Insertion delay, ``clk_core``         202.2 ps        128.8 ps        197.0 ps    128.2 ps
+Insertion delay, ``clk_ring``         63.6 ps         40.6 ps         84.5 ps     55.0 ps
+``clk_core`` to ``afe_gain_a[0]``     329.2 ps        200.1 ps        297.3 ps    179.6 ps
+``clk_core`` to ``det_data[0]``       322.6 ps        193.2 ps        315.5 ps    194.0 ps
+``clk_ring`` to ``ring_out_data[0]``  196.6 ps        102.1 ps        231.1 ps    122.9 ps
+Setup of ``afe_adc_b[8]``             -31.0 ps        -44.4 ps        -44.8 ps    -47.9 ps
+Hold of ``afe_adc_b[8]``              105.8 ps        91.8 ps         118.2 ps    95.5 ps
+===================================== =============== =============== =========== ===========
+
+The constraint views of rfe18 hold 440 port delays in ``func`` and 444 in
+``shift``, each from a reference register, and read back 18.83 ps of
+``func`` setup and 26.44 ps of hold in the layout timer and 20.02 ps and
+26.49 ps in the open timer. Its abstract has 227 pins where the layout has
+them and 35 VDD and 35 VSS straps on M9, and its spare table lists 640
+spare cells, none used, with a setup slack of 20.0 to 79.5 ps and a hold
+slack of 10.9 to 18.7 ps near the groups.
+
 2 Clocks
 ========
 
@@ -329,7 +379,10 @@ MY          12.5, 25    VSS       1.42%     1.32%
 
 The derivative rfe18 supports the same rows. Its drops, given below, were
 read in the same way on its layout of run 020 with its own feed-point files
-(``make rfe18_ir_alignments``, run 024), and the worst is 1.76% on VDD.
+(``make rfe18_ir_alignments``, run 024), and the worst is 1.76% on VDD. Its
+share of the SoC's drop budget is the same 3% per rail inside the block, so
+an SoC that carries rfe18 in place of release 1.x keeps its own budget for
+the drop outside the block unchanged.
 
 =========== =========== ========= ========= =========
 Orientation Offset um   Site net  VDD drop  VSS drop
@@ -417,6 +470,29 @@ Case                   Change to ``rfe.lef``            Message
 ``top_no_obstruction`` the obstructions removed         361 top wire shapes over the block,
                                                         with no router marker
 ====================== ================================ ====================================
+
+``make rfe18_handoff_top`` runs the same trial on the abstract and final
+DEF of rfe18, and ``make rfe18_handoff_top_cases`` runs its two bad
+abstracts. On the layout of run 020 (run 025) the top was 260.388 um by
+189.540 um with the same margin, and the trial gave the figures below. The
+buried pin left 3 router markers and 7 top wire shapes over the block, and
+the abstract without obstructions let 392 top wire shapes over it, so both
+cases failed as they must.
+
+============================= =======================
+Figure                        rfe18, run 025
+============================= =======================
+Nets routed                   225 of 225
+Wire length                   15,454 um
+Vias                          322
+Router markers                0
+Open pins                     0
+Far ports                     28, round the block
+Top shapes over the block     0 off a pin of their net
+============================= =======================
+
+Like the trial of release 1.x, it places one instance. The SoC's two
+instances of either configuration are placed by the rules of section 8.
 
 On the layout of run 008 the same script also ran in OpenROAD 26Q2. There
 the top routed with no marker or open pin in 95 s at 4 threads, with 886
@@ -604,12 +680,33 @@ its standard cells at least 2 um from the outline, so that its rails and
 cell pins leave the pin ends free. The supplies are joined only from above
 at the bump sites (section 5).
 
+The abstract of rfe18 is 191.268 um by 120.420 um (23,032.49 um2) and
+blocks every layer over its outline in the same way. Its pins keep the
+edges and layers of release 1.x at other positions, as listed below, read
+from ``views/rfe18/rfe.lef``.
+
+====== ========= ================================================ ===========
+Edge   Layer     Pins                                             Span (um)
+====== ========= ================================================ ===========
+West   M4        ``clk_core``, ``afe_*``                          y 36.8 to 83.7
+East   M4        ``det_*``                                        y 82.4 to 84.2
+North  M5        ``fmt_*``                                        x 129.5 to 133.5
+South  M5        ``clk_ring``, ``rst_*``, ``ring_*``, ``scan_*``  x 91.3 to 143.3
+====== ========= ================================================ ===========
+
+Every pin of rfe18 is centred on a track of the same grid. Its width is
+3,984.75 M5 pitches, so the placed origin that keeps the pins on the top's
+tracks is 0 mod 0.048 um in x and y in R0, and 0.036 mod 0.048 um in x and
+0 mod 0.048 um in y in MY. The bump offsets and orientations that rfe18
+supports are those of section 5, with the same rounding to the track grid.
+
 8.2 Clocks
 ----------
 
 Each instance takes ``clk_core`` from its own AFE and ``clk_ring`` from the
-SoC's ring clock. The insertion delays of section 2 hold for each instance
-alike, in either orientation, because the layout is the same. The SoC
+SoC's ring clock. The insertion delays of section 2 for the instance's
+configuration hold for each instance alike, in either orientation, because
+the layout is the same. The SoC
 clocks its neighbouring registers of each instance (AFE retiming,
 detector, formatter and ring neighbours) so that their edge lines up with
 that instance's mean register arrival, not with the edge at the block's

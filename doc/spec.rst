@@ -1074,11 +1074,12 @@ Netlist              47,939 cells (run 005)         44,594 cells (run 019)
 Macros               twelve, 7,584 um2              eleven, 6,882 um2
 Core                 196.938 x 123.120 um, 1.600:1  189.108 x 118.260 um, 1.599:1
 Die                  199.098 x 125.280 um           191.268 x 120.420 um
-Die area             24,943 um2                     23,032.5 um2
+Die area             24,943 um2                     23,032.49 um2
 ==================== ============================== ==============================
 
-The die area of rfe18 joins the specification's locked limits before its
-closure.
+The specification's limits bound the die area at 24,900 to 24,943 um2 for
+release 1.x and 22,990 to 23,033 um2 for rfe18, and the sign-off of each
+configuration checks it (run 025 for rfe18).
 
 9.6 Spare cells
 ---------------

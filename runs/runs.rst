@@ -38,9 +38,10 @@ Run   Config      EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC  
 016   rfe-metal   20      sign-off   +15.62  0          +11.0    0         0      24,943 die
 017   rfe-release 20      sign-off   +15.49  0          +11.0    0         0      24,943 die
 018   rfe-release 20      release    +15.49  0          +11.0    0         0      24,943 die
-019   rfe18       18      synthesis                                               23,032 die
-020   rfe18       18      flow       +10.77  0          +6.81    0 short   0      23,032 die
-022   rfe18       18      sign-off   +20.02  0          +7.25    0 short   0      23,032 die
+019   rfe18       18      synthesis                                               23,032.49 die
+020   rfe18       18      flow       +10.77  0          +6.81    0 short   0      23,032.49 die
+022   rfe18       18      sign-off   +20.02  0          +7.25    0 short   0      23,032.49 die
 023   rfe         20      rebuild                                                 24,943 die
-024   rfe18       18      sign-off   +20.02  0          +7.25    0 short   0      23,032 die
+024   rfe18       18      sign-off   +20.02  0          +7.25    0 short   0      23,032.49 die
+025   rfe18       18      sign-off   +20.02  0          +7.25    0 short   0      23,032.49 die
 ===== =========== ======= ========== ======= ========== ======== ========= ====== ============
