@@ -1245,5 +1245,8 @@ Used spares                         none                          8 in 3 groups:
 
 In rfe18 the 600 spare cells are 1.3% of the 44,594 cells of synthesis, and
 with the 40 tie-low cells they are 1.3% of the 48,313 cells placed in
-run 020. The distances and the slack near the groups of rfe18 are not yet
-measured.
+run 020. Its spare-cell table, made from the sign-off parasitics of that
+layout (run 025), gives a setup slack of 20.0 to 79.5 ps at SS near the
+groups, 38 of the 40 groups below 70 ps, and a hold slack of 10.9 to
+18.7 ps at FF, with no spare used. The distances to the nearest group were
+not measured for rfe18.

@@ -44,4 +44,6 @@ Run   Config      EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC  
 023   rfe         20      rebuild                                                 24,943 die
 024   rfe18       18      sign-off   +20.02  0          +7.25    0 short   0      23,032.49 die
 025   rfe18       18      sign-off   +20.02  0          +7.25    0 short   0      23,032.49 die
+026   rfe-release 20      release    +15.49  0          +11.0    0         0      24,943 die
+026   rfe18       18      release    +20.02  0          +7.25    0 short   0      23,032.49 die
 ===== =========== ======= ========== ======= ========== ======== ========= ====== ============
