@@ -89,6 +89,16 @@ inputs failed or were refused, the inverted gate among them found not
 equivalent after 46 s, an extra spare flip-flop was listed as a spare, and
 the three spares of a scripted fix were marked as used.
 
+CI
+==
+
+``bash .ci/run`` on a second clean clone of commit 7b4853d, started after
+the release run had ended, passed in 34.4 minutes (2,064 s). Its side part
+(release 1.1's bench, ``make rfe18_ci`` with rfe18's hand-off, view
+comparison and route trial, and the mutant proof) ended after 26 minutes,
+and the release part after 34, while the side's flows shared the same
+cores. Run 024 timed 23.3 minutes before rfe18's hand-off joined CI.
+
 Not run or not checked
 ======================
 

@@ -1,4 +1,4 @@
-# Mevagissey-RFE read front end, release 1.1 and derivative rfe18
+# Mevagissey-RFE read front end, release 2.0
 
 Mevagissey-RFE is the read front end of one actuator of a two-reader TDMR
 hard-disk SoC, on ASAP7 at 1.5 GHz. Two readers each deliver two 7-bit ADC
@@ -10,7 +10,8 @@ servo-gate edges; a register-ring node on its own 200 MHz clock loads them.
 The block is one flat level, `rfe`, with 12 SRAM macros, and the SoC
 carries two instances of it. The SoC's second product takes the derivative
 rfe18, the same design at 18 taps per reader with 11 macros on an outline of
-its own (see below).
+its own. Release 2.0 holds both configurations: release 1.1 as released,
+and rfe18 signed off with its own hand-off views.
 
 ![Cells of rfe by unit and macros by function in the release layout, drawn by make pictures with runs/rfe_density.png and runs/rfe_routed.png](runs/rfe_placement.png)
 
@@ -19,7 +20,28 @@ routing (`runs/rfe_routed.png`) and the spare cells that release 1.1 uses
 with their wires (`runs/rfe_eco.png`) are drawn from the release layout by
 `make pictures`. The specification is in `doc/` (datasheet `spec.rst`,
 `interface.rst`, `integration.rst`, `design_review.rst`), the run records
-are in `runs/`, and the hand-off views are in `views/`.
+are in `runs/`, and the hand-off views are in `views/` (release 1.1) and
+`views/rfe18/`.
+
+## Release 2.0
+
+Release 2.0 is commit 7b4853d. Its release run (run 026,
+`runs/026_release_2_0.rst`) cloned that commit into a build folder that
+started empty and ran `make release`: release 1.0 and both ECO steps rebuilt
+to the checksums of their signed-off layouts, the whole sign-off of release
+1.1 with the release bars, its own checks and their bad inputs, and beside
+it rfe18 from synthesis to its hand-off views, its whole sign-off with the
+release bars (`signoff run signoff/rfe18.toml --release`), its own checks
+and their bad inputs. Both sign-offs ended in **SIGNOFF PASS** with the
+release bars (release 1.1: 31 checks; rfe18: 30 checks, the die-area goal
+and the record included), every own check and bad input ended as it must,
+the released layouts equalled their sums, and the run took 83 minutes.
+
+Release 1.1 is unchanged in release 2.0: its RTL, constraints, layout and
+hand-off views are those of commit 94b8210, and only its bench gained
+cases. The hand-off make gained a setting that only rfe18 uses, and
+release 1.1's views still rebuild equal to the committed ones. Release 1.0
+is commit c98155f and release 1.1 is commit 94b8210.
 
 ## Release 1.1
 
@@ -93,8 +115,8 @@ bump files of its own in `signoff/rfe18_bumps`.
   cells, against the plan's estimate of about 44,600. The outline was
   derived from that netlist by the released method and fixed before the
   first floorplan: a 189.108 x 118.260 um core (1.599:1) in a 191.268 x
-  120.420 um die, **23,032.5 um2**. That die area is not yet in the locked
-  limits; it joins them before the closure of rfe18.
+  120.420 um die, **23,032.49 um2**, which the locked limits now bound at
+  22,990 to 23,033 um2.
 - **First layout (run 020):** the released scripts placed it unchanged;
   placement was judged first (+13.1 ps at SS with ideal clocks, floorplan
   check passed), global routing left no edge short of tracks, and the
@@ -116,17 +138,30 @@ bump files of its own in `signoff/rfe18_bumps`.
   and 017 byte for byte and whose GDS equal them apart from time stamps
   (`make check_layouts`).
 
-Its closure, hand-off views and release follow once its die area is in the
-locked limits.
+- **Closure (run 025, commit d2e5a24):** the whole sign-off with the
+  die-area goal gave SIGNOFF PASS with 29 checks, the figures of run 024
+  and an unchanged record row. Its hand-off views are built in folders of
+  its own (`make rfe18_handoff`, `make rfe18_views`) from that layout, with
+  sign-off's extraction as the hand-off SPEF and under the timing views,
+  and committed in `views/rfe18/`, which its sign-off compares with a new
+  build. Building them leaves release 1.1's views and layouts as they are
+  (`make views_rebuilt`, `make check_layouts`). The integration notes give
+  its clock insertion beside release 1.x's (section 2), its views and
+  their extractions (section 1), its top-level route trial (section 6) and
+  its outline and pins (section 8).
+- **Reads across a write-back (run 026):** the ring run of both
+  configurations reads the two halves of a tap word of the data entry in
+  use across a context switch whose write-back changes it, and checks each
+  half against the model at its own issue edge (review case DV-15).
 
 ## Targets and results
 
 The release 1.1 figures come from run 017 (commit 93f3176, the whole
 sign-off with `--record`, both modes, SS, TT and FF) and the own checks on
 the same layout, unless they name another run. The rfe18 figures come from
-run 024 (commit 42ed283, the whole sign-off of `signoff/rfe18.toml` with
-`--record` on the layout of run 020, equal in every figure to run 022 at
-commit f2e5785) and the own checks on that layout (run 020). Sign-off timing uses extracted parasitics, 5% OCV and
+run 026, the release run of release 2.0 (commit 7b4853d, `signoff run
+signoff/rfe18.toml --release` with the die-area goal, and the own checks on
+the same layout, which is that of runs 020 to 025 byte for byte). Sign-off timing uses extracted parasitics, 5% OCV and
 typical-only SRAM views with 10% derate, so every figure that rests on the
 SRAMs is an estimate.
 
@@ -141,15 +176,16 @@ SRAMs is an estimate.
 | No ring request taken while the core reset is active | none | 0 of 80 taken requests in 200 reset trials (bench run `reset_meet`) | bench run `reset_meet` passes |
 | Hold at each switch edge 1 to 9, both directions | against the model | 18 switches match (bench run `hold`, CI) | 18 switches match (bench run `hold`) |
 | Unmapped tap word 6 | ERROR, no core request | mapped at 20 taps (bench run `ring`, CI) | ERROR for reads and writes, held read kept (bench run `ring`) |
+| Two halves of the data entry in use read across a write-back | each half against the model at its own issue edge | match, half 1 adapted (bench run `ring`, CI) | match, half 1 adapted (bench run `ring`) |
 | SLVT share of cells | at most 35% | 22.2% (LVT 30.7%, RVT 47.1%) | 21.8% (LVT 31.0%, RVT 47.2%) |
 | Static drop per rail, stated bump alignment | at most 3% | VDD 1.20%, VSS 1.77% | worst rail 1.56% |
 | Static drop, every supported alignment | at most 3% | at most 1.77% (run 014, integration notes, section 5) | at most 1.76% (run 024, integration notes, section 5) |
 | Outline | 1.6:1 at 63% | 196.9 x 123.1 um core, 1.600:1 (frozen); 64.3% placed, 65.7% routed | 189.1 x 118.3 um core, 1.599:1 (fixed at run 019); 63.8% placed |
-| Die area | release 1.x: 24,900 to 24,943 um2; rfe18: not yet locked | 24,943 um2 | 23,032.5 um2 |
+| Die area | release 1.x: 24,900 to 24,943 um2; rfe18: 22,990 to 23,033 um2 | 24,943 um2 | 23,032.49 um2 |
 | Cells added, removed, moved against 1.0 | 0 (goals) | 0, 0, 0; 19 nets rerouted (goal at most 120) | new layout |
 | Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
 | Port registers about the mean register arrival | within 30 ps | 6.9 ps (SS), 10.4 ps (FF) | 14.2 ps (SS), 9.0 ps (FF) |
-| Clock insertion to the mean register arrival, `clk_core` | published | 208 ps (SS), 132 ps (FF) | 203 ps (SS), 131 ps (FF), datasheet 2.4 |
+| Clock insertion to the mean register arrival, `clk_core` | published (integration notes, section 2) | 208 ps (SS), 132 ps (FF) | 203 ps (SS), 131 ps (FF) |
 | Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.4 ps |
 | Bench runs | 12 of 12 | 12 pass, on RTL and on both netlists | 12 pass, on RTL and on both netlists |
 | Coverage, lines and branches | 90% | 99.2% and 96.5% | 99.2% and 96.5% |
@@ -201,30 +237,31 @@ Still open:
   datasheet's timing only, since simulation cannot show it;
 - no scan patterns or fault coverage were made.
 
-For rfe18, runs 022 and 024 gave **SIGNOFF PASS** (28 checks passed,
-record written; frozen, antenna, rebuilt, levels and faults do not apply),
-run 024 with every new bench case, and
-these own checks passed on the same layout (run 020): floorplan, route, Vt,
-clock, bump files, scan shift through all 16 chains and the four-state
-reset simulation, and the equivalence proof of its final netlist against its RTL
-(equivalent in 33 s, after the merge of clock-gate copies learned to follow
-inverters, review case DV-6). Release 1.0 and both ECO steps rebuild to their
-signed-off layouts (run 023). The static drop at every supported bump
-alignment passed (run 024, DV-8). The interface specification states the
-shared staging register and the outcome of a two-half read across a
-write-back (DV-14, DV-15). The review of the derivative is in
-`doc/design_review.rst`, section 8 (cases DV-1 to DV-19).
+For rfe18, run 025 gave **SIGNOFF PASS** with the die-area goal (29
+checks passed, record written; frozen, antenna, levels and faults do not
+apply), and the release run of release 2.0 (run 026) gave **SIGNOFF PASS**
+with the release bars (30 checks, record included) and every own check and
+bad input of rfe18 on the same layout: floorplan, route, Vt, clock, bump
+files, scan shift through all 16 chains, the four-state reset simulation,
+the margin table, the equivalence proof of its final netlist against its RTL,
+the hand-off read-backs and the top-level route trial. Release 1.0 and both
+ECO steps rebuild to their signed-off layouts in the same run. The review of
+the derivative is in `doc/design_review.rst`, section 8 (cases DV-1 to
+DV-19), and every case there is closed or not adopted with its reason.
 
 Still open for rfe18:
 
-- its die area (23,032.5 um2) is not in the locked limits yet, so no
-  sign-off run has a die-area goal (DV-4, DV-7);
-- no bench case reads the two halves of a data entry across a write-back;
-  DV-15 is stated in the documents only;
-- its hand-off views and integration notes follow with its closure; the
-  hand-off settings still point at release 1.1's folders, and the
-  integration notes publish release 1.x's clock insertion only (DV-9,
-  DV-10).
+- the top-level route trial places one instance, as release 1.x's does,
+  and leaves the supplies unjoined; the two instances of the SoC are
+  placed by the rules of the integration notes, section 8;
+- the bench case of review case DV-15 runs one capture edge (switch edge
+  4), one tap word and one seed;
+- the checksums of the GDS and SPEF in `views/rfe18/MANIFEST` hold for the
+  build that wrote them, since the GDS carries its time stamps and the SPEF
+  its date line; the DEF and netlist checksums hold for every build;
+- as for release 1.1, the equivalence proof covers the states after reset,
+  sign-off's own equivalence rests 121 of 23,212 compare points on random
+  cycles, and no scan patterns or fault coverage were made.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -249,9 +286,14 @@ committed:
 | `views/rfe_spares.txt` | spare cells with master, location and use, and the slack around each group |
 | `views/MANIFEST` | size and sha256 of the GDS, netlist, SPEF and DEF, and the commit that built them |
 
-The GDS, netlist, SPEF and DEF stay build products of `make handoff`. The
-integration notes (`doc/integration.rst`) say how to place, clock, reset,
-feed and test two instances from these views.
+The GDS, netlist, SPEF and DEF stay build products of `make handoff`. For
+rfe18, `make rfe18_handoff` writes the same files from its layout into
+`build/rfe18/handoff`, and `make rfe18_views` copies the text views into
+`views/rfe18/`. Its `rfe.spef` is sign-off's extraction, on which its timing
+views are written, where release 1.1 hands over the layout tool's
+extraction. The integration notes (`doc/integration.rst`) say how to place,
+clock, reset, feed and test two instances of either configuration from
+these views, and which extraction each view comes from.
 
 ## Building and testing
 
@@ -268,11 +310,15 @@ runs each own check on a bad input, which must fail, and `make signoff` and
 `make release` run it too. For rfe18, CI also runs `make rfe18_ci`: its
 bench with mutants and coverage through the sign-off command, its flow
 from synthesis through detailed routing with the route check, its early
-constraint check and the equivalence proof of its final netlist. `make ci`
+constraint check, the equivalence proof of its final netlist, its hand-off
+views with the proof that the committed ones equal them, and its top-level
+route trial. `make ci`
 runs release 1.1's bench, `make rfe18_ci` and the mutant proof (`make
 ci_side`) beside the rest (`make ci_release`), since they read no released
-layout. CI took 23.3 minutes on a clean clone of commit ef556f5 (run 024), against
-33.5 minutes when the same parts ran one after another.
+layout. CI took 34.4 minutes on a clean clone of commit 7b4853d (run 026),
+where `make ci_side` ended after 26 minutes and `make ci_release` after 34,
+against 23.3 minutes on commit ef556f5 before rfe18's hand-off, view
+comparison and route trial joined CI (run 024).
 
 From a clean clone, `make` rebuilds every result from committed files into
 `build/`, release 1.0's layout, the ECO steps, hand-off views and pictures
@@ -282,10 +328,13 @@ sign-off, then the own checks on release 1.1, and then rfe18 with its whole
 sign-off and own checks (`make rfe18_signoff`). The derivative's stages and
 checks are `make rfe18_synth` to `make rfe18_final`, `make rfe18_early`,
 `make rfe18_checks` and `make rfe18_pictures`, and `make check_layouts`
-compares the released layouts with `runs/layouts.sha256`. `make release` rebuilds
-release 1.1 and runs its sign-off with the release bars
+compares the released layouts with `runs/layouts.sha256`. `make release`
+rebuilds release 1.1 and runs its sign-off with the release bars
 (`signoff run signoff/rfe_release.toml --release`), under which nothing may
-be open, and the own checks. `make margins` writes the margin table, and
+be open, with the own checks and their bad inputs, and beside it does the
+same for rfe18 (`make rfe18_release`: its layout, hand-off views,
+`signoff run signoff/rfe18.toml --release`, `make rfe18_checks` and `make
+rfe18_cases`). `make margins` writes the margin table, and
 `make ir_alignments` runs the static drop at every supported bump
 alignment (`make -j4 ir_alignments` runs four at once, and `make
 rfe18_ir_alignments` does the same for rfe18).
