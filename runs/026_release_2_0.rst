@@ -2,9 +2,9 @@
 .. 026_release_2_0.rst : release 2.0 from a clean clone
 .. ===========================================================================
 
-======================================
+=======================================
 Run 026: release 2.0 from a clean clone
-======================================
+=======================================
 
 Release 2.0 holds release 1.1 as released and the derivative rfe18 with
 its die-area goal, hand-off views and the bench case of review case DV-15.
