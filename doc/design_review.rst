@@ -1126,3 +1126,142 @@ covers it are listed below.
      - not a fault
      - None in the design. The derivative's run record names the proof.
      - ``make mutant_proof`` (same capture unit)
+
+9 Findings on the power recovery of rfe18, release 2.1
+======================================================
+
+Cases PR-1 to PR-4 were found on the plan for release 2.1 before its
+specification was written. The specification change (the datasheet's
+sections 2.4 and 9.4 on macro clock gates) was then read against the
+requirements and the plan by a reviewer who had no part in it, before the
+RTL patch was written. The reading covered the requirements, the plan's
+sections 2, 4, 5, 8, 10 and 11, the datasheet's sections 2.3, 2.4, 7.1 to
+8.3 and 9.4, release 2.0's RTL of the macro wrappers, clock gate, reset
+synchronizers, context controller and capture unit, both macro models, the
+clock pins of the macro views, the clock-tree hooks and settings of the
+layout flow, and release 2.0's per-instance power and activity of run 026.
+The testbench and model were read only where searched. Nothing was built,
+simulated or timed for the review, and its power and timing figures are
+arithmetic on run 026's reports. Cases PG-1 to PG-7 are the reviewer's.
+Each case, its fix and what covers it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - If the register that captures the adapted taps for the write-back is
+       gated by "capture and not hold", a phase wrap one edge before the
+       capture edge of a switch keeps the previous switch's taps, and the
+       write-back stores them. The AFE gain and offset loops, which the hold
+       does not stop, would lose an update in the same way.
+     - serious
+     - A new term may close a gate only in a cycle in which every register
+       behind it would take its present value, every term of the release
+       2.0 enables stays, and a register that the hold does not stop gets no
+       hold term. Release 2.1 adds no register gate and changes no release
+       2.0 enable (datasheet 2.4), so no such term exists.
+     - the hold run (a hold at each edge of a switch, both directions) and
+       the workload, on the RTL and both netlists, in the sign-off of
+       release 2.1 (run 028)
+   * - PR-2
+     - A new gate that stays closed in reset gives a scan flip-flop, which
+       resets only on a clock edge, no edge during the reset. A macro gate
+       whose enable register resets to 0 does not clock a read in the first
+       cycle after reset.
+     - serious
+     - Every new gate is open while the synchronized core reset is
+       asserted. The macro gate's enable is the pin's access ORed with the
+       core reset, formed from registers of the cycle before the access.
+     - the reset runs of the locked bench (each reset alone in traffic, both
+       together, an access in the first cycle after each), the four-state
+       reset simulation and the gate-level runs from random starts (run 028)
+   * - PR-3
+     - The locked model fixes the loop latency at 13 cycles and the context
+       load at 6. A macro read moved one edge later to make room for its
+       gate enable, or a registered enable that delays F, sends
+       ``det_data`` away from the model.
+     - serious
+     - No stage is added. Each gate enable is the release 2.0 pin enable,
+       which is combinational from registers of the cycle before the access.
+     - the bench's latency figures (13 and 6 cycles, 1.9612 samples a
+       cycle) and the bit-exact comparison of every run (run 028)
+   * - PR-4
+     - The macro views hold no term for the 2.0 and 3.0 mW per macro that
+       the limits add, so a ranking of levers from the views alone is wrong.
+     - minor
+     - The breakdown by group, unit and macro is measured first, from the
+       per-instance power of release 2.0's sign-off, and the levers are
+       chosen from it.
+     - run 027 (breakdown of run 026)
+   * - PG-1
+     - The released clock-tree hooks look for macro clock pins on the clock
+       nets only. Behind a gate they find none, report 0 pins without
+       failing, and the tree builder balances each macro as a sink behind
+       its gate, with no branch of its own. Changing the released hooks or
+       settings would change release 1.x and 2.0.
+     - serious
+     - Release 2.1 has its own settings and hooks, read after rfe18's. They
+       find each macro clock pin through its gate, hold the gate's clock pin
+       out of the tree, build the branch with a pin buffer behind each gate,
+       and stop unless 13 pins behind 13 gates are found.
+     - the tree step's log of each release 2.1 layout (run 028) and
+       ``make check_layouts``, which rebuilds release 2.0's DEF and netlist
+       equal to run 026's
+   * - PG-2
+     - Release 2.0's tightest macro enable has 96 ps of setup at SS. The
+       gate's clock pin is reached one pin buffer before the macro pin and
+       the reset term adds a gate, so the gate enable has less.
+     - minor
+     - The datasheet states that the gate enable path is shorter than the
+       macro enable path by the pin buffer and the OR gate, and that
+       sign-off's gating check times every gate enable.
+     - setup at SS in func on the release 2.1 layout (run 028)
+   * - PG-3
+     - The specification promised a measurement of the rebuilt branches but
+       no target. Release 2.0's tightest hold into a macro is 17.8 ps at FF.
+     - minor
+     - Each macro pin's arrival must lie within 20 ps of its release 2.0
+       arrival at SS and FF.
+     - the arrival table of run 028
+   * - PG-4
+     - No access is issued while the core reset is asserted, so the reset
+       term of a macro gate's enable changes no contents or output. A mutant
+       that drops it cannot be caught, and the term adds a timed path.
+     - minor
+     - The term stays, as the plan asks (PR-2). The datasheet states that
+       no simulation can see it. A surviving mutant on it is listed with
+       this reason.
+     - the mutant report of release 2.1's sign-off (run 028)
+   * - PG-5
+     - The specification cited a breakdown that had no record and gave the
+       flip-flops and clock tree as a fifth of the power, where run 026's
+       per-instance table gives 14%.
+     - minor
+     - The breakdown is written in run 027 and the datasheet quotes its
+       figures.
+     - run 027
+   * - PG-6
+     - The specification gave no power estimate, target or bounds. The 13
+       gates and two more pin buffers add about 0.09 uW of leakage, which
+       would fail a goal of no more leakage than release 2.0 unless
+       something offsets it.
+     - minor
+     - The datasheet gives the estimate (about 54 mW, resting on the macro
+       views), the 65 mW target and both bounds. The pin buffers behind the
+       gates are LVT.
+     - the power and leakage goals of ``rfe18-power`` and the Vt check at
+       21.83% (run 028)
+   * - PG-7
+     - The change did not say how release 2.1 is built and signed off, that
+       the wrappers and the capture unit take new inputs, or every source of
+       the macro enables.
+     - minor
+     - The datasheet's section 2.4 states the patch, the new inputs, the
+       configuration and the folders, and lists every source of the enables.
+     - ``signoff validate`` of ``rfe18-power`` and run 028

@@ -280,6 +280,83 @@ SS in run 009 and 74 ps in run 010. Its port registers must lie within
 The insertion delays that the SoC aligns its neighbouring registers to are
 given for each configuration in the integration notes, section 2.
 
+Release 2.1 of rfe18: macro clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 of rfe18 has the function, ports, outline and limits of
+release 2.0 and draws less power. In release 2.0 every macro clock pin
+toggles in every cycle, and the macro views charge each edge of a clock pin
+whether or not the macro is accessed, so the eleven macros draw most of the
+block's power (run 027). Release 2.1 puts each of the 13 macro clock pins
+behind a clock gate of its own. Release 1.x and release 2.0 keep the
+ungated macros described above.
+
+============= ================ ===============================================
+Macro         Gate             Enable (the port's access in the next edge)
+============= ================ ===============================================
+256x64 macro  ``u_clock_gate`` chip enable: switch read, write-back (tap
+                               macros), ring read or write of that macro
+1R1W read     ``u_read_gate``  read enable: group phase 2
+1R1W write    ``u_write_gate`` write enable: group phase 0 with a group
+                               count above 0
+============= ================ ===============================================
+
+Each gate is an ICG behind ``rfe_clock_gate`` inside the macro's wrapper,
+with ``scan_en`` as its test enable. Its enable is the macro pin's enable of
+release 2.0 ORed with the synchronized core reset. The pin's enable is
+formed in the cycle before the edge at which the macro samples it, from the
+same registers as in release 2.0 (the switch steps, the write-back flag,
+the synchronized ring request with its pending and issued flags, the
+captured request address, the switch-due terms, the core reset, and the
+group phase and count), so no stage is added to any path: the context load stays 6 cycles, the interpolator-to-phase
+latency 13 cycles and the throughput 1.9612 samples a cycle. A macro that
+is not accessed in a cycle gets no clock edge and keeps its read output,
+which is what it does in release 2.0 with its enable low, so every read
+result and every port is unchanged cycle for cycle. The gate is open while
+the core reset is asserted, so the macros are clocked through a reset as in
+release 2.0. No access is issued while the reset is asserted, so that term
+changes no macro's contents or output, and no simulation can see it. In shift mode the test enable opens every gate, so every macro
+is clocked in shift as in release 2.0. ``clk_ring`` clocks no macro.
+
+In the tree, each gate replaces nothing and joins the macro's branch. The
+gate's clock pin is left out of the tree while it is built, as the macro
+pins are in release 2.0. The branch is then built as in release 2.0, a
+buffer beside a trunk driver and a buffer at the macro's clock pin, with
+the gate between them, placed at the pin buffer. A 1R1W macro has two
+gates on one feed buffer and a pin buffer behind each gate. The gate
+delays the macro's clock, which gains setup into the macro and loses hold
+into it. To keep the macro about one buffer level ahead of the flip-flops
+around it, the feed is taken one trunk level higher than in release 2.0,
+four levels above the nearest ungated leaf. Each macro pin's arrival must
+lie within 20 ps of its release 2.0 arrival at SS and at FF. The gate's
+clock pin is reached one pin buffer earlier than the macro pin, and the
+enable is launched at a leaf, so the enable path is shorter than the path
+into the macro's enable pin by that buffer and the OR gate. The sign-off's
+gating check times every gate enable. The pin buffers behind the gates are
+LVT, because a gated branch toggles only on an access. Arrivals and the
+enable slack are given with the run that measures them in the integration
+notes, section 2.
+
+No register gate is added and no term of a release 2.0 gate enable is
+changed in release 2.1. The measured breakdown of release 2.0 (run 027)
+gives the macros 77.81 mW of 101.70 mW at TT, the flip-flops 9.16 mW and
+the clock tree 5.17 mW (14% together). With each macro pin clocked only
+on its accesses, the macro clock pins fall from about 52 mW to about 4 mW
+on the workload, which puts the block at about 54 mW, under its target of
+65 mW. That figure is an estimate, because the macro views charge a clock
+edge the same energy with or without an access, and the limits add a
+fixed 2.0 or 3.0 mW to each macro. Register gating by activity and operand
+isolation are therefore not used. Release 2.1 must also keep the SLVT share
+at most release 2.0's 21.83% (11,241 of 51,491 cells) and the leakage at
+most release 2.0's 1.5593 mW at TT.
+
+Release 2.1 is built from release 2.0's sources with one more patch,
+which adds the gates and takes ``scan_en`` and the core reset into both
+macro wrappers and ``scan_en`` into the capture unit. It has its own
+layout on rfe18's outline, its own sign-off configuration (``rfe18-power``)
+and its own hand-off views. Release 2.0 and release 1.x are rebuilt from
+their own sources and settings, unchanged.
+
 3 Data flow
 ===========
 
@@ -1025,6 +1102,12 @@ chain crosses a domain. No chain ends on the first stage of a
 synchronizer. Clock gates are ASAP7 ICG cells behind ``rfe_clock_gate``,
 whose test enable is ``scan_en``. In release 1.x, groups of 9 to 73
 flip-flops share a gate (run 009).
+
+In release 2.1 of rfe18 each macro clock pin is also behind its own ICG
+(section 2.4), with ``scan_en`` as its test enable, so in shift mode every
+macro is clocked as in release 2.0. Its enable ORs the synchronized core
+reset into the access, so a reset in any mode clocks every macro. The
+macro gates are in no chain and add no flip-flop.
 
 The chains of rfe18 are listed below (run 020). They hold the 7,376
 registers of synthesis. The 80 spare flip-flops are tied off and in no
