@@ -202,12 +202,13 @@ signoff_ci: eco_sources
 	signoff run signoff/rfe_release.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 
 # SLVT share of the placed cells against the specification's 35%
+# A configuration may hold its share lower (VT_LIMIT, in percent).
 check_vt: $(RELEASE_DIR)/final.def
-	python3 scripts/check_vt.py $<
+	python3 scripts/check_vt.py $< $(if $(VT_LIMIT),--limit $(VT_LIMIT))
 
 # A layout of mostly SLVT cells must fail the check.
 check_vt_cases:
-	@if python3 scripts/check_vt.py tests/cases/vt_heavy.def; then \
+	@if python3 scripts/check_vt.py tests/cases/vt_heavy.def $(if $(VT_LIMIT),--limit $(VT_LIMIT)); then \
 	    echo "vt case: the check passed a layout over the SLVT limit"; exit 1; \
 	else echo "vt case: failed as it must"; fi
 
@@ -403,6 +404,12 @@ views_rebuilt: handoff
 # =============================================================================
 
 include rfe18/rfe18.mk
+
+# =============================================================================
+# rfe18 release 2.1
+# =============================================================================
+
+include rfe18_power/rfe18_power.mk
 
 # =============================================================================
 # Released layouts rebuilt

@@ -10,10 +10,15 @@ SLVT_LIMIT_PCT = 35.0
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: check_vt.py DEF")
+    arguments = sys.argv[1:]
+    limit = SLVT_LIMIT_PCT
+    if len(arguments) == 3 and arguments[1] == "--limit":
+        limit = float(arguments[2])
+        arguments = arguments[:1]
+    if len(arguments) != 1:
+        print("usage: check_vt.py DEF [--limit PCT]")
         return 2
-    text = open(sys.argv[1]).read()
+    text = open(arguments[0]).read()
     block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not block:
         print("FAIL vt          no COMPONENTS section")
@@ -33,10 +38,10 @@ def main():
         return 1
     shares = {name: 100.0 * count / total for name, count in counts.items()}
     print("cells %d: SLVT %.1f%%, LVT %.1f%%, RVT %.1f%%" % (total, shares["SL"], shares["L"], shares["R"]))
-    if shares["SL"] > SLVT_LIMIT_PCT:
-        print("FAIL vt          SLVT %.1f%% of cells, limit %.0f%%" % (shares["SL"], SLVT_LIMIT_PCT))
+    if shares["SL"] > limit:
+        print("FAIL vt          SLVT %.2f%% of cells, limit %g%%" % (100.0 * counts["SL"] / total, limit))
         return 1
-    print("PASS vt          SLVT %.1f%% of cells, limit %.0f%%" % (shares["SL"], SLVT_LIMIT_PCT))
+    print("PASS vt          SLVT %.2f%% of cells, limit %g%%" % (100.0 * counts["SL"] / total, limit))
     return 0
 
 
