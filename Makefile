@@ -215,18 +215,20 @@ check_vt_cases:
 ci_release: final eco_release check_floorplan check_route check_route_release check_vt check_clock check_bumps \
     scan_sim xsim early equiv_release handoff views_rebuilt handoff_top
 
-# Release 1.1's bench, the derivative's share and the mutant proof read no
+# Release 1.1's bench, release 2.1's share and the mutant proof read no
 # released layout, so they run beside the rest, each flow on its own eight
 # threads, to keep CI near 30 minutes. The patched sources, which both parts
 # read, are made first. The side's output follows once both parts have ended.
-ci_side: signoff_ci rfe18_ci mutant_proof
+# Release 2.0 is laid out only by make release, which compares it with its
+# sums.
+ci_side: signoff_ci rfe18_power_ci mutant_proof
 
 ci: eco_sources
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci_side > $(BUILD)/ci_side.log 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory ci_release; release=$$?; \
 	wait $$side; status=$$?; \
-	echo "==== make ci_side (signoff_ci rfe18_ci mutant_proof)"; cat $(BUILD)/ci_side.log; \
+	echo "==== make ci_side (signoff_ci rfe18_power_ci mutant_proof)"; cat $(BUILD)/ci_side.log; \
 	echo "ci: ci_release exit $$release, ci_side exit $$status"; \
 	test $$release -eq 0 -a $$status -eq 0
 
@@ -249,24 +251,33 @@ signoff: final
 	signoff run signoff/rfe_metal.toml --out $(BUILD)/signoff_metal
 	$(MAKE) --no-print-directory eco_release handoff
 	signoff run signoff/rfe_release.toml --out $(BUILD)/signoff_release
-	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
+	$(MAKE) --no-print-directory $(filter-out check_layouts,$(OWN_CHECKS)) $(CASES)
 	$(MAKE) --no-print-directory rfe18_signoff
+	$(MAKE) --no-print-directory rfe18_power_signoff
+	$(MAKE) --no-print-directory check_layouts
 
-# Release 1.1 and rfe18 with the release bars, under which nothing may be
-# open. The two share no result, so rfe18 runs beside release 1.1 once the
-# patched sources that both read are made, and its output follows.
+# Release 1.1, rfe18 release 2.0 and release 2.1 with the release bars,
+# under which nothing may be open. The three share no result, so both rfe18
+# releases run beside release 1.1 once the patched sources that all read are
+# made, and their output follows. The released layouts are compared with
+# their sums once all three are built.
 release: eco_sources
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory rfe18_release > $(BUILD)/release_rfe18.log 2>&1 & rfe18=$$!; \
+	$(MAKE) --no-print-directory rfe18_power_release > $(BUILD)/release_rfe18_power.log 2>&1 & power=$$!; \
 	$(MAKE) --no-print-directory release_1_1; release=$$?; \
 	wait $$rfe18; status=$$?; \
+	wait $$power; power_status=$$?; \
 	echo "==== make rfe18_release"; cat $(BUILD)/release_rfe18.log; \
-	echo "release: release_1_1 exit $$release, rfe18_release exit $$status"; \
-	test $$release -eq 0 -a $$status -eq 0
+	echo "==== make rfe18_power_release"; cat $(BUILD)/release_rfe18_power.log; \
+	$(MAKE) --no-print-directory check_layouts check_layouts_case; layouts=$$?; \
+	echo "release: release_1_1 exit $$release, rfe18_release exit $$status," \
+	     "rfe18_power_release exit $$power_status, check_layouts exit $$layouts"; \
+	test $$release -eq 0 -a $$status -eq 0 -a $$power_status -eq 0 -a $$layouts -eq 0
 
 release_1_1: eco_synth eco_release handoff
 	signoff run signoff/rfe_release.toml --release --out $(BUILD)/signoff_release_bars
-	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
+	$(MAKE) --no-print-directory $(filter-out check_layouts,$(OWN_CHECKS)) $(filter-out check_layouts_case,$(CASES))
 
 .PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci ci_release ci_side cases signoff release \
         release_1_1

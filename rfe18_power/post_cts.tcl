@@ -125,3 +125,15 @@ dict for {macro_name gate_names} $macros {
 }
 
 source [file join [file dirname [info script]] .. flow post_cts.tcl]
+
+# Feed nets
+# A feed runs from a trunk net near the root to its macro's edge, up to
+# 90 um, so it takes the trunk's rule.
+set feeds 0
+foreach net [$block getNets] {
+    if {[string match clknet_macro_feed_* [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr feeds
+    }
+}
+puts "cts: $feeds macro feed nets with the rule clock_trunk"

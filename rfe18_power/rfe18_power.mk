@@ -84,6 +84,11 @@ rfe18_power_release: rfe18_power_final rfe18_power_handoff
 	$(MAKE) --no-print-directory rfe18_power_checks
 	$(MAKE) --no-print-directory rfe18_power_cases
 
+# CI: the bench with mutants and coverage, the flow through detailed routing
+# with the route check, the early check and the netlist's equivalence. The
+# hand-off and its views are left to the release.
+rfe18_power_ci: rfe18_power_signoff_ci rfe18_power_check_route rfe18_power_early rfe18_power_equiv
+
 include tools/equiv_rfe18_power.mk
 
 # Pictures of release 2.1's final layout in runs/
@@ -105,22 +110,20 @@ all: rfe18_power_pictures
 # Tables by sign-off's group, unit and macro, from the per-instance power of
 # the release sign-off of release 2.0 and of release 2.1
 POWER_SIGNOFF_2_0 ?= $(R18_DIR)/signoff_release_bars
-POWER_NETLIST_2_0 ?= $(R18_OUT)/final.v
 POWER_SIGNOFF_2_1 ?= $(R21_DIR)/signoff_release_bars
-POWER_NETLIST_2_1 ?= $(R21_OUT)/final.v
 POWER_RUN_2_0     ?= release 2.0
 POWER_RUN_2_1     ?= release 2.1
 
 define power_table
 	python3 scripts/power_table.py --instances $(1)/power/instances.tsv --report $(1)/report.json \
-	    --netlist $(2) --limits signoff/rfe18.limits.toml --run "$(3)" --out $(4)
+	    --netlist $(1)/layout/final.v --limits signoff/rfe18.limits.toml --run "$(2)" --out $(3)
 endef
 
 .PHONY: rfe18_power_tables power_table_case
 
 rfe18_power_tables:
-	$(call power_table,$(POWER_SIGNOFF_2_0),$(POWER_NETLIST_2_0),$(POWER_RUN_2_0),runs/power_release_2_0.rst)
-	$(call power_table,$(POWER_SIGNOFF_2_1),$(POWER_NETLIST_2_1),$(POWER_RUN_2_1),runs/power_release_2_1.rst)
+	$(call power_table,$(POWER_SIGNOFF_2_0),$(POWER_RUN_2_0),runs/power_release_2_0.rst)
+	$(call power_table,$(POWER_SIGNOFF_2_1),$(POWER_RUN_2_1),runs/power_release_2_1.rst)
 
 # A power table with an unparsed figure must fail.
 power_table_case:

@@ -18,7 +18,7 @@ unless the instances and the added macro power sum to the sign-off's total
 within 0.1%, and it fails on a table with an unparsed figure (``make
 power_table_case``). Its output for run 026 is
 ``runs/power_release_2_0.rst``, made with ``make rfe18_power_tables`` and
-the run's build folder given as ``POWER_SIGNOFF_2_0``.
+the run's sign-off folder given as ``POWER_SIGNOFF_2_0``.
 
 The synthesized netlist is flat, so only registers, gates and macros keep
 their unit's name. A cell without one takes the unit of the nearest named

@@ -331,3 +331,79 @@ if {$faults > 0} {
     error "$faults clock pins without a valid rising arrival"
 }
 file rename -force $csv_file.tmp $csv_file
+
+# =============================================================================
+# Macro clock pins
+# =============================================================================
+
+# Written only when asked for, with the same measure as the flip-flops. Each
+# macro clock pin is given with the mean arrival of the flip-flops that feed
+# the macro's inputs and of those that its outputs reach.
+proc rise_arrival {clock_pin} {
+    set vertex [lindex [$clock_pin vertices] 0]
+    set sum 0.0
+    foreach min_max {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+        if {$path eq "NULL"} {
+            error "no $min_max arrival at [get_full_name $clock_pin]"
+        }
+        set start [$path start_path]
+        set ::arrival_source [get_full_name [$start pin]]
+        set sum [expr {$sum + [$path arrival] - [$start arrival]}]
+    }
+    return [expr {$sum / 2.0 * 1e12}]
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set cell [$pin instance]
+        if {![info exists ::flip_flops([get_full_name $cell])]} continue
+        foreach clock_pin [get_pins -of_objects $cell] {
+            if {[get_property [$clock_pin liberty_port] is_clock]} {
+                set sum [expr {$sum + [rise_arrival $clock_pin]}]
+                incr count
+            }
+        }
+    }
+    if {$count == 0} {
+        return [list 0 0]
+    }
+    return [list [expr {$sum / $count}] $count]
+}
+
+if {[info exists ::env(MACRO_CSV_FILE)]} {
+    set csv [open $::env(MACRO_CSV_FILE).tmp w]
+    puts $csv "clock,pin,arrival_ps,feeding_ps,feeding,reading_ps,reading"
+    set count 0
+    foreach cell [get_cells *] {
+        set lib_cell [$cell liberty_cell]
+        if {$lib_cell eq "NULL" || ![get_property $lib_cell is_memory]} continue
+        set inputs {}
+        set outputs {}
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property [$pin liberty_port] is_clock]} continue
+            if {[get_property $pin direction] eq "input"} {
+                lappend inputs $pin
+            } else {
+                lappend outputs $pin
+            }
+        }
+        lassign [mean_arrival [get_fanin -to $inputs -flat -startpoints_only]] feeding feeders
+        lassign [mean_arrival [get_fanout -from $outputs -flat -endpoints_only]] reading readers
+        foreach clock_pin [get_pins -of_objects $cell] {
+            if {![get_property [$clock_pin liberty_port] is_clock]} continue
+            set arrival [rise_arrival $clock_pin]
+            puts $csv [format "%s,%s,%.2f,%.2f,%d,%.2f,%d" $::arrival_source [get_full_name $clock_pin] $arrival \
+                $feeding $feeders $reading $readers]
+            incr count
+        }
+    }
+    close $csv
+    if {$count == 0} {
+        error "no macro clock pin found"
+    }
+    file rename -force $::env(MACRO_CSV_FILE).tmp $::env(MACRO_CSV_FILE)
+    puts "macros: $count clock pins"
+}
