@@ -276,10 +276,12 @@ with a BUFx2 as the clock port's driver, from the project's clock check. The
 rows of release 1.x (configuration ``rfe``) come from the layout of run 014
 (commit ed4c39a), which the sign-off timing of that run confirms and which
 release 1.1 keeps. The rows of the derivative (``rfe18``) come from its
-signed-off layout of run 020 (sign-off runs 022, 024 and 025). The clock check (``make
-check_clock`` and ``make rfe18_check_clock``) reads the rows of its own
-configuration, and fails when a measured mean is more than 5 ps from them,
-or a port register is more than 30 ps from the mean.
+signed-off layout of run 020 (sign-off runs 022, 024 and 025), which
+release 2.0 is. The rows of release 2.1 (``rfe18-power``) come from its
+layout of run 028. The clock check (``make check_clock``, ``make
+rfe18_check_clock`` and ``make rfe18_power_check_clock``) reads the rows of
+its own configuration, and fails when a measured mean is more than 5 ps
+from them, or a port register is more than 30 ps from the mean.
 
 =============== =========== ============== ==============
 Configuration   Clock       Insertion SS   Insertion FF
@@ -288,13 +290,51 @@ rfe             clk_core    208 ps         132 ps
 rfe             clk_ring    78 ps          48 ps
 rfe18           clk_core    203 ps         131 ps
 rfe18           clk_ring    91 ps          58 ps
+rfe18-power     clk_core    202 ps         130 ps
+rfe18-power     clk_ring    97 ps          61 ps
 =============== =========== ============== ==============
 
 In that layout the port registers lie within 6.9 ps (``clk_core``) and
 1.3 ps (``clk_ring``) of the mean at SS, and within 10.4 ps and 1.8 ps at
 FF. The skew over all flip-flops is 23.2 ps and 2.2 ps at SS. In the
 layout of rfe18 they lie within 14.2 ps and 1.7 ps of the mean at SS, and
-the skew is 26.5 ps and 3.0 ps.
+the skew is 26.5 ps and 3.0 ps. In release 2.1 they lie within 8.9 ps and
+1.6 ps of the mean at SS, and the skew is 19.2 ps and 3.0 ps.
+
+In release 2.1 each macro clock pin is behind its own clock gate
+(datasheet, section 2.4). The macros' clock arrivals of release 2.0 and
+2.1 are given below, with the mean arrival of the flip-flops that feed
+each macro's inputs and of those that its outputs reach in release 2.1
+(``make rfe18_macro_arrivals`` and ``make rfe18_power_macro_arrivals``,
+run 028, propagated clocks without derates).
+
+============= ======= ======= ====== ====== ====== ======= ======= ====== ====== ======
+Macro pin     SS 2.0  SS 2.1  Change Feed   Read   FF 2.0  FF 2.1  Change Feed   Read
+============= ======= ======= ====== ====== ====== ======= ======= ====== ====== ======
+Delay a wclk  199.4   216.8   +17.4  202.8  203.6  126.5   137.5   +11.0  131.6  132.0
+Delay a rclk  200.1   217.1   +17.0  202.8  203.6  127.2   137.8   +10.6  131.6  132.0
+Delay b wclk  196.2   199.9   +3.7   202.0  203.2  124.8   125.5   +0.7   131.7  132.2
+Delay b rclk  196.8   200.0   +3.2   202.0  203.2  125.4   125.7   +0.2   131.7  132.2
+Tap 0         183.1   200.2   +17.1  204.3  201.0  116.8   122.1   +5.4   131.5  128.4
+Tap 1         173.0   191.8   +18.7  205.0  201.6  111.1   117.3   +6.2   132.2  126.2
+Tap 2         175.7   188.4   +12.7  206.1  205.2  112.4   115.3   +2.9   132.9  130.8
+Tap 3         192.7   190.8   -1.8   205.8  203.1  123.9   116.7   -7.3   131.5  128.6
+Tap 4         189.8   194.1   +4.3   205.7  205.3  122.0   118.5   -3.5   131.2  132.3
+Tap 5         179.3   195.3   +16.1  205.1  206.8  115.6   122.4   +6.8   131.1  132.1
+Reader a      183.4   211.0   +27.6  206.7  204.1  118.2   132.3   +14.1  132.9  130.0
+Reader b      175.2   192.1   +17.0  206.7  204.4  114.0   120.8   +6.8   132.9  128.5
+Servo         187.2   200.8   +13.6  206.7  204.9  119.2   122.5   +3.2   132.9  130.1
+============= ======= ======= ====== ====== ====== ======= ======= ====== ====== ======
+
+All figures are in ps. The gate and its LVT pin buffer add about 20 ps at
+SS to a branch, and the feed taken one trunk level higher gains back up to
+one level, so most macros are now clocked within a few picoseconds of
+their flip-flops instead of 10 to 30 ps ahead of them. The reader-a
+context macro misses the datasheet's target of 20 ps by 7.6 ps at SS. Its
+feed buffer stands at the second trunk level near (37, 49) um and drives
+about 85 um of wire to the macro's pin at (24, 119) um, and giving the
+feed nets the trunk's rule took only 2.8 ps off it. Sign-off's timing
+holds every macro path at the new arrivals (run 028).
 
 3 Resets
 ========

@@ -327,7 +327,9 @@ gates on one feed buffer and a pin buffer behind each gate. The gate
 delays the macro's clock, which gains setup into the macro and loses hold
 into it. To keep the macro about one buffer level ahead of the flip-flops
 around it, the feed is taken one trunk level higher than in release 2.0,
-four levels above the nearest ungated leaf. Each macro pin's arrival must
+four levels above the nearest ungated leaf. That level lies near the
+centre of the core, so each feed net runs up to 90 um to its macro and
+takes the trunk's non-default rule. Each macro pin's arrival must
 lie within 20 ps of its release 2.0 arrival at SS and at FF. The gate's
 clock pin is reached one pin buffer earlier than the macro pin, and the
 enable is launched at a leaf, so the enable path is shorter than the path

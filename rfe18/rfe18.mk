@@ -51,7 +51,7 @@ R18_CLOCK_NOTES := doc/integration.rst
 
 R18_STAGES := synth floorplan place cts route eco final
 R18_CHECKS := check_floorplan check_route check_vt check_clock check_bumps scan_sim xsim margins
-R18_OTHER  := bumps ir_alignments handoff views views_rebuilt handoff_top
+R18_OTHER  := bumps ir_alignments handoff views views_rebuilt handoff_top macro_arrivals
 R18_CASES  := check_floorplan_cases check_route_cases check_vt_cases check_clock_cases check_bumps_case scan_sim_case \
               xsim_case margins_cases handoff_cases handoff_top_cases
 

@@ -45,7 +45,7 @@ R21_MAKE = $(MAKE) --no-print-directory BUILD=$(R21_DIR) EQ_TAPS=18 \
 
 R21_STAGES := synth floorplan place cts route eco final
 R21_CHECKS := check_floorplan check_route check_vt check_clock check_bumps scan_sim xsim margins
-R21_OTHER  := bumps ir_alignments handoff views views_rebuilt handoff_top
+R21_OTHER  := bumps ir_alignments handoff views views_rebuilt handoff_top macro_arrivals
 R21_CASES  := check_floorplan_cases check_route_cases check_vt_cases check_clock_cases check_bumps_case scan_sim_case \
               xsim_case margins_cases handoff_cases handoff_top_cases
 

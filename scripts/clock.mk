@@ -73,3 +73,19 @@ check_clock_cases:
 	    $(CLOCK_CASES)/clock_ff.csv,^FAIL input .*unparsed insertion FF)
 	$(call clock_case,clock_no_table,/dev/null,$(CLOCK_CASES)/clock_ss.csv,\
 	    $(CLOCK_CASES)/clock_ff.csv,^FAIL input .*no insertion table)
+
+# =============================================================================
+# Macro clock pins
+# =============================================================================
+
+# Arrival at each macro clock pin beside those of the flip-flops that feed
+# and read the macro, on the parasitics of the register arrivals
+.PHONY: macro_arrivals
+
+$(CLOCK_DIR)/macros_%.csv: $(CLOCK_DIR)/rfe.spef $(CLOCK_SDC) scripts/clock_arrivals.tcl
+	CORNER=$$(echo $* | tr a-z A-Z) CSV_FILE=$(CLOCK_DIR)/macros_flops_$*.csv MACRO_CSV_FILE=$@ \
+	    $(CLOCK_ARRIVALS) > $(CLOCK_DIR)/macros_$*.log 2>&1 || { tail -20 $(CLOCK_DIR)/macros_$*.log; exit 1; }
+	@grep -E '^macros:' $(CLOCK_DIR)/macros_$*.log
+
+macro_arrivals: $(CLOCK_DIR)/macros_ss.csv $(CLOCK_DIR)/macros_ff.csv
+	@for corner in ss ff; do echo "$$corner"; column -s, -t $(CLOCK_DIR)/macros_$$corner.csv; done
