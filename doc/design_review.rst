@@ -1167,8 +1167,8 @@ Each case, its fix and what covers it are listed below.
        hold term. Release 2.1 adds no register gate and changes no release
        2.0 enable (datasheet 2.4), so no such term exists.
      - the hold run (a hold at each edge of a switch, both directions) and
-       the workload, on the RTL and both netlists, in the sign-off of
-       release 2.1 (run 028)
+       the workload, on the RTL and both netlists: all 12 runs passed in the
+       sign-off of release 2.1 (run 028)
    * - PR-2
      - A new gate that stays closed in reset gives a scan flip-flop, which
        resets only on a clock edge, no edge during the reset. A macro gate
@@ -1180,7 +1180,8 @@ Each case, its fix and what covers it are listed below.
        core reset, formed from registers of the cycle before the access.
      - the reset runs of the locked bench (each reset alone in traffic, both
        together, an access in the first cycle after each), the four-state
-       reset simulation and the gate-level runs from random starts (run 028)
+       reset simulation (300 core and 40 ring checks, none unknown) and the
+       gate-level runs from random starts, all passed (run 028)
    * - PR-3
      - The locked model fixes the loop latency at 13 cycles and the context
        load at 6. A macro read moved one edge later to make room for its
@@ -1190,7 +1191,8 @@ Each case, its fix and what covers it are listed below.
      - No stage is added. Each gate enable is the release 2.0 pin enable,
        which is combinational from registers of the cycle before the access.
      - the bench's latency figures (13 and 6 cycles, 1.9612 samples a
-       cycle) and the bit-exact comparison of every run (run 028)
+       cycle) and the bit-exact comparison of every run, in the goals of
+       run 028
    * - PR-4
      - The macro views hold no term for the 2.0 and 3.0 mW per macro that
        the limits add, so a ranking of levers from the views alone is wrong.
@@ -1210,9 +1212,9 @@ Each case, its fix and what covers it are listed below.
        find each macro clock pin through its gate, hold the gate's clock pin
        out of the tree, build the branch with a pin buffer behind each gate,
        and stop unless 13 pins behind 13 gates are found.
-     - the tree step's log of each release 2.1 layout (run 028) and
-       ``make check_layouts``, which rebuilds release 2.0's DEF and netlist
-       equal to run 026's
+     - the tree step's log of each release 2.1 layout (13 pins behind 13
+       gates, run 028) and ``make check_layouts``, which finds release 2.0's
+       DEF, netlist and GDS equal to run 026's (run 029)
    * - PG-2
      - Release 2.0's tightest macro enable has 96 ps of setup at SS. The
        gate's clock pin is reached one pin buffer before the macro pin and
@@ -1221,14 +1223,22 @@ Each case, its fix and what covers it are listed below.
      - The datasheet states that the gate enable path is shorter than the
        macro enable path by the pin buffer and the OR gate, and that
        sign-off's gating check times every gate enable.
-     - setup at SS in func on the release 2.1 layout (run 028)
+     - setup at SS in func on the release 2.1 layout: sign-off times all 13
+       gate enables, and its worst setup path anywhere has +15.4 ps (run
+       028)
    * - PG-3
      - The specification promised a measurement of the rebuilt branches but
        no target. Release 2.0's tightest hold into a macro is 17.8 ps at FF.
      - minor
      - Each macro pin's arrival must lie within 20 ps of its release 2.0
        arrival at SS and FF.
-     - the arrival table of run 028
+
+       Not met for one pin: the reader-a context macro is 27.6 ps later than
+       in release 2.0 at SS (14.1 ps at FF), because its feed runs about
+       85 um from the second trunk level. Every other pin is within 18.7 ps
+       at SS and 11.0 ps at FF, and sign-off holds every macro path (setup
+       +15.4 ps, hold +10.3 ps overall).
+     - the arrival table of the integration notes, section 2 (run 028)
    * - PG-4
      - No access is issued while the core reset is asserted, so the reset
        term of a macro gate's enable changes no contents or output. A mutant
@@ -1237,7 +1247,9 @@ Each case, its fix and what covers it are listed below.
      - The term stays, as the plan asks (PR-2). The datasheet states that
        no simulation can see it. A surviving mutant on it is listed with
        this reason.
-     - the mutant report of release 2.1's sign-off (run 028)
+     - the mutant report of release 2.1's sign-off: no mutant was drawn on
+       the reset term, and one that inverts a chip enable in a gate's enable
+       was caught (run 028)
    * - PG-5
      - The specification cited a breakdown that had no record and gave the
        flip-flops and clock tree as a fifth of the power, where run 026's
@@ -1255,8 +1267,8 @@ Each case, its fix and what covers it are listed below.
      - The datasheet gives the estimate (about 54 mW, resting on the macro
        views), the 65 mW target and both bounds. The pin buffers behind the
        gates are LVT.
-     - the power and leakage goals of ``rfe18-power`` and the Vt check at
-       21.83% (run 028)
+     - the power and leakage goals of ``rfe18-power`` (53.71 mW, 1.5518 mW)
+       and the Vt check at 21.83% (18.33%), run 028
    * - PG-7
      - The change did not say how release 2.1 is built and signed off, that
        the wrappers and the capture unit take new inputs, or every source of
@@ -1264,4 +1276,5 @@ Each case, its fix and what covers it are listed below.
      - minor
      - The datasheet's section 2.4 states the patch, the new inputs, the
        configuration and the folders, and lists every source of the enables.
-     - ``signoff validate`` of ``rfe18-power`` and run 028
+     - the datasheet's section 2.4 and the whole sign-off of ``rfe18-power``
+       (run 028)

@@ -255,6 +255,36 @@ them and 35 VDD and 35 VSS straps on M9, and its spare table lists 640
 spare cells, none used, with a setup slack of 20.0 to 79.5 ps and a hold
 slack of 10.9 to 18.7 ps near the groups.
 
+Release 2.1 of rfe18 is handed over in the same files, made as for release
+2.0 from its own layout (``make rfe18_power_handoff`` into
+``build/rfe18_power/handoff``, ``make rfe18_power_views`` into
+``views/rfe18_power``), and its sign-off compares them with a new build. Its
+outline, pins and supply straps are release 2.0's, and its figures,
+read back from the views built at commit 391b156 from the layout of run
+028, are given below.
+
+===================================== =========== =========== =========== ===========
+Figure                                2.0 SS      2.0 FF      2.1 SS      2.1 FF
+===================================== =========== =========== =========== ===========
+Insertion delay, ``clk_core``         197.0 ps    128.2 ps    196.0 ps    126.6 ps
+Insertion delay, ``clk_ring``         84.5 ps     55.0 ps     92.6 ps     58.9 ps
+``clk_core`` to ``afe_gain_a[0]``     297.3 ps    179.6 ps    302.7 ps    182.2 ps
+``clk_core`` to ``det_data[0]``       315.5 ps    194.0 ps    304.8 ps    178.5 ps
+``clk_ring`` to ``ring_out_data[0]``  231.1 ps    122.9 ps    321.1 ps    161.7 ps
+Setup of ``afe_adc_b[8]``             -44.8 ps    -47.9 ps    -50.0 ps    -49.6 ps
+Hold of ``afe_adc_b[8]``              118.2 ps    95.5 ps     117.7 ps    93.1 ps
+===================================== =========== =========== =========== ===========
+
+The constraint views of release 2.1 hold 440 port delays in ``func`` and
+444 in ``shift`` and read back 15.13 ps of ``func`` setup and 30.19 ps of
+hold in the layout timer and 15.41 ps and 30.25 ps in the open timer. Its
+abstract has 227 pins where the layout has them and 35 VDD and 35 VSS
+straps on M9, and its spare table lists 640 spare cells, none used, with
+a setup slack of 15.4 to 84.1 ps and a hold slack of 11.2 to 17.9 ps near
+the groups. ``ring_out_data[0]`` leaves 90 ps later at SS than in release
+2.0, within its budget of 2.5 ns. The new layout places and buffers that
+path anew, and the cause of the difference was not looked into.
+
 2 Clocks
 ========
 
