@@ -77,7 +77,7 @@ rfe18_power_signoff: rfe18_power_final
 
 rfe18_power_checks: $(addprefix rfe18_power_,$(R21_CHECKS)) rfe18_power_equiv rfe18_power_handoff_top
 
-rfe18_power_cases: $(addprefix rfe18_power_,$(R21_CASES)) rfe18_power_equiv_cases
+rfe18_power_cases: $(addprefix rfe18_power_,$(R21_CASES)) rfe18_power_equiv_cases power_table_case
 
 rfe18_power_release: rfe18_power_final rfe18_power_handoff
 	signoff run signoff/rfe18_power.toml --release --out $(R21_DIR)/signoff_release_bars
