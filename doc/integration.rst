@@ -364,7 +364,12 @@ context macro misses the datasheet's target of 20 ps by 7.6 ps at SS. Its
 feed buffer stands at the second trunk level near (37, 49) um and drives
 about 85 um of wire to the macro's pin at (24, 119) um, and giving the
 feed nets the trunk's rule took only 2.8 ps off it. Sign-off's timing
-holds every macro path at the new arrivals (run 028).
+holds every macro path at the new arrivals (run 028). Into the macros the
+worst setup is 65.5 ps at SS and the worst hold 18.3 ps at FF, and out of
+them 66.6 ps and 161.4 ps, against 74.0, 17.8, 96.9 and 159.7 ps in
+release 2.0. Sign-off times the enables of the 13 gates, and none of them
+is the worst path of the context or capture groups, whose worst setup
+slacks are 57.4 ps and 36.5 ps at SS.
 
 3 Resets
 ========
@@ -547,19 +552,24 @@ abstracts. On the layout of run 020 (run 025) the top was 260.388 um by
 189.540 um with the same margin, and the trial gave the figures below. The
 buried pin left 3 router markers and 7 top wire shapes over the block, and
 the abstract without obstructions let 392 top wire shapes over it, so both
-cases failed as they must.
+cases failed as they must. ``make rfe18_power_handoff_top`` runs it on
+release 2.1's abstract, whose outline and pins are release 2.0's, in the
+same top (run 028), and its bad abstracts run in the release run (run
+029).
 
-============================= =======================
-Figure                        rfe18, run 025
-============================= =======================
-Nets routed                   225 of 225
-Wire length                   15,454 um
-Vias                          322
-Router markers                0
-Open pins                     0
-Far ports                     28, round the block
-Top shapes over the block     0 off a pin of their net
-============================= =======================
+============================= ================= ======================
+Figure                        rfe18, run 025    rfe18 2.1, run 028
+============================= ================= ======================
+Nets routed                   225 of 225        225 of 225
+Wire length                   15,454 um         15,339 um
+Vias                          322               296
+Router markers                0                 0
+Open pins                     0                 0
+Far ports                     28, round the     28, round the block
+                              block
+Top shapes over the block     0 off a pin of    0 off a pin of their
+                              their net         net
+============================= ================= ======================
 
 Like the trial of release 1.x, it places one instance. The SoC's two
 instances of either configuration are placed by the rules of section 8.
