@@ -478,6 +478,35 @@ MY          12.5, 25    VDD       1.27%     1.31%
 MY          12.5, 25    VSS       1.46%     1.13%
 =========== =========== ========= ========= =========
 
+Release 2.1 of rfe18 has release 2.0's outline, grid and straps, so the
+same feed-point files serve it (``make rfe18_power_check_bumps`` finds them
+current for its layout), and it supports the same rows. It draws 53.71 mW
+on the workload at TT against release 2.0's 101.70 mW (run 028), and each
+delay macro 5.20 mW against 11.20 mW, with the limits' 2.0 and 3.0 mW per
+macro still added. Its drops, read in the same way on its layout of run 028
+(``make rfe18_power_ir_alignments``), are given below, and the worst is
+0.84% on VDD. A SoC that carries release 2.1 in place of release 2.0 can
+take the smaller drop and current of the block into its own budget.
+
+=========== =========== ========= ========= =========
+Orientation Offset um   Site net  VDD drop  VSS drop
+=========== =========== ========= ========= =========
+R0          12.5, 12.5  VDD       0.60%     0.73%
+R0          12.5, 12.5  VSS       0.74%     0.62%
+R0          25, 12.5    VDD       0.69%     0.54%
+R0          25, 12.5    VSS       0.61%     0.60%
+R0          12.5, 25    VDD       0.70%     0.62%
+R0          12.5, 25    VSS       0.60%     0.69%
+R0          25, 25      VDD       0.61%     0.62%
+R0          25, 25      VSS       0.69%     0.53%
+MY          12.5, 12.5  VDD       0.69%     0.53%
+MY          12.5, 12.5  VSS       0.61%     0.63%
+MY          25, 12.5    VDD       0.70%     0.81%
+MY          25, 12.5    VSS       0.84%     0.71%
+MY          12.5, 25    VDD       0.61%     0.62%
+MY          12.5, 25    VSS       0.69%     0.54%
+=========== =========== ========= ========= =========
+
 Every peak lies at one of the two delay macros in the west corners. Other
 placements are not supported. In R90 and R270 the M9 straps would run across
 the SoC's own M9, and MX, R180 and offsets other than those above have not
