@@ -12,7 +12,7 @@ rfe18_power_equiv: $(R21_SOURCES)
 
 # A gate copy whose enable is the inverse of its original's must be refused
 # by the merge, and never reach eqcheck.
-rfe18_power_equiv_case: rfe18_netlist
+rfe18_power_equiv_case: rfe18_power_netlist
 	@mkdir -p $(R21_DIR)/equiv/case
 	python3 tests/cases/gate_copy_polarity.py $(R21_OUT)/final.v $(R21_DIR)/equiv/case/copy_polarity.v
 	@if python3 tools/equiv_gate_copies.py $(R21_DIR)/equiv/case/copy_polarity.v \
