@@ -46,4 +46,9 @@ Run   Config      EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC  
 025   rfe18       18      sign-off   +20.02  0          +7.25    0 short   0      23,032.49 die
 026   rfe-release 20      release    +15.49  0          +11.0    0         0      24,943 die
 026   rfe18       18      release    +20.02  0          +7.25    0 short   0      23,032.49 die
+027   rfe18       18      power                                                   23,032.49 die
+028   rfe18-power 18      sign-off   +15.41  0          +10.33   0 short   0      23,032.49 die
+029   rfe-release 20      release    +15.49  0          +11.0    0         0      24,943 die
+029   rfe18       18      release    +20.02  0          +7.25    0 short   0      23,032.49 die
+029   rfe18-power 18      release    +15.41  0          +10.33   0 short   0      23,032.49 die
 ===== =========== ======= ========== ======= ========== ======== ========= ====== ============
