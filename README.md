@@ -1,4 +1,4 @@
-# Mevagissey-RFE read front end, release 2.0
+# Mevagissey-RFE read front end, release 2.1
 
 Mevagissey-RFE is the read front end of one actuator of a two-reader TDMR
 hard-disk SoC, on ASAP7 at 1.5 GHz. Two readers each deliver two 7-bit ADC
@@ -10,8 +10,10 @@ servo-gate edges; a register-ring node on its own 200 MHz clock loads them.
 The block is one flat level, `rfe`, with 12 SRAM macros, and the SoC
 carries two instances of it. The SoC's second product takes the derivative
 rfe18, the same design at 18 taps per reader with 11 macros on an outline of
-its own. Release 2.0 holds both configurations: release 1.1 as released,
-and rfe18 signed off with its own hand-off views.
+its own. Release 2.1 holds three layouts: release 1.1 as released, rfe18
+release 2.0 as released, and rfe18 release 2.1, which clocks each macro
+only on its accesses and draws 53.7 mW in place of 101.7 mW, with function,
+outline and limits unchanged.
 
 ![Cells of rfe by unit and macros by function in the release layout, drawn by make pictures with runs/rfe_density.png and runs/rfe_routed.png](runs/rfe_placement.png)
 
@@ -20,8 +22,74 @@ routing (`runs/rfe_routed.png`) and the spare cells that release 1.1 uses
 with their wires (`runs/rfe_eco.png`) are drawn from the release layout by
 `make pictures`. The specification is in `doc/` (datasheet `spec.rst`,
 `interface.rst`, `integration.rst`, `design_review.rst`), the run records
-are in `runs/`, and the hand-off views are in `views/` (release 1.1) and
-`views/rfe18/`.
+are in `runs/`, and the hand-off views are in `views/` (release 1.1),
+`views/rfe18/` (rfe18 release 2.0) and `views/rfe18_power/` (rfe18 release
+2.1). Release 2.1's layout is drawn in `runs/rfe18_power_placement.png`,
+`runs/rfe18_power_density.png` and `runs/rfe18_power_routed.png`.
+
+## Release 2.1
+
+Release 2.1 is commit 84b6e14, with two later fixes to a bad input of
+release 2.1 and its make rule (commits a3e7356 and d7bd2dc). Its release
+run (run 029, `runs/029_release_2_1.rst`) cloned 84b6e14 into a build
+folder that started empty and ran `make release`: release 1.0 and both
+ECO steps rebuilt to their sums, release 1.1 under the release bars with
+its own checks and bad inputs, and beside it rfe18 release 2.0 and release
+2.1, each from synthesis to its hand-off views, its sign-off under the
+release bars (`signoff run signoff/rfe18.toml --release`, `signoff run
+signoff/rfe18_power.toml --release`), its own checks and bad inputs. All
+three sign-offs ended in **SIGNOFF PASS** with the release bars (31, 30
+and 30 checks), and `make check_layouts` found release 1.0, both ECO
+steps and rfe18 release 2.0 equal to their sums (12 of 12). Two parts
+stopped and were finished in the same clone: release 2.0's sign-off was
+killed by the out-of-memory killer while other sign-off runs shared the
+machine, and passed when run again; release 2.1's equivalence case made no
+bad input on its netlist until the fixes above, and then every bad input
+failed as it must. Release 2.1's layout equals run 028's byte for byte.
+
+Release 1.1 and rfe18 release 2.0 are unchanged in release 2.1: their RTL,
+constraints, layouts and hand-off views are those of commits 94b8210 and
+7b4853d, and the check of their layouts now includes release 2.0's.
+
+## rfe18 release 2.1: macro clock gates
+
+Release 2.0 of rfe18 drew 101.70 mW on the bench workload at TT, 77.81 mW
+of it in the macros, whose views charge every clock edge of every macro
+pin, access or not (run 027, `runs/027_power_breakdown.rst`). Release 2.1
+puts each of the 13 macro clock pins behind a clock gate of its own, whose
+enable is that pin's access in the next edge ORed with the core reset and
+whose test enable is `scan_en` (datasheet, sections 2.4 and 9.4). No stage
+is added, so the latencies stay 13 and 6 cycles and every port matches the
+model cycle for cycle. The change is `rfe18_power/macro_gates.patch`,
+applied after release 2.0's patches to a copy of the sources by `make
+rfe18_power_sources`; `rfe18_power/rfe18_power.mk` runs the released stages
+and checks on it in `build/rfe18_power`, with `rfe18_power/config.mk` and
+its own clock-tree hooks (each gate at its macro's pin on a branch of its
+own). Its sign-off configuration is `signoff/rfe18_power.toml` (name
+`rfe18-power`), which adds the power goal of at most 65 mW and a leakage
+goal of at most release 2.0's 1.5593 mW to rfe18's locked limits; the
+project's Vt check holds its SLVT share at most release 2.0's 21.83%. The
+specification change was reviewed before the RTL (design review, section
+9, cases PR-1 to PR-4 and PG-1 to PG-7).
+
+- **Measurement (run 027):** release 2.0's 101.70 mW split by sign-off's
+  groups, by unit and by macro from its per-instance power
+  (`scripts/power_table.py`, `runs/power_release_2_0.rst`): the macros
+  took 77.81 mW, their clock pins 52.35 mW of it, and the logic 23.89 mW.
+  The macro clock gates were the one lever worth building; register gating,
+  operand isolation and a Vt recovery stage were not used.
+- **Layout and sign-off (run 028, commit 4c8aead):** a new layout on rfe18's
+  outline, whose whole sign-off with `--record` gave **SIGNOFF PASS** (29
+  checks) at **53.71 mW** (goal at most 65), leakage 1.5518 mW (at most
+  1.5593), SLVT 18.33% (at most 21.83%), setup +15.4 ps and hold +10.3 ps,
+  with every own check of rfe18 passing on it. Its hand-off views are in
+  `views/rfe18_power/`, and its sign-off compares them with a new build.
+- **Macro arrivals (run 028):** each macro's clock arrival is measured
+  against the flip-flops that feed and read it (review case CR-6,
+  integration notes, section 2). Twelve of the 13 pins lie within the
+  datasheet's 20 ps of their release 2.0 arrival; the reader-a context
+  macro is 27.6 ps later at SS.
+
 
 ## Release 2.0
 
@@ -161,40 +229,60 @@ sign-off with `--record`, both modes, SS, TT and FF) and the own checks on
 the same layout, unless they name another run. The rfe18 figures come from
 run 026, the release run of release 2.0 (commit 7b4853d, `signoff run
 signoff/rfe18.toml --release` with the die-area goal, and the own checks on
-the same layout, which is that of runs 020 to 025 byte for byte). Sign-off timing uses extracted parasitics, 5% OCV and
+the same layout, which is that of runs 020 to 025 byte for byte). The
+figures of rfe18 release 2.1 come from run 028 (commit 4c8aead, `signoff
+run signoff/rfe18_power.toml --record` and `make rfe18_power_checks` on the
+same layout), unless they name another run. Sign-off timing uses extracted parasitics, 5% OCV and
 typical-only SRAM views with 10% derate, so every figure that rests on the
 SRAMs is an estimate.
 
-| Target | Limit | Release 1.1 | rfe18 |
-|---|---|---|---|
-| Setup, `clk_core` 0.6667 ns, func SS | 0 ps | +15.5 ps (`afe_adc_b[6]` into its port register) | +20.0 ps |
-| Setup inside the block, func SS | 0 ps | +19.1 ps (equalizer row a, run 014, `runs/path_groups.rst`) | +20.0 ps (equalizer row a, `runs/rfe18_path_groups.rst`) |
-| Hold, FF, both modes | 0 ps | +11.0 ps | +7.2 ps |
-| Detector samples per cycle | at least 1.96 | 1.9612 (bench workload) | 1.9612 |
-| Interpolator input to phase update | at most 14 cycles | 13, one hold inside (bench) | 13 |
-| Servo-gate edge to new context | at most 8 cycles | 6 (bench) | 6 |
-| No ring request taken while the core reset is active | none | 0 of 80 taken requests in 200 reset trials (bench run `reset_meet`) | bench run `reset_meet` passes |
-| Hold at each switch edge 1 to 9, both directions | against the model | 18 switches match (bench run `hold`, CI) | 18 switches match (bench run `hold`) |
-| Unmapped tap word 6 | ERROR, no core request | mapped at 20 taps (bench run `ring`, CI) | ERROR for reads and writes, held read kept (bench run `ring`) |
-| Two halves of the data entry in use read across a write-back | each half against the model at its own issue edge | match, half 1 adapted (bench run `ring`, CI) | match, half 1 adapted (bench run `ring`) |
-| SLVT share of cells | at most 35% | 22.2% (LVT 30.7%, RVT 47.1%) | 21.8% (LVT 31.0%, RVT 47.2%) |
-| Static drop per rail, stated bump alignment | at most 3% | VDD 1.20%, VSS 1.77% | worst rail 1.56% |
-| Static drop, every supported alignment | at most 3% | at most 1.77% (run 014, integration notes, section 5) | at most 1.76% (run 024, integration notes, section 5) |
-| Outline | 1.6:1 at 63% | 196.9 x 123.1 um core, 1.600:1 (frozen); 64.3% placed, 65.7% routed | 189.1 x 118.3 um core, 1.599:1 (fixed at run 019); 63.8% placed |
-| Die area | release 1.x: 24,900 to 24,943 um2; rfe18: 22,990 to 23,033 um2 | 24,943 um2 | 23,032.49 um2 |
-| Cells added, removed, moved against 1.0 | 0 (goals) | 0, 0, 0; 19 nets rerouted (goal at most 120) | new layout |
-| Router and DRC markers | 0 | 0 and 0 | 0 and 0 |
-| Port registers about the mean register arrival | within 30 ps | 6.9 ps (SS), 10.4 ps (FF) | 14.2 ps (SS), 9.0 ps (FF) |
-| Clock insertion to the mean register arrival, `clk_core` | published (integration notes, section 2) | 208 ps (SS), 132 ps (FF) | 203 ps (SS), 131 ps (FF) |
-| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.4 ps |
-| Bench runs | 12 of 12 | 12 pass, on RTL and on both netlists | 12 pass, on RTL and on both netlists |
-| Coverage, lines and branches | 90% | 99.2% and 96.5% | 99.2% and 96.5% |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 100% | 96.7% and 100% |
-| Power, workload at TT | | 109.65 mW, of which the clock tree 5.74 mW | 101.70 mW, of which the clock tree 5.17 mW |
-| Synthesized cells | about 48,500 planned, at most 97,000; rfe18 about 44,600, at most 89,200 | 48,548 (patched RTL) at `EQ_TAPS` = 20 | 44,594 at `EQ_TAPS` = 18 (sign-off counts 44,583) |
-| Spare cells | about 1% | 600 in 40 groups (1.2%), 8 used | 600 in 40 groups (1.3%), none used |
-| Scan shift through every chain | all | 16 of 16 | 16 of 16 |
-| Equivalence of the final netlist to the RTL (own proof) | proved | proved after reset | proved after reset (33 s) |
+| Target | Limit | Release 1.1 | rfe18 release 2.0 | rfe18 release 2.1 |
+|---|---|---|---|---|
+| Setup, `clk_core` 0.6667 ns, func SS | 0 ps | +15.5 ps (`afe_adc_b[6]` into its port register) | +20.0 ps | +15.4 ps |
+| Setup inside the block, func SS | 0 ps | +19.1 ps (equalizer row a, run 014, `runs/path_groups.rst`) | +20.0 ps (equalizer row a, `runs/rfe18_path_groups.rst`) | +15.4 ps (equalizer row b, `runs/rfe18_power_path_groups.rst`) |
+| Hold, FF, both modes | 0 ps | +11.0 ps | +7.2 ps | +10.3 ps |
+| Detector samples per cycle | at least 1.96 | 1.9612 (bench workload) | 1.9612 | 1.9612 |
+| Interpolator input to phase update | at most 14 cycles | 13, one hold inside (bench) | 13 | 13 |
+| Servo-gate edge to new context | at most 8 cycles | 6 (bench) | 6 | 6 |
+| No ring request taken while the core reset is active | none | 0 of 80 taken requests in 200 reset trials (bench run `reset_meet`) | bench run `reset_meet` passes | bench run `reset_meet` passes |
+| Hold at each switch edge 1 to 9, both directions | against the model | 18 switches match (bench run `hold`, CI) | 18 switches match (bench run `hold`) | 18 switches match (bench run `hold`) |
+| Unmapped tap word 6 | ERROR, no core request | mapped at 20 taps (bench run `ring`, CI) | ERROR for reads and writes, held read kept (bench run `ring`) | ERROR for reads and writes, held read kept (bench run `ring`) |
+| Two halves of the data entry in use read across a write-back | each half against the model at its own issue edge | match, half 1 adapted (bench run `ring`, CI) | match, half 1 adapted (bench run `ring`) | match, half 1 adapted (bench run `ring`) |
+| SLVT share of cells | at most 35% | 22.2% (LVT 30.7%, RVT 47.1%) | 21.8% (LVT 31.0%, RVT 47.2%) | 18.3% (LVT 33.8%, RVT 47.9%); bound 21.83% (release 2.0) |
+| Static drop per rail, stated bump alignment | at most 3% | VDD 1.20%, VSS 1.77% | worst rail 1.56% | worst rail 0.73% |
+| Static drop, every supported alignment | at most 3% | at most 1.77% (run 014, integration notes, section 5) | at most 1.76% (run 024, integration notes, section 5) | at most 0.84% (run 028, integration notes, section 5) |
+| Outline | 1.6:1 at 63% | 196.9 x 123.1 um core, 1.600:1 (frozen); 64.3% placed, 65.7% routed | 189.1 x 118.3 um core, 1.599:1 (fixed at run 019); 63.8% placed | rfe18's outline; 65.6% routed |
+| Die area | release 1.x: 24,900 to 24,943 um2; rfe18: 22,990 to 23,033 um2 | 24,943 um2 | 23,032.49 um2 | 23,032.49 um2 |
+| Cells added, removed, moved against 1.0 | 0 (goals) | 0, 0, 0; 19 nets rerouted (goal at most 120) | new layout | new layout |
+| Router and DRC markers | 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Port registers about the mean register arrival | within 30 ps | 6.9 ps (SS), 10.4 ps (FF) | 14.2 ps (SS), 9.0 ps (FF) | 8.9 ps (SS), 8.3 ps (FF) |
+| Clock insertion to the mean register arrival, `clk_core` | published (integration notes, section 2) | 208 ps (SS), 132 ps (FF) | 203 ps (SS), 131 ps (FF) | 202 ps (SS), 130 ps (FF) |
+| Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.4 ps | 36.0 ps |
+| Bench runs | 12 of 12 | 12 pass, on RTL and on both netlists | 12 pass, on RTL and on both netlists | 12 pass, on RTL and on both netlists |
+| Coverage, lines and branches | 90% | 99.2% and 96.5% | 99.2% and 96.5% | 99.2% and 96.5% |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% |
+| Power, workload at TT | | 109.65 mW, of which the clock tree 5.74 mW | 101.70 mW, of which the clock tree 5.17 mW | **53.71 mW** (goal at most 65), of which the macros 29.87 mW (estimate) and the clock tree 5.02 mW; leakage 1.552 mW (goal at most 1.559) |
+| Synthesized cells | about 48,500 planned, at most 97,000; rfe18 about 44,600, at most 89,200 | 48,548 (patched RTL) at `EQ_TAPS` = 20 | 44,594 at `EQ_TAPS` = 18 (sign-off counts 44,583) | 45,039 (sign-off count), with the 13 macro gates |
+| Spare cells | about 1% | 600 in 40 groups (1.2%), 8 used | 600 in 40 groups (1.3%), none used | 600 in 40 groups (1.3%), none used |
+| Scan shift through every chain | all | 16 of 16 | 16 of 16 | 16 of 16 |
+| Equivalence of the final netlist to the RTL (own proof) | proved | proved after reset | proved after reset (33 s) | proved after reset (27 s) |
+
+The power of both rfe18 releases on the bench workload at TT, by
+sign-off's group, is given below from runs 026 and 028
+(`runs/power_release_2_0.rst` and `runs/power_release_2_1.rst` add the
+units and macros). The macro figures rest on the macro views and the
+limits' added power, and are estimates.
+
+| Group, mW | rfe18 release 2.0 | rfe18 release 2.1 |
+|---|---|---|
+| Total | 101.70 | 53.71 |
+| Internal | 66.73 | 18.90 |
+| Switching | 9.41 | 9.26 |
+| Leakage | 1.56 | 1.55 |
+| Clock | 5.17 | 5.02 |
+| Sequential | 9.16 | 9.13 |
+| Combinational | 9.55 | 9.70 |
+| Macro (estimate) | 77.81 | 29.87 |
 
 ## Status
 
@@ -224,7 +312,8 @@ Still open:
   that rises again within a switch to data can take a mark with the
   outgoing servo context's pattern (review case ECO-6, stated);
 - the macros' clock arrival against the flip-flops around them was not
-  measured apart (review case CR-6);
+  measured apart for release 1.x (review case CR-6); it is measured for
+  both rfe18 releases (integration notes, section 2, run 028);
 - the top trial leaves the supplies unjoined, and the drop at bump offsets
   rounded to the track grid was not analysed (integration notes, sections
   6 and 8);
@@ -263,6 +352,31 @@ Still open for rfe18:
   sign-off's own equivalence rests 121 of 23,212 compare points on random
   cycles, and no scan patterns or fault coverage were made.
 
+For rfe18 release 2.1, run 028 gave **SIGNOFF PASS** with the power goal
+(53.71 mW, at most 65) and the leakage goal (1.5518 mW, at most 1.5593),
+29 checks passed and the record row written, and every own check of rfe18
+passed on the same layout, the static drop at all 14 supported bump
+alignments included. The release run of release 2.1 (run 029) gave **SIGNOFF PASS** with the release bars (30 checks, record included), with its own checks and bad inputs. The review of the change is in
+`doc/design_review.rst`, section 9 (cases PR-1 to PR-4 and PG-1 to PG-7).
+
+Still open for rfe18 release 2.1:
+
+- the reader-a context macro's clock arrives 27.6 ps later than in
+  release 2.0 at SS, 7.6 ps past the datasheet's target, because its feed
+  runs about 85 um from the second trunk level (review case PG-3); sign-off
+  timing holds every macro path;
+- every macro figure of the power rests on the macro views, which charge a
+  clock edge whatever the access, and on the limits' fixed 2.0 and 3.0 mW
+  per macro, so the power is an estimate;
+- the surviving mutant (reader b's delay-macro read enable held at 1 at the
+  macro pin) is that of release 2.0, and the mutant proof that shows it
+  unobservable was made on the ungated wrapper and not repeated;
+- `ring_out_data[0]` leaves 90 ps later at SS in the views than in release
+  2.0, within its 2.5 ns budget, and the cause was not looked into;
+- the items listed for release 2.0 above (trial top of one instance with
+  unjoined supplies, one case of DV-15, build-bound GDS and SPEF checksums,
+  proofs after reset, no scan patterns) hold for release 2.1 too.
+
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
 **RTL freeze** was declared after run 005 on the RTL of commit e01843b. The
@@ -289,7 +403,9 @@ committed:
 The GDS, netlist, SPEF and DEF stay build products of `make handoff`. For
 rfe18, `make rfe18_handoff` writes the same files from its layout into
 `build/rfe18/handoff`, and `make rfe18_views` copies the text views into
-`views/rfe18/`. Its `rfe.spef` is sign-off's extraction, on which its timing
+`views/rfe18/`; for release 2.1, `make rfe18_power_handoff` and `make
+rfe18_power_views` do the same in `build/rfe18_power/handoff` and
+`views/rfe18_power/`. Its `rfe.spef` is sign-off's extraction, on which its timing
 views are written, where release 1.1 hands over the layout tool's
 extraction. The integration notes (`doc/integration.rst`) say how to place,
 clock, reset, feed and test two instances of either configuration from
@@ -297,47 +413,54 @@ these views, and which extraction each view comes from.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the release 1.1
-bench with mutants and coverage through the sign-off command; the 1.0 flow
-to GDS, sign-off's extraction of it, both ECO steps through detailed routing
-and the route check of each; the floorplan, Vt, clock and bump-file checks;
-the scan shift simulation through every chain and the four-state reset
-simulation of release 1.1; the early constraint check; the equivalence proof of
-the release netlist against its patched RTL; the hand-off views with their
-read-backs; the proof that the committed views equal the rebuilt ones; the
-top-level route trial; and the proof of the surviving mutant. `make cases`
-runs each own check on a bad input, which must fail, and `make signoff` and
-`make release` run it too. For rfe18, CI also runs `make rfe18_ci`: its
-bench with mutants and coverage through the sign-off command, its flow
-from synthesis through detailed routing with the route check, its early
-constraint check, the equivalence proof of its final netlist, its hand-off
-views with the proof that the committed ones equal them, and its top-level
-route trial. `make ci`
-runs release 1.1's bench, `make rfe18_ci` and the mutant proof (`make
-ci_side`) beside the rest (`make ci_release`), since they read no released
-layout. CI took 34.4 minutes on a clean clone of commit 7b4853d (run 026),
-where `make ci_side` ended after 26 minutes and `make ci_release` after 34,
-against 23.3 minutes on commit ef556f5 before rfe18's hand-off, view
-comparison and route trial joined CI (run 024).
+The test command is `bash .ci/run`, which runs `make ci`. CI lays out
+release 1.1 and rfe18 release 2.1, and leaves rfe18 release 2.0 and every
+hand-off of the rfe18 releases to `make release`. `make ci_release` runs
+the 1.0 flow to GDS, sign-off's extraction of it, both ECO steps through
+detailed routing and the route check of each; the floorplan, Vt, clock and
+bump-file checks; the scan shift simulation through every chain and the
+four-state reset simulation of release 1.1; the early constraint check; the
+equivalence proof of the release netlist against its patched RTL; release
+1.1's hand-off views with their read-backs, the proof that the committed
+views equal them, and the top-level route trial. Beside it, since they read
+no released layout, `make ci_side` runs release 1.1's bench with mutants
+and coverage through the sign-off command, the proof of the surviving
+mutant, and `make rfe18_power_ci`: release 2.1's bench with mutants and
+coverage through the sign-off command, its flow from synthesis through
+detailed routing with the route check, its early constraint check and the
+equivalence proof of its final netlist. CI took 31.1 minutes on a clean
+clone of commit d7bd2dc with nothing else on the machine, where `make
+ci_side` ended after 15.4 minutes and `make ci_release` after 31, against
+34.4 minutes at release 2.0 (run 026), when CI also laid out release 2.0
+with its hand-off. A clean clone of 96b988a took 36.4 minutes beside the
+release run of run 029.
+
+`make release` rebuilds release 1.1 and runs its sign-off with the release
+bars (`signoff run signoff/rfe_release.toml --release`), under which
+nothing may be open, with the own checks and their bad inputs. Beside it,
+it does the same for rfe18 release 2.0 (`make rfe18_release`) and release
+2.1 (`make rfe18_power_release`): each layout, hand-off views, `signoff run
+... --release`, own checks and bad inputs. Once all three are built, `make
+check_layouts` compares release 1.0, both ECO steps and rfe18 release 2.0
+with their sums in `runs/layouts.sha256`. `make cases` runs each own check
+of release 1.1 on a bad input, which must fail.
 
 From a clean clone, `make` rebuilds every result from committed files into
 `build/`, release 1.0's layout, the ECO steps, hand-off views and pictures
 included. `make signoff` runs the whole sign-off of release 1.0, then the
 metal step and its sign-off, then release 1.1 with its hand-off views and
-sign-off, then the own checks on release 1.1, and then rfe18 with its whole
-sign-off and own checks (`make rfe18_signoff`). The derivative's stages and
-checks are `make rfe18_synth` to `make rfe18_final`, `make rfe18_early`,
-`make rfe18_checks` and `make rfe18_pictures`, and `make check_layouts`
-compares the released layouts with `runs/layouts.sha256`. `make release`
-rebuilds release 1.1 and runs its sign-off with the release bars
-(`signoff run signoff/rfe_release.toml --release`), under which nothing may
-be open, with the own checks and their bad inputs, and beside it does the
-same for rfe18 (`make rfe18_release`: its layout, hand-off views,
-`signoff run signoff/rfe18.toml --release`, `make rfe18_checks` and `make
-rfe18_cases`). `make margins` writes the margin table, and
-`make ir_alignments` runs the static drop at every supported bump
-alignment (`make -j4 ir_alignments` runs four at once, and `make
-rfe18_ir_alignments` does the same for rfe18).
+sign-off, then the own checks on release 1.1, then both rfe18 releases with
+their whole sign-off and own checks, and last `make check_layouts`. The
+derivative's stages and checks are `make rfe18_synth` to `make
+rfe18_final`, `make rfe18_early`, `make rfe18_checks` and `make
+rfe18_pictures`, and release 2.1's the same with the prefix `rfe18_power_`.
+`make rfe18_power_tables` writes the power tables of both rfe18 releases
+from their release sign-offs, and `make rfe18_macro_arrivals` and `make
+rfe18_power_macro_arrivals` measure the macros' clock arrivals. `make
+margins` writes the margin table, and `make ir_alignments` runs the static
+drop at every supported bump alignment (`make -j4 ir_alignments` runs four
+at once, and `make rfe18_ir_alignments` and `make
+rfe18_power_ir_alignments` do the same for rfe18's releases).
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts on ASAP7, OpenROAD, the open timer `sta`, KLayout,
