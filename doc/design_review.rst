@@ -1278,3 +1278,201 @@ Each case, its fix and what covers it are listed below.
        configuration and the folders, and lists every source of the enables.
      - the datasheet's section 2.4 and the whole sign-off of ``rfe18-power``
        (run 028)
+
+10 Findings on the speed grade rfe18_1600, release 2.2
+======================================================
+
+Cases SG-1 to SG-5 were found on the plan for the speed grade before its
+specification was written. The specification change (the datasheet's
+section 9.7, the note under the clock table of section 2.1, and the port
+budgets of the interface specification, section 1) was then read against
+the requirements and the plan by a reviewer who had no part in it, before
+any layout setting or constraint of the speed grade was committed. The
+reading covered the requirements, the plan in full, the datasheet's
+sections 1, 2.1 to 2.4, 7.2, 7.3, 8 and 9.1 to 9.5, the interface's
+sections 1, 3.2, 3.3, 4 and 5, the speed grade's locked limits and its
+functional-mode constraints. The bench, the RTL, the run records and the
+integration notes were not read, and nothing was built, simulated or timed
+for the review. The reviewer recomputed every port budget at 0.625 ns
+(406.25, 281.25, 312.5 and 250 ps, and 312.5 ps for the ``clk_core`` scan
+ports in ``func``) and found the constraints to apply exactly these. Cases
+SR-1 to SR-14 are the reviewer's, and the text was changed for each before
+the trial was judged. Each case, its fix and what covers it are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - At 0.625 ns row sums and slicer fall to -9.7 ps, capture to -5.2 ps
+       and timing loops to -3.2 ps, and the plan had left them out of what
+       must be recovered. Capture's gain accumulator and macro gate enables
+       and the timing loops' one-cycle paths may not be retimed.
+     - serious
+     - All seven failing groups are budgeted with their means, and capture
+       and the timing loops take Vt and placement only (datasheet 9.7,
+       closure table).
+     - the trial's table by group at placement, after the tree and after
+       routing (run 030), each closure run's table (run 031), the sign-off
+       of release 2.2 (run 032)
+   * - SG-2
+     - The SLVT lever conflicted with the rule that the multiply-accumulate
+       closes in LVT, and at 35% of cells about 8,700 SLVT cells were left,
+       about half the multiply-accumulate and nothing for the other groups.
+     - serious
+     - The speed grade drops the LVT rule of the multiply-accumulate, takes
+       flip-flops to LVT first, and gives each unit an SLVT allowance, the
+       allowances summing to 17,905 cells (datasheet 9.7).
+     - the Vt check by unit on every closure layout (runs 030 and 031; the
+       trial's row a exceeds its allowance), its bad input, and the
+       sign-off's SLVT limit (run 032)
+   * - SG-3
+     - The AFE inputs keep +6.4 ps, while a port register could lie 30 ps
+       from the mean arrival, and delaying 1,800 row registers by 26 ps
+       moves the mean by 6.5 ps. A macro 20 ps after its read flip-flops
+       leaves tap macro 4's read path about -6 ps.
+     - serious
+     - Useful skew only inside a unit whose launch and capture both gain,
+       the AFE input registers keep their release 2.1 offset, every port
+       path is read again, and each macro keeps within 20 ps of its release
+       2.0 arrival or what its own paths leave.
+     - the port rows and macro arrival table of the closure run (run 031)
+       and the sign-off's port budgets (run 032). No useful skew was used.
+   * - SG-4
+     - Hold was called unchanged, but a row register delayed 26 ps at SS
+       moves about 17 ps at FF against row hold margins of 13 to 15 ps, and
+       the hold buffers then land inside the tap-row fences.
+     - minor
+     - Hold at FF is read in both modes after every tree and after routing,
+       and the density of each tap-row fence after hold repair must stay
+       at most 90% (datasheet 9.7).
+     - the trial's hold table after the tree (run 030), the fence check on
+       every layout (runs 030 to 032), the sign-off's hold at FF
+   * - SG-5
+     - Changing only the clock entry of the design file would have closed
+       the layout on the 666.7 ps constraints, which the sign-off's
+       constraints check rejects at 0.625 ns.
+     - minor
+     - The speed grade has functional-mode constraints of its own at
+       625 ps, which its copy of the design file names for the flow.
+     - the sign-off's sdc check on ``rfe18_1600`` (run 032)
+   * - SR-1
+     - The first text gave only the general skew rule, so useful skew was
+       open to the timing loops, retiming to capture's macro gate enables,
+       and the closure had no table of groups to be held against.
+     - serious
+     - The closure table of groups, margins and means, with capture and the
+       timing loops on Vt and placement only, the AFE inputs' margin not to
+       be spent, and macro gate enables out of retiming and skew.
+     - the tables of runs 030 and 031
+   * - SR-2
+     - The allowance by unit had no figures or denominator, so the Vt check
+       had nothing to fail against, and release 2.1's bounds of 21.83% SLVT
+       and 1.5593 mW leakage could be read as still in force.
+     - serious
+     - A table of allowances by unit with the cells counted and the rule of
+       attribution, and a statement that release 2.1's bounds do not apply.
+     - the Vt check by unit and its bad input (run 031)
+   * - SR-3
+     - The text dropped "LVT is the base flavour", wider than the plan's
+       rule, which left the spares, the ring's RVT and the tree's flavours
+       open.
+     - minor
+     - Only the multiply-accumulate's LVT rule is dropped, and the spares,
+       the ring's RVT and the clock-tree flavours are unchanged.
+     - the Vt check by unit (``u_ring`` and spares allowed no SLVT cell)
+   * - SR-4
+     - A table row gave every scan port 50% of the core period in ``func``,
+       though ``scan_in[15]`` and ``scan_out[15]`` are timed on
+       ``clk_ring`` at 2.5 ns, and the interface called the scan budgets
+       unchanged.
+     - minor
+     - The interface gives the ``clk_core`` scan ports 312.5 ps in ``func``
+       and the ``clk_ring`` ones 2.5 ns.
+     - the sign-off's port budgets (run 032)
+   * - SR-5
+     - Budgets were rounded (406 and 281 ps against the 406.25 and 281.25
+       of the constraints), given twice, and the formatter outputs called
+       the same share though they go from 40.5% to 40%.
+     - minor
+     - Exact figures, given once in the interface specification, with the
+       formatter outputs' change named.
+     - text
+   * - SR-6
+     - The core reset was said to act two or three ``clk_core`` edges after
+       the flag, not three or four, and no minimum in core cycles was given,
+       so a SoC that keeps the 1.5 GHz count of 38 cycles pulses for
+       23.75 ns, under the 25 ns minimum.
+     - minor
+     - The datasheet gives the edges, the shift of up to 0.17 ns and the
+       minimum of 40 core cycles at 0.625 ns.
+     - ``test=reset_core``, ``test=reset_both`` at 0.625 ns in the
+       sign-off (run 032)
+   * - SR-7
+     - At 0.625 ns the ring period is eight core periods, so a bench with
+       fixed clock phases sees one alignment of the two clocks only.
+     - serious
+     - The locked bench places core edges on even picoseconds and runs the
+       core at 624 ps, so the ring edges slide 8 ps a ring period and pass
+       over a whole core period in 390 ns. The datasheet states this, and
+       that a shorter test sees only part of the alignments. The bench is
+       locked and was not changed.
+     - open: the crossing and reset tests at 0.625 ns see the alignments
+       that their length covers, and no test sweeps the phase on purpose
+   * - SR-8
+     - Resolution time had no minimum, so no figure could fail, and the
+       synchronizers were not kept out of useful skew.
+     - minor
+     - Synchronizer flip-flops take no useful skew, and each ``clk_core``
+       synchronizer keeps at least 250 ps of resolution time at SS, against
+       493.7 and 341.9 ps in release 2.1 at 0.6667 ns.
+     - the resolution times of the integration notes, section 3, from the
+       sign-off's parasitics (run 032)
+   * - SR-9
+     - The 600 ps crossing bound was compared with one core period without
+       a reason.
+     - note
+     - The datasheet gives the reason: a settled word is captured two core
+       edges after the synchronized request.
+     - text
+   * - SR-10
+     - The retiming rule did not require a patch with a path report and an
+       equivalence proof, did not keep a moved register's enable, did not
+       keep moves off the window-to-interpolator boundary, and could change
+       the flip-flop count against "the same scan chains".
+     - minor
+     - All four are in the datasheet, and chain lengths are those of the
+       speed grade's stitching.
+     - no move was made (run 031). The equivalence proof of the final
+       netlist (run 032)
+   * - SR-11
+     - The fence check had no criterion, and hold was not read in ``shift``,
+       where LVT flip-flops shorten every direct chain link.
+     - minor
+     - Hold in both modes after every tree and after routing, and each
+       fence at most 90% full after hold repair.
+     - the fence check and the margin tables (runs 030 to 032)
+   * - SR-12
+     - The floorplan targets of the speed grade were not given.
+     - minor
+     - The macro places, fences, pins and outline are release 2.1's, which
+       the floorplan check compares.
+     - the floorplan check and its moved-pin case (run 032)
+   * - SR-13
+     - The throughput figure read as a bound, and the workload was named
+       release 2.0's in one place and release 2.1's in another.
+     - note
+     - The bound of 1.9608 and the measured 1.9612, and one name.
+     - the bench's throughput figure at 0.625 ns (run 032)
+   * - SR-14
+     - The insertion delays of the speed grade were not published apart
+       from release 2.1's, though the mean arrival is the port reference.
+     - note
+     - The speed grade publishes its own insertion rows.
+     - the clock check's rows of ``rfe18_1600`` (integration notes 2)

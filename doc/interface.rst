@@ -12,9 +12,17 @@ Mevagissey-RFE read front end: interface
 All ports are synchronous to the clock in the last column except the clocks
 and resets. Budgets are for ``func`` and count from the mean clock arrival at
 the block's registers. In ``shift`` every port has 5 ns of input and
-output delay against its test clock. The ports, budgets and registers are
-the same in both configurations, release 1.x and rfe18, which differ only in
-the ring's tap words (section 2).
+output delay against its test clock. The ports and registers are the same
+in every configuration, release 1.x, rfe18 and its speed grade, and release
+1.x and rfe18 differ only in the ring's tap words (section 2). The budgets in brackets are those of
+release 1.x to 2.1 at 1.5 GHz. In the speed grade ``rfe18_1600`` (1.6 GHz,
+datasheet section 9.7) the AFE, detector and formatter-input budgets keep
+their share of the period, which gives 406.25 ps, 281.25 ps and 312.5 ps,
+and the formatter outputs go from 270 ps (40.5%) to exactly 40% (250 ps).
+The ``clk_core`` scan ports, which carry half the core period in ``func``
+so that every port is timed, have 312.5 ps there. The ring budgets, the
+``clk_ring`` scan ports (2.5 ns in ``func``) and the ``shift`` budgets are
+the same in every configuration.
 
 ====== ========================= ===== ===== ========= ==============================
 Edge   Port                      Dir   Width Clock     Budget
@@ -31,7 +39,7 @@ East   ``det_valid``             out   1     clk_core  45% output
 North  ``fmt_servo_gate``        in    1     clk_core  50% input (333 ps)
 North  ``fmt_read_gate``         in    1     clk_core  50% input
 North  ``fmt_band``              in    7     clk_core  50% input
-North  ``fmt_pes``               out   16    clk_core  270 ps output (40%)
+North  ``fmt_pes``               out   16    clk_core  270 ps output (40.5%)
 North  ``fmt_track_id``          out   16    clk_core  270 ps output
 North  ``fmt_servo_valid``       out   1     clk_core  270 ps output
 North  ``fmt_sam_found``         out   1     clk_core  270 ps output

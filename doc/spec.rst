@@ -23,8 +23,10 @@ The block is one flat level named ``rfe`` on ASAP7. The parameter
 built in two configurations, each a layout of its own. Release 1.x has
 ``EQ_TAPS`` = 20, the value chosen from the first synthesis count
 (section 9.1). The derivative rfe18 has ``EQ_TAPS`` = 18 and is built from
-release 1.1's sources. Where the two differ, this datasheet gives both, and
-everything else holds for both. The ports, registers and the register ring
+release 1.1's sources. Its speed grade ``rfe18_1600`` (release 2.2) is rfe18
+at a core clock of 1.6 GHz in place of 1.5 GHz (section 9.7). Where the
+configurations differ, this datasheet gives each, and everything else holds
+for all. The ports, registers and the register ring
 are given in the interface specification, which is part of this
 datasheet.
 
@@ -46,6 +48,9 @@ Clock      ``func``               ``shift``   Source
 clk_core   0.6667 ns (1.5 GHz)    10 ns       AFE sample clock divided by 2
 clk_ring   5.0 ns (200 MHz)       10 ns       SoC register ring
 ========== ====================== =========== ============================
+
+In the speed grade ``rfe18_1600`` ``clk_core`` is 0.625 ns (1.6 GHz) in
+``func``, and everything else in the table is unchanged (section 9.7).
 
 The divider is in the AFE, so ``clk_core`` arrives divided. The two clocks
 are asynchronous. Only the register-ring handshake and the reset flags cross
@@ -1335,3 +1340,165 @@ layout (run 025), gives a setup slack of 20.0 to 79.5 ps at SS near the
 groups, 38 of the 40 groups below 70 ps, and a hold slack of 10.9 to
 18.7 ps at FF, with no spare used. The distances to the nearest group were
 not measured for rfe18.
+
+9.7 Speed grade rfe18_1600
+--------------------------
+
+The SoC's faster drive runs both readers at 3.2 GS/s, so ``clk_core``, still
+the AFE sample clock divided by two, runs at 1.6 GHz (0.625 ns). The speed
+grade of rfe18 for that drive is release 2.2, named ``rfe18_1600`` as a
+level and as a configuration. It is release 2.1 at the shorter period: the
+same function cycle for cycle, the same 11 macros with their 13 clock gates
+(section 2.4), the same outline, pin positions, macro places and tap-row
+fences (section 9.3), so that the SoC's floorplan takes either grade, and
+the same modes, resets and register ring. Only the core period and what
+follows from it change. Release 2.1 stays the 1.5 GHz grade, and releases
+1.x, 2.0 and 2.1 are rebuilt from their own sources and settings,
+unchanged.
+
+Clocks and ports. The port budgets of the speed grade are those of
+interface section 1 at 0.625 ns. ``clk_ring``, ``shift``, the ring ports,
+the clock uncertainty, the derates, the SLVT limit of 35%, the static drop,
+the routing layers and the die area are unchanged. The 600 ps bound on each
+clock crossing and reset input is unchanged. A request word that has
+settled within it is captured two ``clk_core`` edges after the
+synchronized request (section 8.3), so it keeps more than 600 ps of margin
+at 0.625 ns. The speed grade publishes its own insertion delays at SS and
+FF in the integration notes, section 2, and the SoC aligns its neighbouring
+registers to the grade that it places.
+
+Throughput and latency. The bench's workload measures 1.9612 samples per
+cycle, above the bound of 1.9608 of interface section 1.1, which is about
+3.14 G equalized samples per second at 1.6 GHz (2.94 G at 1.5 GHz). The
+latencies in cycles are those of the locked model: 13 cycles from the
+interpolator to the phase update (8.13 ns at 1.6 GHz, 8.67 ns at 1.5 GHz)
+and 6 cycles for a context load (3.75 and 4.00 ns), so the phase loop's
+bandwidth in samples is unchanged. No stage is added anywhere.
+
+Resets. The minimum assertion of each reset is 25 ns in ``func`` and 100 ns
+in ``shift``, as in section 2.3. That is 40 ``clk_core`` cycles at 0.625 ns
+in ``func`` (38 at 0.6667 ns), so a SoC that counts core cycles must count
+40 for the speed grade. The core reset acts at the third or fourth
+``clk_core`` edge after the ring side's flag is set, which is up to 0.17 ns
+sooner at 1.6 GHz than at 1.5 GHz, so the bound of about 19 ns after the
+pin's fall holds for both grades.
+
+Synchronizers. The register ring stays at 200 MHz and asynchronous, and
+every synchronizer keeps its two stages, since a third stage would change
+the ring's timing against the locked model. A two-stage synchronizer's
+resolution time is the setup slack at SS of the path from its first stage
+to its second. The ``clk_core`` synchronizers (the ring request, the core
+reset and the ring side's core-reset flag) lose about 42 ps of it at
+0.625 ns, and the ``clk_ring`` synchronizers keep theirs. Synchronizer
+flip-flops take no useful skew, and each ``clk_core`` synchronizer must keep
+a resolution time of at least 250 ps at SS at 0.625 ns, many times the
+resolution time constant of a flip-flop. In release 2.1 the ring request's
+synchronizer has 493.7 ps and the core reset's, whose second stage takes
+the OR with the flag sample, 341.9 ps at 0.6667 ns. The integration notes
+give every synchronizer's resolution time in release 2.1 at 0.6667 ns and
+in the speed grade at 0.625 ns.
+
+Closure. Release 2.1 has +15.4 ps of setup at SS at 0.6667 ns, and every
+register-to-register path loses 41.7 ps at 0.625 ns. The groups that then
+fail, their margins before any change and the means that each may use are
+listed below. A group that is not listed keeps its release 2.1 design and
+may be changed by placement and the flow's repair only.
+
+======================= ================= ===========================================
+Group                   Margin at 0.625   Means allowed
+======================= ================= ===========================================
+Equalizer rows a and b  -24 and -26 ps    Vt, placement, useful skew, retiming
+Interpolators           -19 ps            Vt, placement, useful skew, retiming
+Servo                   -19 ps            Vt, placement, useful skew, retiming
+Row sums and slicer     -10 ps            Vt, placement, retiming
+Capture                 -5 ps             Vt and placement only
+Timing loops            -3 ps             Vt and placement only
+AFE inputs              +6 ps             none, the margin may not be spent
+======================= ================= ===========================================
+
+Capture holds the gain and offset accumulators and the macro gate enables,
+and the timing loops hold the one-cycle phase, frequency and hold paths, so
+neither takes useful skew or retiming. Retiming moves logic across a
+register boundary inside a feed-forward pipeline. It never adds a stage,
+never enters a loop that updates itself every cycle (the gain and offset
+accumulators, the phase, frequency and hold paths, the LMS taps, the
+context switch steps), never crosses the boundary between the unheld
+window register and the first interpolator stage (section 5.4), and never
+moves a macro gate enable or its source registers. A moved register keeps
+the clock gate and enable of the registers that it replaces, and every port
+and every register that the model or the ring exposes keeps its value in
+every cycle. Each move is a patch after release 2.1's with a path report as
+its reason, and the final netlist is proved equal to the patched RTL. A
+move may change the number of flip-flops, so the chain lengths are those
+that the stitching of the speed grade reports, in 15 ``clk_core`` chains
+and one ``clk_ring`` chain as in section 9.4.
+
+Threshold voltage. The 36 slots of the tap array fail together, not a few
+paths, so the speed grade drops the rule that the multiply-accumulate
+closes in LVT. Flip-flops come first: an LVT scan flip-flop is faster from
+clock to output than the RVT one that synthesis gives most registers, and
+an LVT cell counts nothing against the SLVT share. Gates on the failing
+cones may then be SLVT within the allowance of their unit. The spares
+(section 9.6), the RVT of the ring domain and the clock-tree flavours
+(section 2.4) are unchanged. Release 2.1's bounds on the SLVT share
+(21.83%) and on leakage (1.5593 mW) do not apply to the speed grade, whose
+leakage is reported. The allowances below count every kit cell of the
+final netlist except taps and fill, each attributed to the unit of the
+nearest named cell in its fan-out, else in its fan-in, and sum to 17,905
+cells, under 35% of release 2.1's 52,368 cells (18,329). Release 2.1's
+SLVT cells by unit are given for comparison (9,597 in all).
+
+=================== =========== ============== =========================
+Unit                Release 2.1 Allowance      Use
+=================== =========== ============== =========================
+``u_eq.u_row_a``    3,371       5,800          tap products and sums
+``u_eq.u_row_b``    3,003       5,800          tap products and sums
+``u_eq.u_decision`` 208         600            row sums and slicer
+``u_servo``         1,151       1,800          servo demodulator
+``u_context``       815         1,200          contexts and switch
+``u_interp``        287         1,000          interpolators
+``u_capture``       272         800            capture and AFE loops
+``u_timing``        188         500            timing loops
+``u_core_reset``    1           5              core reset
+Clock tree          301         400            trunk buffers (section 2.4)
+``u_ring``, spares  0           0              unchanged flavours
+=================== =========== ============== =========================
+
+The project's Vt check reports the SLVT cells of every unit against its
+allowance and fails when a unit exceeds it, a unit has none, or the
+allowances sum above 35% of the cells.
+
+Clock skew. Useful skew is allowed only inside a unit whose launch and
+capture paths both gain, and only in the groups of the table above that
+allow it. The mean arrival of ``clk_core`` at the registers is the
+reference of every port budget (section 2.2), so the AFE input registers
+keep at least their release 2.1 offset from the mean arrival, every port
+path is read again after a skew change, and every port register stays
+within 30 ps of the mean. Each macro clock pin stays within 20 ps of its
+release 2.0 arrival, as in release 2.1, or within what its own feed and
+read paths leave at 0.625 ns, whichever is tighter. Hold does not depend on
+the period, but skew, faster flip-flops and SLVT cells move it. Hold at FF
+is therefore read in ``func`` and in ``shift`` after every clock tree and
+after routing, and the placement density inside each tap-row fence is read
+after hold repair and must stay at most 90%.
+
+Power and drop. Power rises with the clock rate and with the added LVT and
+SLVT cells. By frequency alone release 2.1's 53.71 mW at TT (run 028)
+becomes about 56 mW, since the fixed macro power that the limits add and
+the leakage do not scale with the clock. The speed grade must draw at most
+65 mW on release 2.0's workload at TT, and its static drop must stay within
+3% at every one of the 14 bump alignments of the integration notes,
+section 5.
+
+Build. The speed grade has its own functional-mode constraints at 625 ps,
+its own layout settings, build folder and sign-off configuration
+(``rfe18_1600``), and its own hand-off views, whose LEF has release 2.1's
+size and pin positions. Its copy of the design file gives ``clk_core``
+0.625 ns, so the bench and the power workload run at the new period, and
+names the speed grade's constraints for the layout. The bench, the model,
+the workload and the macro models are release 2.0's, unchanged. The bench
+places core edges on even picoseconds, so at 0.625 ns it runs ``clk_core``
+at 624 ps. The ring edges then slide 8 ps against the core edges in each
+``clk_ring`` period and pass over a whole core period every 78 ring periods
+(390 ns). A test shorter than that sees only part of the alignments, which
+at 0.6667 ns (666 ps in the bench) slide 38 ps a ring period.
