@@ -11,6 +11,12 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS       := fakeram_256x64 fakeregfile_128x64
 
+# Constraints: the layout's (scan enable free) and the two sign-off modes'.
+# A speed grade names its own.
+FLOW_SDC  ?= constraints/rfe_flow.sdc
+FUNC_SDC  ?= constraints/rfe_func.sdc
+SHIFT_SDC ?= constraints/rfe_shift.sdc
+
 RTL ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 # Margins of the last repair on extracted wires, in ps
@@ -51,7 +57,7 @@ $(BUILD)/stamps/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-CONSTRAINTS  := $(wildcard constraints/*.sdc)
+CONSTRAINTS  ?= $(wildcard constraints/*.sdc)
 FLOW_COMMON  := $(FLOW_CONFIGS) flow/layer_rc.tcl tools/tools.mk $(FLOW_SCRIPTS)
 FLOORPLAN_IN := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_IN     := flow/place_rows.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl flow/place_post.tcl flow/spares.tcl flow/place_repair.tcl
@@ -75,7 +81,7 @@ $(OUT)/synth.v: $(BUILD)/stamps/synth
 	@mkdir -p $(@D)
 	rm -rf $(OUT)/synth_stages
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_MACROS="$(MACROS)" SYNTH_SOURCES="$(RTL)" \
-	SYNTH_SDC=constraints/rfe_flow.sdc SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(OUT)/synth_stages \
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(OUT)/synth_stages \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) EQ_TAPS=$(EQ_TAPS) \
 	$(SYNTH_CMD) > $(OUT)/synth.log 2>&1 || { tail -30 $(OUT)/synth.log; exit 1; }
 	mv $@.tmp $@
@@ -105,7 +111,7 @@ $(OUT)/placed.def: $(BUILD)/stamps/place
 	$(FLOW_MAKE) clean_place
 	$(FLOW_MAKE) do-place
 	$(call stage_def,3_place,placed)
-	STAGE_ODB=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/3_place_timing.rpt \
+	STAGE_ODB=$(RESULTS)/3_place.odb REPORT=$(REPORTS)/3_place_timing.rpt STAGE_SDC=$(FUNC_SDC) \
 	$(LAYOUT_CMD) flow/report_timing.tcl > $(REPORTS)/3_place_timing.log 2>&1
 	@grep -E '^(wns|tns|worst)' $(REPORTS)/3_place_timing.rpt || true
 
@@ -215,20 +221,22 @@ check_vt_cases:
 ci_release: final eco_release check_floorplan check_route check_route_release check_vt check_clock check_bumps \
     scan_sim xsim early equiv_release handoff views_rebuilt handoff_top
 
-# Release 1.1's bench, release 2.1's share and the mutant proof read no
+# Release 1.1's bench, release 2.2's share and the mutant proof read no
 # released layout, so they run beside the rest, each flow on its own eight
-# threads, to keep CI near 30 minutes. The patched sources, which both parts
-# read, are made first. The side's output follows once both parts have ended.
-# Release 2.0 is laid out only by make release, which compares it with its
-# sums.
-ci_side: signoff_ci rfe18_power_ci mutant_proof
+# threads, to keep CI near 30 minutes. Release 2.1's bench with its mutants
+# and coverage runs there too, because release 2.2 has the same RTL and its
+# mutants stand pending at 0.625 ns. The patched sources, which both parts
+# read, are made first. The side's output follows once both parts have
+# ended. Releases 2.0 and 2.1 are laid out only by make release, which
+# compares them with their sums.
+ci_side: signoff_ci rfe18_power_signoff_ci rfe18_1600_ci mutant_proof
 
 ci: eco_sources
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci_side > $(BUILD)/ci_side.log 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory ci_release; release=$$?; \
 	wait $$side; status=$$?; \
-	echo "==== make ci_side (signoff_ci rfe18_power_ci mutant_proof)"; cat $(BUILD)/ci_side.log; \
+	echo "==== make ci_side (signoff_ci rfe18_power_signoff_ci rfe18_1600_ci mutant_proof)"; cat $(BUILD)/ci_side.log; \
 	echo "ci: ci_release exit $$release, ci_side exit $$status"; \
 	test $$release -eq 0 -a $$status -eq 0
 
@@ -254,33 +262,52 @@ signoff: final
 	$(MAKE) --no-print-directory $(filter-out check_layouts,$(OWN_CHECKS)) $(CASES)
 	$(MAKE) --no-print-directory rfe18_signoff
 	$(MAKE) --no-print-directory rfe18_power_signoff
+	$(MAKE) --no-print-directory rfe18_1600_signoff
 	$(MAKE) --no-print-directory check_layouts
 
-# Release 1.1, rfe18 release 2.0 and release 2.1 with the release bars,
-# under which nothing may be open. The three share no result, so both rfe18
-# releases run beside release 1.1 once the patched sources that all read are
-# made, and their output follows. The released layouts are compared with
-# their sums once all three are built.
-release: eco_sources
+# Release 2.2 with its own checks and bad inputs, and the layouts of
+# releases 1.0, 1.1 (both ECO steps), 2.0 and 2.1 rebuilt and compared with
+# their sums, each having been signed off in a release run of its own. The
+# layouts share no result, so release 1.x and the two earlier rfe18 releases
+# are built beside release 2.2 once the patched sources that all read are
+# made, and their output follows. Release 2.2's bench item listed in
+# signoff/pending keeps its release bars from passing, so its whole sign-off
+# is run here, whose verdict is SIGNOFF OPEN while that row stands, and
+# rfe18_1600_release_bars runs the bars.
+release: eco_sources rfe18_sources rfe18_power_sources rfe18_1600_sources
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory rfe18_release > $(BUILD)/release_rfe18.log 2>&1 & rfe18=$$!; \
-	$(MAKE) --no-print-directory rfe18_power_release > $(BUILD)/release_rfe18_power.log 2>&1 & power=$$!; \
-	$(MAKE) --no-print-directory release_1_1; release=$$?; \
-	wait $$rfe18; status=$$?; \
-	wait $$power; power_status=$$?; \
-	echo "==== make rfe18_release"; cat $(BUILD)/release_rfe18.log; \
-	echo "==== make rfe18_power_release"; cat $(BUILD)/release_rfe18_power.log; \
+	@$(MAKE) --no-print-directory release_layouts_1 > $(BUILD)/release_layouts_1.log 2>&1 & layouts_1=$$!; \
+	$(MAKE) --no-print-directory release_layouts_2 > $(BUILD)/release_layouts_2.log 2>&1 & layouts_2=$$!; \
+	$(MAKE) --no-print-directory rfe18_1600_release; release=$$?; \
+	wait $$layouts_1; status_1=$$?; \
+	wait $$layouts_2; status_2=$$?; \
+	echo "==== make release_layouts_1"; cat $(BUILD)/release_layouts_1.log; \
+	echo "==== make release_layouts_2"; cat $(BUILD)/release_layouts_2.log; \
 	$(MAKE) --no-print-directory check_layouts check_layouts_case; layouts=$$?; \
-	echo "release: release_1_1 exit $$release, rfe18_release exit $$status," \
-	     "rfe18_power_release exit $$power_status, check_layouts exit $$layouts"; \
-	test $$release -eq 0 -a $$status -eq 0 -a $$power_status -eq 0 -a $$layouts -eq 0
+	echo "release: rfe18_1600_release exit $$release, release_layouts_1 exit $$status_1," \
+	     "release_layouts_2 exit $$status_2, check_layouts exit $$layouts"; \
+	test $$release -eq 0 -a $$status_1 -eq 0 -a $$status_2 -eq 0 -a $$layouts -eq 0
+
+# Layouts of release 1.0 and its two ECO steps, and of rfe18 releases 2.0
+# and 2.1, with the netlists and GDS that runs/layouts.sha256 lists
+release_layouts_1: final $(EQUIV_NETLIST) eco_metal eco_release
+
+release_layouts_2:
+	$(MAKE) --no-print-directory rfe18_netlist
+	$(MAKE) --no-print-directory rfe18_power_netlist
+
+# The release bars, own checks and bad inputs of each earlier release, each
+# of which was run in its own release run
+release_signoffs: release_1_1
+	$(MAKE) --no-print-directory rfe18_release
+	$(MAKE) --no-print-directory rfe18_power_release
 
 release_1_1: eco_synth eco_release handoff
 	signoff run signoff/rfe_release.toml --release --out $(BUILD)/signoff_release_bars
 	$(MAKE) --no-print-directory $(filter-out check_layouts,$(OWN_CHECKS)) $(filter-out check_layouts_case,$(CASES))
 
 .PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci ci_release ci_side cases signoff release \
-        release_1_1
+        release_1_1 release_layouts_1 release_layouts_2 release_signoffs
 
 # Pictures of the release layout for the README and runs/
 PICTURE_DEF := $(RELEASE_DIR)/final.def
@@ -421,6 +448,12 @@ include rfe18/rfe18.mk
 # =============================================================================
 
 include rfe18_power/rfe18_power.mk
+
+# =============================================================================
+# rfe18_1600, the 1.6 GHz speed grade, release 2.2
+# =============================================================================
+
+include rfe18_1600/rfe18_1600.mk
 
 # =============================================================================
 # Released layouts rebuilt

@@ -22,6 +22,9 @@ HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff_full
 HANDOFF_SPEF_SS ?= $(HANDOFF_SIGNOFF)/parasitics/SS.spef
 HANDOFF_SPEF_FF ?= $(HANDOFF_SIGNOFF)/parasitics/FF.spef
 HANDOFF_LIBERTY ?= $(HANDOFF_SIGNOFF)/liberty
+# Constraints of each mode, which a speed grade names for itself
+HANDOFF_SDC_func  ?= $(HANDOFF_ROOT)/$(or $(FUNC_SDC),constraints/rfe_func.sdc)
+HANDOFF_SDC_shift ?= $(HANDOFF_ROOT)/$(or $(SHIFT_SDC),constraints/rfe_shift.sdc)
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
 
 HANDOFF_TEXT  = rfe.lef rfe_SS.lib rfe_FF.lib rfe_func.sdc rfe_shift.sdc rfe_scan.txt rfe_spares.txt
@@ -110,10 +113,10 @@ $(HANDOFF_DIR)/rfe.def: $(HANDOFF_DEF)
 # layout and its own Liberty copies, one session a corner
 HANDOFF_SPARE_THREADS := 4
 HANDOFF_SPARE_SESSION  = PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DEF=$(HANDOFF_DEF) \
-                         SPARE_SDC=$(HANDOFF_ROOT)/constraints/rfe_func.sdc SPARE_LIBERTY_COPIES=$(HANDOFF_LIBERTY) \
+                         SPARE_SDC=$(HANDOFF_SDC_func) SPARE_LIBERTY_COPIES=$(HANDOFF_LIBERTY) \
                          openroad -no_init -no_splash -threads $(HANDOFF_SPARE_THREADS) -exit \
                          $(HANDOFF_ROOT)/scripts/spare_slack.tcl
-HANDOFF_SPARE_SLACK    = $(HANDOFF_ROOT)/constraints/rfe_func.sdc $(HANDOFF_ROOT)/scripts/spare_slack.tcl
+HANDOFF_SPARE_SLACK    = $(HANDOFF_SDC_func) $(HANDOFF_ROOT)/scripts/spare_slack.tcl
 
 $(HANDOFF_WORK)/spare_setup.tsv: $(HANDOFF_DEF) $(HANDOFF_SPEF_SS) $(HANDOFF_SPARE_SLACK)
 	$(call handoff_session,spare_setup,SPARE_CORNER=SS SPARE_SPEF=$(HANDOFF_SPEF_SS) SPARE_OUT=$@ $(HANDOFF_SPARE_SESSION))
@@ -139,7 +142,7 @@ $(HANDOFF_DIR)/rfe_spares.txt: $(HANDOFF_DEF) $(HANDOFF_WORK)/spare_setup.tsv $(
 # =============================================================================
 
 # The views' constraints: functional mode without the ports' driving cell
-$(HANDOFF_WORK)/rfe_func_views.sdc: $(HANDOFF_ROOT)/constraints/rfe_func.sdc
+$(HANDOFF_WORK)/rfe_func_views.sdc: $(HANDOFF_SDC_func)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "$@: a driving cell is left"; rm $@; exit 1; fi
@@ -166,10 +169,12 @@ $(HANDOFF_DIR)/rfe_%.lib: $(HANDOFF_ODB) $(HANDOFF_LIBERTY_SPEF) $(HANDOFF_WORK)
 # Constraints, one session a mode
 # =============================================================================
 
-$(HANDOFF_DIR)/rfe_%.sdc: $(HANDOFF_ODB) $(HANDOFF_DIR)/rfe.spef $(HANDOFF_ROOT)/constraints/rfe_%.sdc \
+$(HANDOFF_DIR)/rfe_func.sdc: $(HANDOFF_SDC_func)
+$(HANDOFF_DIR)/rfe_shift.sdc: $(HANDOFF_SDC_shift)
+$(HANDOFF_DIR)/rfe_%.sdc: $(HANDOFF_ODB) $(HANDOFF_DIR)/rfe.spef \
                           $(HANDOFF_ROOT)/flow/write_sdc.tcl $(HANDOFF_MK)
 	$(call handoff_session,sdc_$*,$(HANDOFF_ENV) HANDOFF_SPEF=$(HANDOFF_DIR)/rfe.spef HANDOFF_MODE=$* \
-	    HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/rfe_$*.sdc HANDOFF_FIGURES=$(HANDOFF_WORK)/sdc_$*.figures \
+	    HANDOFF_SDC=$(HANDOFF_SDC_$*) HANDOFF_FIGURES=$(HANDOFF_WORK)/sdc_$*.figures \
 	    HANDOFF_OUT=$@.tmp $(LAYOUT_CMD) $(HANDOFF_ROOT)/flow/write_sdc.tcl)
 	$(call handoff_banner,$@,hash,constraints of $* mode with the port references resolved,flow/write_sdc.tcl)
 	$(call handoff_publish,$@,^create_clock)
@@ -280,7 +285,7 @@ handoff_cases: $(HANDOFF_VIEWS) $(HANDOFF_READS) handoff_spare_cases
 	{ cat $(HANDOFF_DIR)/rfe_shift.sdc; echo 'set_case_analysis 1 [get_ports {scan_en}]'; } > $(HANDOFF_WORK)/case_port_held.sdc
 	python3 $(HANDOFF_ROOT)/tests/cases/extra_flop.py $(HANDOFF_DIR)/rfe.v spare_flop_0 $(HANDOFF_WORK)/case_spare_flop.v
 	python3 $(HANDOFF_ROOT)/tests/cases/extra_flop.py $(HANDOFF_DIR)/rfe.v lost_flop $(HANDOFF_WORK)/case_lost_flop.v
-	$(call handoff_case,sdc_source,HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/rfe_func.sdc \
+	$(call handoff_case,sdc_source,HANDOFF_SDC=$(HANDOFF_SDC_func) \
 	    HANDOFF_READER="open timer" HANDOFF_OUT=$(HANDOFF_WORK)/case_sdc_source.read \
 	    $(HANDOFF_SDC_READ) $(HANDOFF_STA) $(HANDOFF_SDC_SCRIPT),which the integrator does not have)
 	$(call handoff_case,sdc_unresolved,HANDOFF_SDC=$(HANDOFF_WORK)/case_unresolved.sdc \

@@ -15,7 +15,7 @@ foreach macro {fakeram_256x64 fakeregfile_128x64} {
 }
 
 read_db $::env(STAGE_ODB)
-read_sdc constraints/rfe_func.sdc
+read_sdc [expr {[info exists ::env(STAGE_SDC)] ? $::env(STAGE_SDC) : "constraints/rfe_func.sdc"}]
 set ::env(PLATFORM_DIR) /opt/orfs/flow/platforms/asap7
 source flow/layer_rc.tcl
 estimate_parasitics -placement

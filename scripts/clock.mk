@@ -6,7 +6,7 @@ CLOCK_DEF     ?= build/rfe/final.def
 CLOCK_DIR     ?= build/clock
 CLOCK_NOTES   ?= doc/integration.rst
 CLOCK_CONFIGURATION ?= rfe
-CLOCK_SDC     ?= constraints/rfe_func.sdc
+CLOCK_SDC     ?= $(or $(FUNC_SDC),constraints/rfe_func.sdc)
 CLOCK_THREADS := 2
 CLOCK_CASES   := tests/cases
 

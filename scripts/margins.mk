@@ -8,6 +8,7 @@ MARGINS_DIR     ?= build/margins
 MARGINS_TABLE   ?= runs/path_groups.rst
 MARGINS_THREADS := 2
 MARGINS_CONFIG  ?= signoff/rfe.toml
+MARGINS_SIGNOFF_FLAGS ?=
 MARGINS_CASES   := tests/cases
 
 MARGINS_SESSIONS := func_SS func_FF shift_SS shift_FF
@@ -29,20 +30,22 @@ margins_session = MODE=$(1) CORNER=$(2) SDC_FILE=$(3) DEF_FILE=$(MARGINS_DEF) \
 $(eval $(call stamp,margins_signoff,$(MARGINS_DEF) $(CONSTRAINTS) $(MARGINS_CONFIG)))
 
 $(MARGINS_SIGNOFF)/report.json: $(BUILD)/stamps/margins_signoff
-	signoff run $(MARGINS_CONFIG) --only timing --out $(MARGINS_SIGNOFF)
+	signoff run $(MARGINS_CONFIG) $(MARGINS_SIGNOFF_FLAGS) --only timing --out $(MARGINS_SIGNOFF)
 
 # =============================================================================
 # Sessions and table
 # =============================================================================
 
 margins_mode   = $(firstword $(subst _, ,$(1)))
+MARGINS_SDC_func  ?= $(or $(FUNC_SDC),constraints/rfe_func.sdc)
+MARGINS_SDC_shift ?= $(or $(SHIFT_SDC),constraints/rfe_shift.sdc)
 margins_corner = $(lastword $(subst _, ,$(1)))
 
 .SECONDEXPANSION:
-$(MARGINS_DIR)/%.tsv: $(MARGINS_SIGNOFF)/report.json constraints/rfe_$$(call margins_mode,$$*).sdc \
+$(MARGINS_DIR)/%.tsv: $(MARGINS_SIGNOFF)/report.json $$(MARGINS_SDC_$$(call margins_mode,$$*)) \
                       scripts/path_groups.tcl
 	@mkdir -p $(@D)
-	$(call margins_session,$(call margins_mode,$*),$(call margins_corner,$*),constraints/rfe_$(call margins_mode,$*).sdc,$(@D)) \
+	$(call margins_session,$(call margins_mode,$*),$(call margins_corner,$*),$(MARGINS_SDC_$(call margins_mode,$*)),$(@D)) \
 	    > $(@D)/$*.log 2>&1 || { grep -E '^Error|^FAIL' $(@D)/$*.log; exit 1; }
 
 $(MARGINS_TABLE): $(MARGINS_REPORTS) scripts/path_groups.py

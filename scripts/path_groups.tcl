@@ -4,8 +4,20 @@
 
 set mode     $::env(MODE)
 set corner   $::env(CORNER)
-set def_file $::env(DEF_FILE)
-set spef     $::env(SPEF_FILE)
+# A layout stage's database may stand in for the routed DEF and its SPEF
+# (STAGE_ODB): its wires are then estimated from placement, or from global
+# routing where the database holds it (STAGE_WIRES = global_routing).
+set stage_odb   [expr {[info exists ::env(STAGE_ODB)] ? $::env(STAGE_ODB) : ""}]
+set stage_wires [expr {[info exists ::env(STAGE_WIRES)] ? $::env(STAGE_WIRES) : "placement"}]
+# Before the clock tree a stage is timed with ideal clocks (STAGE_CLOCKS = ideal).
+set stage_clocks [expr {[info exists ::env(STAGE_CLOCKS)] ? $::env(STAGE_CLOCKS) : "propagated"}]
+if {$stage_odb ne ""} {
+    set def_file $stage_odb
+    set spef     $stage_odb
+} else {
+    set def_file $::env(DEF_FILE)
+    set spef     $::env(SPEF_FILE)
+}
 set sdc_file $::env(SDC_FILE)
 set copies   $::env(LIBERTY_COPIES)
 set tsv_file $::env(TSV_FILE)
@@ -59,14 +71,18 @@ foreach macro {fakeram_256x64 fakeregfile_128x64} {
     read_liberty $lib_dir/$macro.lib
 }
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+if {$stage_odb ne ""} {
+    read_db $stage_odb
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro {fakeram_256x64 fakeregfile_128x64} {
+        read_lef $platform/lef/$macro.lef
+    }
+    read_def $def_file
 }
-foreach macro {fakeram_256x64 fakeregfile_128x64} {
-    read_lef $platform/lef/$macro.lef
-}
-read_def $def_file
 
 # =============================================================================
 # Parasitics and constraints
@@ -74,16 +90,39 @@ read_def $def_file
 
 # The port budgets ask for the mean register arrival, so the SPEF is read
 # before the constraints. It is read again after them, because a load that
-# the constraints set afterwards is timed wrongly until then.
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $sdc_file
-foreach clock [all_clocks] {
-    set_propagated_clock $clock
+# the constraints set afterwards is timed wrongly until then. A stage's
+# database has its wires estimated in the same two places.
+proc read_wires {} {
+    if {$::stage_odb eq ""} {
+        read_spef $::spef
+        return
+    }
+    set ::env(PLATFORM_DIR) $::platform
+    source [file join [file dirname [info script]] .. flow layer_rc.tcl]
+    if {$::stage_wires eq "global_routing"} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-read_spef $spef
+read_wires
+set propagated [expr {$stage_odb eq "" || $stage_clocks ne "ideal"}]
+if {$propagated} {
+    set ::clock_tree_built 1
+}
+read_sdc $sdc_file
+if {$propagated} {
+    foreach clock [all_clocks] {
+        set_propagated_clock $clock
+    }
+}
+# The layout tool that reads a stage's database has neither switch, and the
+# block has no asynchronous reset pin and no clock gate built of plain gates.
+if {$stage_odb eq ""} {
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+}
+read_wires
 
 # =============================================================================
 # Start and end points
@@ -269,6 +308,25 @@ foreach port [get_ports {afe_adc_*}] {
     puts $report $text
 }
 close $report
+
+# Worst paths of each group, where asked (GROUP_PATHS_FILE, GROUP_PATHS)
+if {[info exists ::env(GROUP_PATHS_FILE)]} {
+    set count [expr {[info exists ::env(GROUP_PATHS)] ? $::env(GROUP_PATHS) : 3}]
+    set report [open $::env(GROUP_PATHS_FILE).tmp w]
+    foreach group $groups {
+        lassign $group name kind from to sides
+        if {$side ni $sides || $kind ne "clocked"} continue
+        set options [list -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
+                     -fields {fanout} -format full_clock_expanded -digits 2]
+        if {[llength $from]} { lappend options -from $from }
+        if {[llength $to]}   { lappend options -to $to }
+        with_output_to_variable text [list report_checks {*}$options]
+        puts $report "==== group $name"
+        puts $report $text
+    }
+    close $report
+    file rename -force $::env(GROUP_PATHS_FILE).tmp $::env(GROUP_PATHS_FILE)
+}
 
 puts $tsv "end"
 close $tsv
