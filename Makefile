@@ -60,7 +60,8 @@ endef
 CONSTRAINTS  ?= $(wildcard constraints/*.sdc)
 FLOW_COMMON  := $(FLOW_CONFIGS) flow/layer_rc.tcl tools/tools.mk $(FLOW_SCRIPTS)
 FLOORPLAN_IN := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_IN     := flow/place_rows.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl flow/place_post.tcl flow/spares.tcl flow/place_repair.tcl
+PLACE_IN     := flow/place_rows.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl flow/place_post.tcl flow/spares.tcl flow/place_repair.tcl \
+                flow/lef_pins.tcl
 CTS_IN       := flow/cts.tcl flow/post_cts.tcl
 
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),EQ_TAPS=$(EQ_TAPS)))
@@ -154,14 +155,15 @@ $(OUT)/final.def: $(BUILD)/stamps/final
 CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
 
 check_floorplan: $(OUT)/placed.def
-	DEF_FILE=$< $(CHECK_FLOORPLAN)
+	DEF_FILE=$< $(if $(PIN_REFERENCE_LEF),PIN_REFERENCE_LEF=$(PIN_REFERENCE_LEF)) $(CHECK_FLOORPLAN)
 
 # A placed design with a moved pin must fail the check.
 check_floorplan_cases: $(OUT)/placed.def
 	@mkdir -p $(BUILD)/cases
 	DEF_FILE=$< BAD_DEF=$(BUILD)/cases/moved_pin.def openroad -no_init -exit tests/cases/moved_pin.tcl \
 	    > $(BUILD)/cases/moved_pin.log 2>&1
-	@if DEF_FILE=$(BUILD)/cases/moved_pin.def $(CHECK_FLOORPLAN) > $(BUILD)/cases/moved_pin.check 2>&1; then \
+	@if DEF_FILE=$(BUILD)/cases/moved_pin.def $(if $(PIN_REFERENCE_LEF),PIN_REFERENCE_LEF=$(PIN_REFERENCE_LEF)) \
+	        $(CHECK_FLOORPLAN) > $(BUILD)/cases/moved_pin.check 2>&1; then \
 	    echo "moved_pin: the check passed a layout with a moved pin"; exit 1; \
 	else grep '^FAIL' $(BUILD)/cases/moved_pin.check; echo "moved_pin: failed as it must"; fi
 

@@ -111,6 +111,12 @@ dict for {macro term_names} $::macro_clock_pins {
 # Port budgets and repair
 # =============================================================================
 
+# A configuration may move some clock pins between the tree and the repair
+# (RFE_POST_TREE_TCL).
+if {[info exists ::env(RFE_POST_TREE_TCL)] && $::env(RFE_POST_TREE_TCL) ne ""} {
+    source $::env(RFE_POST_TREE_TCL)
+}
+
 # Port delays count from the mean arrival at the port registers, which exists
 # only now, so the constraints are read again before any timing repair.
 set ::clock_tree_built 1

@@ -42,10 +42,10 @@ R22_MAKE = $(MAKE) --no-print-directory BUILD=$(R22_DIR) EQ_TAPS=18 \
            FLOW_CONFIGS="flow/config.mk rfe18/config.mk rfe18_power/config.mk rfe18_1600/trial_config.mk rfe18_1600/config.mk" \
            FLOW_SCRIPTS="$(sort $(wildcard rfe18/*.tcl rfe18_power/*.tcl rfe18_1600/*.tcl))" \
            FLOW_SDC=$(R22_FLOW_SDC) FUNC_SDC=$(R22_FUNC_SDC) SHIFT_SDC=constraints/rfe_shift.sdc \
-           CONSTRAINTS="$(R22_FLOW_SDC) $(R22_FUNC_SDC) constraints/rfe_shift.sdc" \
+           CONSTRAINTS="$(R22_FLOW_SDC) $(R22_FUNC_SDC) constraints/rfe18_1600/rfe_layout.sdc constraints/rfe_shift.sdc" \
            RTL="$$(ls $(R22_OUT)/src/rtl/*.sv | LC_ALL=C sort | tr "\n" " ")" \
            RELEASE_DIR=$(R22_OUT) CLOCK_DIR=$(R22_DIR)/clock CLOCK_NOTES=doc/integration.rst \
-           CLOCK_CONFIGURATION=rfe18_1600 VT_LIMIT=35 \
+           CLOCK_CONFIGURATION=rfe18_1600 CLOCK_CHECK_FLAGS="--afe-offset 0.4 1.9" VT_LIMIT=35 PIN_REFERENCE_LEF=views/rfe18_power/rfe.lef \
            HANDOFF_DIR=$(R22_HANDOFF) VIEWS_DIR=$(CURDIR)/views/rfe18_1600 HANDOFF_CONFIG=signoff/rfe18_1600.toml \
            HANDOFF_ODB=$(CURDIR)/$(R22_DIR)/flow/results/asap7/rfe/base/6_final.odb HANDOFF_NETLIST=$(R22_OUT)/final.v \
            HANDOFF_SIGNOFF=$(R22_SIGNOFF_PARASITICS) HANDOFF_SPEF_COPY=$(R22_SIGNOFF_PARASITICS)/parasitics/SS.spef \

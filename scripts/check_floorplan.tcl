@@ -198,6 +198,38 @@ foreach bterm [$block getBTerms] {
 result [expr {![llength $misplaced]}] pins \
     "$counted pins, [llength $misplaced] off their edge[expr {[llength $misplaced] ? ": [lrange $misplaced 0 4]" : ""}]"
 
+# A configuration that keeps another release's pins names its abstract
+# (PIN_REFERENCE_LEF), and every pin must have that shape exactly.
+if {[info exists ::env(PIN_REFERENCE_LEF)] && $::env(PIN_REFERENCE_LEF) ne ""} {
+    source [file join [file dirname [info script]] .. flow lef_pins.tcl]
+    set reference [lef_pins $::env(PIN_REFERENCE_LEF)]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved {}
+    set matched 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $reference $name] || ![llength [$bterm getBPins]]} {
+            lappend moved "$name (not in both)"
+            continue
+        }
+        lassign [dict get $reference $name] layer x0 y0 x1 y1
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set want [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+        if {$shape ne $want} {
+            lappend moved "$name at $shape, not $want"
+        } else {
+            incr matched
+        }
+    }
+    if {$matched != [dict size $reference]} {
+        lappend moved "[expr {[dict size $reference] - $matched}] pins of the reference not matched"
+    }
+    result [expr {![llength $moved]}] pin_places \
+        "$matched pins where [file tail [file dirname $::env(PIN_REFERENCE_LEF)]] has them[expr {[llength $moved] ? ", [llength $moved] moved: [lrange $moved 0 2]" : ""}]"
+}
+
 # =============================================================================
 # Scan chains
 # =============================================================================

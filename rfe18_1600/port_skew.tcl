@@ -1,0 +1,27 @@
+# =============================================================================
+# port_skew.tcl : AFE input registers back to their release 2.1 offset
+# =============================================================================
+
+# Every port budget counts from the mean arrival of clk_core, and the AFE
+# inputs have no margin to give. The tree of the speed grade clocks the 28
+# AFE input registers about 5 ps before the mean at SS, where release 2.1
+# clocks them 0.4 ps after it, so each leaf net that reaches them gets a
+# buffer in front of those clock pins.
+set loads [dict create]
+foreach cell [get_cells -quiet {u_capture.u_reader_*.adc_pair*}] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} continue
+        set term [[sta::sta_to_db_inst $cell] findITerm CLK]
+        dict lappend loads [[$term getNet] getName] $pin
+    }
+}
+set registers [llength [concat {*}[dict values $loads]]]
+if {$registers != 28} {
+    error "port_skew: $registers AFE input registers found, 28 expected"
+}
+
+dict for {net pins} $loads {
+    set buffer [insert_buffer -buffer_cell $::env(RFE_AFE_SKEW_BUFFER) -load_pins $pins \
+                    -buffer_name afe_skew -net_name afe_skew]
+    puts "port_skew: [llength $pins] AFE input registers of $net behind [get_full_name $buffer]"
+}
