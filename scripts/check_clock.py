@@ -12,6 +12,7 @@ PORT_SPREAD_LIMIT_PS = 30.0
 CORNERS = ("SS", "FF")
 CSV_HEADER = ["clock", "pin", "arrival_ps", "port_register"]
 LISTED_MISSES = 10
+AFE_INPUT_REGISTER = ".adc_pair["
 
 
 class CheckError(Exception):
@@ -106,6 +107,22 @@ def read_arrivals(path):
     return clocks
 
 
+def check_afe_offset(corner, clocks, minimum):
+    """Mean offset of the AFE input registers from the clk_core mean."""
+    registers = clocks.get("clk_core", [])
+    afe = [arrival for pin, arrival, _ in registers if AFE_INPUT_REGISTER in pin]
+    if not registers or not afe:
+        print(f"FAIL afe offset  clk_core {corner}: no AFE input registers")
+        return 1
+    mean = sum(arrival for _, arrival, _ in registers) / len(registers)
+    offsets = [arrival - mean for arrival in afe]
+    average = sum(offsets) / len(offsets)
+    verdict = "PASS" if average >= minimum else "FAIL"
+    print(f"{verdict} afe offset  clk_core {corner}: {len(afe)} AFE input registers {min(offsets):+.1f} to "
+          f"{max(offsets):+.1f} ps from the mean, on average {average:+.1f}, at least {minimum:+.1f}")
+    return 0 if verdict == "PASS" else 1
+
+
 def check_corner(corner, clocks, table):
     failures = 0
     for clock in sorted(set(clocks) | set(table)):
@@ -159,11 +176,22 @@ def check_corner(corner, clocks, table):
 def main():
     arguments = sys.argv[1:]
     configuration = None
-    if arguments[:1] == ["--configuration"] and len(arguments) > 1:
-        configuration = arguments[1]
-        arguments = arguments[2:]
+    afe_minimum = {}
+    while arguments[:1] in (["--configuration"], ["--afe-offset"]) and len(arguments) > 1:
+        if arguments[0] == "--configuration":
+            configuration = arguments[1]
+            arguments = arguments[2:]
+        elif len(arguments) > 2:
+            try:
+                afe_minimum = dict(zip(CORNERS, (float(arguments[1]), float(arguments[2]))))
+            except ValueError:
+                print(f"FAIL input       unparsed AFE offsets {arguments[1:3]}")
+                return 1
+            arguments = arguments[3:]
+        else:
+            break
     if len(arguments) != 3:
-        print("usage: check_clock.py [--configuration NAME] NOTES SS_CSV FF_CSV")
+        print("usage: check_clock.py [--configuration NAME] [--afe-offset SS_PS FF_PS] NOTES SS_CSV FF_CSV")
         return 2
     notes, *corner_files = arguments
     try:
@@ -175,6 +203,8 @@ def main():
         return 1
 
     failures = sum(check_corner(corner, arrivals[corner], table) for corner in CORNERS)
+    if afe_minimum:
+        failures += sum(check_afe_offset(corner, arrivals[corner], afe_minimum[corner]) for corner in CORNERS)
     print("check_clock: " + ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 

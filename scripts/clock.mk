@@ -39,7 +39,7 @@ $(CLOCK_DIR)/arrivals_ff.csv: $(CLOCK_DIR)/rfe.spef $(CLOCK_SDC) scripts/clock_a
 # Mean register arrival against the published insertion, and port registers
 # against that mean
 check_clock: $(CLOCK_DIR)/arrivals_ss.csv $(CLOCK_DIR)/arrivals_ff.csv
-	python3 scripts/check_clock.py --configuration $(CLOCK_CONFIGURATION) $(CLOCK_NOTES) $^
+	python3 scripts/check_clock.py --configuration $(CLOCK_CONFIGURATION) $(CLOCK_CHECK_FLAGS) $(CLOCK_NOTES) $^
 
 # clock_case NAME NOTES SS_CSV FF_CSV PATTERN: the check must fail on exactly
 # one line, and that line must match PATTERN.
@@ -73,6 +73,9 @@ check_clock_cases:
 	    $(CLOCK_CASES)/clock_ff.csv,^FAIL input .*unparsed insertion FF)
 	$(call clock_case,clock_no_table,/dev/null,$(CLOCK_CASES)/clock_ss.csv,\
 	    $(CLOCK_CASES)/clock_ff.csv,^FAIL input .*no insertion table)
+	@# clock_afe_early_ss.csv is clock_ss.csv with the AFE input registers 6 ps earlier
+	$(call clock_case,clock_afe_early,--afe-offset -1.0 -1.0 $(CLOCK_CASES)/clock_notes.rst,$(CLOCK_CASES)/clock_afe_early_ss.csv,\
+	    $(CLOCK_CASES)/clock_ff.csv,^FAIL afe offset  clk_core SS)
 
 # =============================================================================
 # Macro clock pins
