@@ -308,7 +308,8 @@ rows of release 1.x (configuration ``rfe``) come from the layout of run 014
 release 1.1 keeps. The rows of the derivative (``rfe18``) come from its
 signed-off layout of run 020 (sign-off runs 022, 024 and 025), which
 release 2.0 is. The rows of release 2.1 (``rfe18-power``) come from its
-layout of run 028. The clock check (``make check_clock``, ``make
+layout of run 028, and those of release 2.2 (``rfe18_1600``) from its
+layout of run 031. The clock check (``make check_clock``, ``make
 rfe18_check_clock`` and ``make rfe18_power_check_clock``) reads the rows of
 its own configuration, and fails when a measured mean is more than 5 ps
 from them, or a port register is more than 30 ps from the mean.
@@ -322,6 +323,8 @@ rfe18           clk_core    203 ps         131 ps
 rfe18           clk_ring    91 ps          58 ps
 rfe18-power     clk_core    202 ps         130 ps
 rfe18-power     clk_ring    97 ps          61 ps
+rfe18_1600      clk_core    208 ps         132 ps
+rfe18_1600      clk_ring    100 ps         63 ps
 =============== =========== ============== ==============
 
 In that layout the port registers lie within 6.9 ps (``clk_core``) and
