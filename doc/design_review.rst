@@ -1330,8 +1330,10 @@ below.
        flip-flops to LVT first, and gives each unit an SLVT allowance, the
        allowances summing to 17,905 cells (datasheet 9.7).
      - the Vt check by unit on every closure layout (runs 030 and 031; the
-       trial's row a exceeds its allowance), its bad input, and the
-       sign-off's SLVT limit (run 032)
+       trial's servo exceeds its allowance by 68 cells, and release 2.2's
+       timing loops exceeded the first split, which moved 300 cells from
+       row a to them), its bad input, and the sign-off's SLVT limit
+       (run 032)
    * - SG-3
      - The AFE inputs keep +6.4 ps, while a port register could lie 30 ps
        from the mean arrival, and delaying 1,800 row registers by 26 ps

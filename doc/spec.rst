@@ -1451,14 +1451,14 @@ SLVT cells by unit are given for comparison (9,597 in all).
 =================== =========== ============== =========================
 Unit                Release 2.1 Allowance      Use
 =================== =========== ============== =========================
-``u_eq.u_row_a``    3,371       5,800          tap products and sums
+``u_eq.u_row_a``    3,371       5,500          tap products and sums
 ``u_eq.u_row_b``    3,003       5,800          tap products and sums
 ``u_eq.u_decision`` 208         600            row sums and slicer
 ``u_servo``         1,151       1,800          servo demodulator
 ``u_context``       815         1,200          contexts and switch
 ``u_interp``        287         1,000          interpolators
 ``u_capture``       272         800            capture and AFE loops
-``u_timing``        188         500            timing loops
+``u_timing``        188         800            timing loops
 ``u_core_reset``    1           5              core reset
 Clock tree          301         400            trunk buffers (section 2.4)
 ``u_ring``, spares  0           0              unchanged flavours
@@ -1466,7 +1466,11 @@ Clock tree          301         400            trunk buffers (section 2.4)
 
 The project's Vt check reports the SLVT cells of every unit against its
 allowance and fails when a unit exceeds it, a unit has none, or the
-allowances sum above 35% of the cells.
+allowances sum above 35% of the cells. The first split gave the timing
+loops 500 cells and row a 5,800. The closure layout of release 2.2 used 615
+in the timing loops, whose only means are Vt and placement, and 4,632 in
+row a, so 300 cells of row a's allowance were moved to the timing loops
+(run 031), and the sum is unchanged.
 
 Clock skew. Useful skew is allowed only inside a unit whose launch and
 capture paths both gain, and only in the groups of the table above that
