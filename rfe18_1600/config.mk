@@ -34,6 +34,10 @@ export RFE_PIN_LEF          = $(PROJECT_DIR)/views/rfe18_power/rfe.lef
 # =============================================================================
 
 # The AFE input registers regain their release 2.1 offset from the mean
-# arrival behind one buffer a leaf net
+# arrival behind one buffer a leaf net, and the gates of tap macros 3 and 4,
+# which the tree reaches too early, behind one buffer each.
 export RFE_POST_TREE_TCL     = $(PROJECT_DIR)/rfe18_1600/port_skew.tcl
 export RFE_AFE_SKEW_BUFFER   = BUFx2_ASAP7_75t_L
+export RFE_MACRO_SKEW_GATES  = u_context.gen_tap[3].u_sram.u_clock_gate.u_cell \
+                               u_context.gen_tap[4].u_sram.u_clock_gate.u_cell
+export RFE_MACRO_SKEW_BUFFER = BUFx2_ASAP7_75t_L
