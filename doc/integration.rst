@@ -323,8 +323,8 @@ rfe18           clk_core    203 ps         131 ps
 rfe18           clk_ring    91 ps          58 ps
 rfe18-power     clk_core    202 ps         130 ps
 rfe18-power     clk_ring    97 ps          61 ps
-rfe18_1600      clk_core    208 ps         132 ps
-rfe18_1600      clk_ring    100 ps         63 ps
+rfe18_1600      clk_core    210 ps         134 ps
+rfe18_1600      clk_ring    99 ps          63 ps
 =============== =========== ============== ==============
 
 In that layout the port registers lie within 6.9 ps (``clk_core``) and
@@ -872,3 +872,118 @@ Ring                out       2.5 ns (50%)                 +2183 ps  +59.4 ps
 The reset inputs have only a 600 ps bound to their synchronizers, and the
 scan ports have 5 ns each way in ``shift`` (interface specification,
 section 1).
+
+9 Speed grade rfe18_1600
+========================
+
+Release 2.2 (``rfe18_1600``) is rfe18 release 2.1 at a core clock of
+1.6 GHz (datasheet, section 9.7). It has release 2.1's outline, pins,
+macros, modes, resets, scan chains and register ring, and its abstract
+``views/rfe18_1600/rfe.lef`` equals release 2.1's, so the SoC's floorplan
+takes either grade in the same place. Its views are written into
+``build/rfe18_1600/handoff`` by ``make rfe18_1600_handoff`` and copied to
+``views/rfe18_1600`` by ``make rfe18_1600_views``, in the same set as
+section 1, and every figure below comes from its layout of run 031 and the
+sign-off of run 032 unless it names another run.
+
+9.1 Clocks and port budgets
+---------------------------
+
+The budgets of the two grades are given below, each counted from its own
+mean register arrival (section 2, rows ``rfe18-power`` and
+``rfe18_1600``), with the block's own worst slack at each interface
+(setup at SS and hold at FF in ``func``, ``runs/rfe18_power_path_groups.rst``
+and ``runs/rfe18_1600_path_groups.rst``).
+
+=================== ===== ============= ============= ============= =============
+Interface           Dir   1.5 GHz       Setup, hold   1.6 GHz       Setup, hold
+=================== ===== ============= ============= ============= =============
+AFE inputs          in    433.3 ps      +21.0, +17.7  406.25 ps     +6.8, +14.0
+AFE outputs         out   433.3 ps      +55.2, +50.2  406.25 ps     +72.0, +44.6
+Detector            out   300 ps        +140.1, +48.2 281.25 ps     +128.4, +52.1
+Formatter           in    333.3 ps      +102.2, +21.7 312.5 ps      +88.1, +18.4
+Formatter           out   270 ps        +145.8, +53.6 250 ps        +142.3, +54.5
+Ring                in    2.5 ns        +1380, +18.1  2.5 ns        +1426, +19.5
+Ring                out   2.5 ns        +2176, +60.5  2.5 ns        +2230, +60.4
+=================== ===== ============= ============= ============= =============
+
+All figures are in ps, and the budgets are the shares of the core period
+in interface section 1 (``clk_ring`` for the ring).
+
+The SoC that places the speed grade must align its neighbouring registers
+to the speed grade's insertion rows of section 2 (210 ps at SS and 134 ps
+at FF for ``clk_core``), not to release 2.1's. In the speed grade the 28
+AFE input registers are clocked behind one buffer on each of their leaf
+nets, +16.0 to +19.8 ps after the mean arrival at SS and +11.6 to +12.9 ps
+at FF (release 2.1: -0.8 to +1.8 ps and +0.7 to +2.9 ps), and every port
+register lies within 19.8 ps of the mean at SS. The skew over all
+``clk_core`` flip-flops is 37.7 ps at SS (release 2.1: 19.2 ps).
+
+Throughput on the bench workload is 1.9614 samples per cycle at 0.625 ns,
+about 3.14 G equalized samples per second (1.9612 and 2.94 G at 1.5 GHz).
+The latencies stay 13 cycles (8.1 ns) from the interpolator to the phase
+update and 6 cycles (3.75 ns) for a context load. A SoC that times the
+reset minimum in core cycles counts 40 at 1.6 GHz.
+
+9.2 Synchronizers
+-----------------
+
+The resolution time of each synchronizer, the setup slack at SS from its
+first stage to its second on sign-off's parasitics
+(``make rfe18_1600_sync_resolution``; release 2.1 at 0.6667 ns, run 030), is
+given below. The datasheet's bound is 250 ps for the ``clk_core`` ones at
+0.625 ns.
+
+============================== ========== ================ ================
+Synchronizer                   Clock      Release 2.1      Release 2.2
+============================== ========== ================ ================
+Ring request                   clk_core   493.7 ps         447.1 ps
+Core reset                     clk_core   341.9 ps         364.5 ps
+Acknowledge                    clk_ring   4,819.9 ps       4,799.6 ps
+Ring side's core-reset flag    clk_ring   4,771.1 ps       4,823.7 ps
+Ring reset                     clk_ring   4,711.1 ps       4,818.9 ps
+============================== ========== ================ ================
+
+The core reset's synchronizer is faster in release 2.2 than in release 2.1
+although the period is shorter, because its flip-flops are LVT and its
+layout bounds the path from the first stage to the second.
+
+9.3 Vt mix and power
+--------------------
+
+The speed grade has 54,161 cells in its final netlist, 25.74% SLVT (13,943),
+35.7% LVT and 38.5% RVT, against 18.33% SLVT in release 2.1. The scan
+flip-flops of the capture, interpolator, timing-loop, equalizer, servo and
+core-reset units are LVT. Sign-off gives 56.52 mW on the bench workload at
+TT, of which the macros 30.18 mW (an estimate, as in section 5), the clock
+tree 5.43 mW, the flip-flops 10.13 mW and leakage 1.59 mW, against
+53.71 mW for release 2.1 (run 028).
+
+9.4 Macro clock arrivals
+------------------------
+
+The macro clock pins of release 2.2 are given below against release 2.0's
+(section 2), with the mean arrival of the flip-flops that feed each macro
+and of those that its outputs reach (``make rfe18_1600_macro_arrivals``,
+run 031, propagated clocks without derates). Every pin lies within 20 ps of
+its release 2.0 arrival at both corners. The gates of tap macros 3 and 4
+are each behind one buffer, without which they lay 28.0 and 26.2 ps before
+release 2.0 at SS. All figures are in ps.
+
+============ ====== ====== ====== ===== ===== ====== ====== ====== ===== =====
+Macro pin    SS 2.0 SS 2.2 Change Feed  Read  FF 2.0 FF 2.2 Change Feed  Read
+============ ====== ====== ====== ===== ===== ====== ====== ====== ===== =====
+Delay a wclk 199.4  202.2  +2.8   207.1 203.7 126.5  126.5  +0.0   135.4 133.4
+Delay a rclk 200.1  202.5  +2.4   207.1 203.7 127.2  126.8  -0.5   135.4 133.4
+Delay b wclk 196.2  194.5  -1.7   205.7 200.4 124.8  119.6  -5.2   134.5 132.3
+Delay b rclk 196.8  195.8  -1.0   205.7 200.4 125.4  120.7  -4.8   134.5 132.3
+Tap 0        183.1  184.0  +0.9   207.9 215.2 116.8  111.3  -5.5   130.8 138.1
+Tap 1        173.0  178.4  +5.4   208.3 214.3 111.1  107.6  -3.5   130.9 135.5
+Tap 2        175.7  175.8  +0.1   208.1 213.2 112.4  106.4  -6.0   130.7 136.2
+Tap 3        192.7  188.3  -4.4   210.1 212.1 123.9  112.8  -11.1  130.6 133.2
+Tap 4        189.8  185.9  -3.9   207.2 213.3 122.0  110.4  -11.6  130.5 138.2
+Tap 5        179.3  176.3  -3.0   209.2 214.4 115.6  106.0  -9.6   132.2 140.3
+Reader a     183.4  196.9  +13.5  206.6 214.1 118.2  121.4  +3.2   129.4 138.2
+Reader b     175.2  183.4  +8.2   206.6 211.2 114.0  110.2  -3.8   129.4 135.8
+Servo        187.2  186.2  -1.0   206.6 210.1 119.2  112.9  -6.3   129.3 132.5
+============ ====== ====== ====== ===== ===== ====== ====== ====== ===== =====

@@ -9,7 +9,7 @@ Run 031: closure of release 2.2 at 0.625 ns
 The trial (run 030) showed that the flow's own repair closes release 2.1's
 netlist at 625 ps, but with 68 SLVT cells over the servo's allowance, 200
 pins away from release 2.1's positions and the core reset synchronizer at
-231.8 ps of resolution time. Three layouts were then made, each from
+231.8 ps of resolution time. Four layouts were then made, each from
 synthesis or placement on in ``build/rfe18_1600`` with eight threads, and
 each read on sign-off's parasitics (``signoff run signoff/rfe18_1600.toml
 --only timing`` and ``make rfe18_1600_margins``). No RTL was retimed and no
@@ -39,7 +39,14 @@ useful skew was used for closure, so no patch follows release 2.1's.
   constraints only, and a BUFx2 LVT in front of the AFE input registers'
   clock pins on each of their four leaf nets after the tree (the SG-3 rule
   that those registers keep at least release 2.1's offset from the mean).
-  This is release 2.2.
+  Its macro arrival table (``make rfe18_1600_macro_arrivals``) then showed
+  tap macros 3 and 4 at 164.7 and 163.6 ps at SS, 28.0 and 26.2 ps before
+  their release 2.0 arrivals, against the datasheet's 20 ps.
+- **D** (commit a8327b2): C with one BUFx2 LVT in front of the clock pin of
+  the gates of tap macros 3 and 4, placed by the same hook. Those macros
+  then lie 4.4 and 3.9 ps before release 2.0 at SS and every macro pin
+  within 13.5 ps of its release 2.0 arrival at SS and 11.6 ps at FF
+  (integration notes, section 9.4). This is release 2.2.
 
 Margins by group
 ================
