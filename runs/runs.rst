@@ -51,4 +51,10 @@ Run   Config      EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC  
 029   rfe-release 20      release    +15.49  0          +11.0    0         0      24,943 die
 029   rfe18       18      release    +20.02  0          +7.25    0 short   0      23,032.49 die
 029   rfe18-power 18      release    +15.41  0          +10.33   0 short   0      23,032.49 die
+030   rfe18_1600  18      placement  -12.1   not read   -6.8                      23,032.49 die
+030   rfe18_1600  18      timing     +14.16  0          +10.87                    23,032.49 die
+031A  rfe18_1600  18      timing     +13.2   0          +12.1                     23,032.49 die
+031B  rfe18_1600  18      timing     +4.5    0          +12.1                     23,032.49 die
+031C  rfe18_1600  18      sign-off   +6.82   0          +9.88              0      23,032.49 die
+031D  rfe18_1600  18      timing     +6.5    0          +10.1                     23,032.49 die
 ===== =========== ======= ========== ======= ========== ======== ========= ====== ============
