@@ -82,16 +82,16 @@ rfe18-power,wire_length_um,400118
 rfe18_1600,bench_context_load_latency_cycles,6
 rfe18_1600,bench_det_samples_per_cycle,1.9614
 rfe18_1600,bench_timing_loop_latency_cycles,13
-rfe18_1600,cell_area_um2,7809.16
+rfe18_1600,cell_area_um2,7935.76
 rfe18_1600,core_area_um2,22363.9
 rfe18_1600,die_area_um2,23032.5
 rfe18_1600,excepted_endpoints,468
 rfe18_1600,exceptions,14
-rfe18_1600,hold_slack_ns,0.009878
+rfe18_1600,hold_slack_ns,0.010124
 rfe18_1600,max_delays_ns,0.6
 rfe18_1600,period_ns,0.625
-rfe18_1600,power_mw,56.5164
-rfe18_1600,setup_slack_ns,0.006824
+rfe18_1600,power_mw,56.7649
+rfe18_1600,setup_slack_ns,0.006469
 rfe18_1600,synth_cells,46011
 rfe18_1600,timed_endpoints,31662
-rfe18_1600,wire_length_um,411536
+rfe18_1600,wire_length_um,413150
