@@ -898,13 +898,13 @@ and ``runs/rfe18_1600_path_groups.rst``).
 =================== ===== ============= ============= ============= =============
 Interface           Dir   1.5 GHz       Setup, hold   1.6 GHz       Setup, hold
 =================== ===== ============= ============= ============= =============
-AFE inputs          in    433.3 ps      +21.0, +17.7  406.25 ps     +6.8, +14.0
-AFE outputs         out   433.3 ps      +55.2, +50.2  406.25 ps     +72.0, +44.6
-Detector            out   300 ps        +140.1, +48.2 281.25 ps     +128.4, +52.1
-Formatter           in    333.3 ps      +102.2, +21.7 312.5 ps      +88.1, +18.4
-Formatter           out   270 ps        +145.8, +53.6 250 ps        +142.3, +54.5
-Ring                in    2.5 ns        +1380, +18.1  2.5 ns        +1426, +19.5
-Ring                out   2.5 ns        +2176, +60.5  2.5 ns        +2230, +60.4
+AFE inputs          in    433.3 ps      +21.0, +17.7  406.25 ps     +6.5, +14.7
+AFE outputs         out   433.3 ps      +55.2, +50.2  406.25 ps     +72.1, +43.9
+Detector            out   300 ps        +140.1, +48.2 281.25 ps     +128.9, +50.7
+Formatter           in    333.3 ps      +102.2, +21.7 312.5 ps      +89.9, +10.1
+Formatter           out   270 ps        +145.8, +53.6 250 ps        +148.1, +53.8
+Ring                in    2.5 ns        +1380, +18.1  2.5 ns        +1417, +19.9
+Ring                out   2.5 ns        +2176, +60.5  2.5 ns        +2239, +60.3
 =================== ===== ============= ============= ============= =============
 
 All figures are in ps, and the budgets are the shares of the core period
@@ -951,12 +951,12 @@ layout bounds the path from the first stage to the second.
 9.3 Vt mix and power
 --------------------
 
-The speed grade has 54,161 cells in its final netlist, 25.74% SLVT (13,943),
-35.7% LVT and 38.5% RVT, against 18.33% SLVT in release 2.1. The scan
+The speed grade has 55,039 cells in its final netlist, 25.35% SLVT (13,950),
+36.0% LVT and 38.7% RVT, against 18.33% SLVT in release 2.1. The scan
 flip-flops of the capture, interpolator, timing-loop, equalizer, servo and
-core-reset units are LVT. Sign-off gives 56.52 mW on the bench workload at
+core-reset units are LVT. Sign-off gives 56.76 mW on the bench workload at
 TT, of which the macros 30.18 mW (an estimate, as in section 5), the clock
-tree 5.43 mW, the flip-flops 10.13 mW and leakage 1.59 mW, against
+tree 5.44 mW, the flip-flops 10.14 mW and leakage 1.59 mW, against
 53.71 mW for release 2.1 (run 028).
 
 9.4 Macro clock arrivals

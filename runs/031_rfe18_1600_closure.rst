@@ -51,51 +51,62 @@ useful skew was used for closure, so no patch follows release 2.1's.
 Margins by group
 ================
 
-Worst slack by group in ps on sign-off's parasitics, setup at SS and hold at
-FF in ``func`` (B's hold was not tabled; its sign-off hold was +12.1 ps).
+Worst slack by group in ps on sign-off's parasitics, setup at SS (columns
+2.1 at 625 to D) and hold at FF in ``func``. A's and B's hold were not
+tabled by group; their sign-off hold was +12.1 ps.
 
-=================== ========== ====== ======= ======= ======= ====== ======
-Group               2.1 at 625 Trial  A setup B setup C setup A hold C hold
-=================== ========== ====== ======= ======= ======= ====== ======
-Equalizer row a     -24.1      +17.8  +13.2   +11.2   +14.9   +13.6  +14.2
-Equalizer row b     -26.3      +14.2  +15.1   +9.2    +16.7   +12.8  +13.1
-Interpolators       -18.9      +21.6  +13.9   +14.0   +15.8   +14.8  +14.2
-Servo               -19.3      +21.2  +20.8   +7.2    +20.9   +14.3  +14.4
-Row sums and slicer -9.7       +31.1  +30.0   +36.3   +29.2   +14.0  +14.2
-Capture             -5.2       +26.4  +37.9   +38.9   +39.6   +14.3  +14.6
-Timing loops        -3.2       +31.6  +35.5   +18.6   +39.0   +14.8  +13.8
-AFE inputs          +6.4       +17.3  +17.4   +4.5    +6.8    +16.6  +14.0
-Reset synchronizers +210.5     +231.8 +162.9  +216.8  +369.5  +16.0  +22.3
-Context             +15.7      +48.0  +45.6   +39.9   +46.2   +12.1  +13.3
-Into the macros     +23.8      +60.2  +44.3   +71.2   +60.7   +25.4  +23.8
-Out of the macros   +24.9      +73.6  +92.1   +72.2   +67.1   +144.5 +145.1
-=================== ========== ====== ======= ======= ======= ====== ======
+=================== ========== ====== ====== ====== ====== ====== ====== ======
+Group               2.1 at 625 Trial  A      B      C      D      C hold D hold
+=================== ========== ====== ====== ====== ====== ====== ====== ======
+Equalizer row a     -24.1      +17.8  +13.2  +11.2  +14.9  +18.2  +14.2  +13.1
+Equalizer row b     -26.3      +14.2  +15.1  +9.2   +16.7  +18.8  +13.1  +13.7
+Interpolators       -18.9      +21.6  +13.9  +14.0  +15.8  +26.8  +14.2  +14.8
+Servo               -19.3      +21.2  +20.8  +7.2   +20.9  +23.4  +14.4  +14.7
+Row sums and slicer -9.7       +31.1  +30.0  +36.3  +29.2  +36.1  +14.2  +14.4
+Capture             -5.2       +26.4  +37.9  +38.9  +39.6  +40.6  +14.6  +14.6
+Timing loops        -3.2       +31.6  +35.5  +18.6  +39.0  +41.4  +13.8  +14.1
+AFE inputs          +6.4       +17.3  +17.4  +4.5   +6.8   +6.5   +14.0  +14.7
+Reset synchronizers +210.5     +231.8 +162.9 +216.8 +369.5 +364.5 +22.3  +18.8
+Context             +15.7      +48.0  +45.6  +39.9  +46.2  +52.7  +13.3  +13.2
+Into the macros     +23.8      +60.2  +44.3  +71.2  +60.7  +58.8  +23.8  +20.4
+Out of the macros   +24.9      +73.6  +92.1  +72.2  +67.1  +68.3  +145.1 +146.1
+=================== ========== ====== ====== ====== ====== ====== ====== ======
 
 In C every group keeps at least +6.8 ps of setup and +9.9 ps of hold (a
-scan input), and the AFE inputs keep +6.82 ps, above release 2.1's +6.41 ps
-at 625 ps. Sign-off's timing group on C gives +6.8 ps of setup at SS and
-+9.9 ps of hold at FF in both modes.
+scan input). In D, release 2.2, the worst setup is the AFE inputs' +6.47 ps,
+just above release 2.1's +6.41 ps at 625 ps, and the worst hold is a
+formatter input's +10.12 ps. The whole sign-off of D (run 032) gives
++6.5 ps of setup at SS and +10.1 ps of hold at FF in both modes.
 
 Clock, Vt and fences of release 2.2
 ===================================
 
+The readings below are on D unless they name C.
+
 - Clock (``make rfe18_1600_check_clock``): mean arrival of ``clk_core``
-  208.1 ps at SS and 132.5 ps at FF, ``clk_ring`` 99.5 and 62.8 ps; skew
-  over the flip-flops 37.6 ps at SS (release 2.1: 19.2 ps), of which the
-  AFE input registers' buffers make the top, since they now lie +16.5 to
-  +20.0 ps from the mean at SS and +11.9 to +13.2 ps at FF (at least +0.4
-  and +1.9 ps asked). Every port register lies within 20.0 ps of the mean.
+  209.6 ps at SS and 133.9 ps at FF, ``clk_ring`` 99.4 and 62.8 ps; skew
+  over the flip-flops 37.7 ps at SS (release 2.1: 19.2 ps), of which the
+  AFE input registers' buffers make the top, since they now lie +16.0 to
+  +19.8 ps from the mean at SS and +11.6 to +12.9 ps at FF (at least +0.4
+  and +1.9 ps asked). Every port register lies within 19.8 ps of the mean.
   A BUFx2 adds more than the 5 ps that were missing, and no smaller step
   was tried.
-- Vt (``make rfe18_1600_check_vt``, ``make rfe18_1600_vt_units``): SLVT
-  25.74% (13,943 of 54,161 cells), LVT 35.7%, RVT 38.5%. The check by unit
-  failed on C in the timing loops, with 615 SLVT cells against the first
-  split's 500, while row a used 4,632 of its 5,800. The timing loops may
-  use only Vt and placement, so 300 cells of row a's allowance were moved
-  to them (datasheet 9.7, sum unchanged at 17,905), and the check then
-  passed with every unit within its allowance (the table is in run 032).
-- Resolution time at SS: ring request 450.6 ps, core reset 369.5 ps,
-  ``clk_ring`` synchronizers 4,786 ps or more.
+- Vt (``make rfe18_1600_check_vt``, ``make rfe18_1600_vt_units``): on C,
+  the check by unit failed in the timing loops, with 615 SLVT cells
+  against the first split's 500, while row a used 4,632 of its 5,800. The
+  timing loops may use only Vt and placement, so 300 cells of row a's
+  allowance were moved to them (datasheet 9.7, sum unchanged at 17,905).
+  On D: SLVT 25.35% (13,950 of 55,039 cells), LVT 36.0%, RVT 38.7%, every
+  unit within its allowance, the fullest the servo at 1,639 of 1,800 and
+  row b at 5,018 of 5,800.
+- Tap-row fences after hold repair: 64.0% to 66.8% full in the six row
+  fences with 72 to 145 hold buffers each, and 38.6% in the servo's (trial:
+  61.0% to 64.0% with 18 to 91), so the LVT flip-flops took about twice
+  the trial's hold buffers into the fences, within the 90% bound.
+- Resolution time at SS: ring request 447.1 ps, core reset 364.5 ps,
+  ``clk_ring`` synchronizers 4,799 ps or more.
+- Macro clock pins: within 13.5 ps of release 2.0 at SS and 11.6 ps at FF
+  (integration notes, section 9.4).
 - Pins: all 225 signal pins where release 2.1 has them (``pin_places``),
   and the abstract equals release 2.1's but for its banner.
 
