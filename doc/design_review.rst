@@ -1345,7 +1345,11 @@ below.
        path is read again, and each macro keeps within 20 ps of its release
        2.0 arrival or what its own paths leave.
      - the port rows and macro arrival table of the closure run (run 031)
-       and the sign-off's port budgets (run 032). No useful skew was used.
+       and the sign-off's port budgets (run 032). No useful skew was used
+       for closure. The AFE input registers, 4.8 ps before the mean on
+       average, and tap macros 3 and 4, 28.0 and 26.2 ps before release
+       2.0, were each put behind one buffer, and the clock check bounds
+       the AFE registers' offset.
    * - SG-4
      - Hold was called unchanged, but a row register delayed 26 ps at SS
        moves about 17 ps at FF against row hold margins of 13 to 15 ps, and

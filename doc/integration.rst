@@ -987,3 +987,33 @@ Reader a     183.4  196.9  +13.5  206.6 214.1 118.2  121.4  +3.2   129.4 138.2
 Reader b     175.2  183.4  +8.2   206.6 211.2 114.0  110.2  -3.8   129.4 135.8
 Servo        187.2  186.2  -1.0   206.6 210.1 119.2  112.9  -6.3   129.3 132.5
 ============ ====== ====== ====== ===== ===== ====== ====== ====== ===== =====
+
+9.5 Static drop
+---------------
+
+The speed grade has release 2.1's grid and feed points, so it supports the
+same bump rows (section 5). It draws 56.76 mW on the workload at TT, 5.7%
+more than release 2.1. Its drops, read in the same way on its layout of
+run 031 (``make rfe18_1600_ir_alignments``, run 032), are given below, and
+the worst is 0.87% on VDD. Every peak lies at a clock leaf buffer near
+the centre of the rows (129.2, 90.5 um) or at a delay macro in a west
+corner.
+
+=========== =========== ========= ========= =========
+Orientation Offset um   Site net  VDD drop  VSS drop
+=========== =========== ========= ========= =========
+R0          12.5, 12.5  VDD       0.83%     0.81%
+R0          12.5, 12.5  VSS       0.86%     0.76%
+R0          25, 12.5    VDD       0.86%     0.80%
+R0          25, 12.5    VSS       0.84%     0.80%
+R0          12.5, 25    VDD       0.84%     0.80%
+R0          12.5, 25    VSS       0.85%     0.79%
+R0          25, 25      VDD       0.85%     0.80%
+R0          25, 25      VSS       0.84%     0.80%
+MY          12.5, 12.5  VDD       0.87%     0.77%
+MY          12.5, 12.5  VSS       0.82%     0.81%
+MY          25, 12.5    VDD       0.83%     0.84%
+MY          25, 12.5    VSS       0.87%     0.79%
+MY          12.5, 25    VDD       0.85%     0.79%
+MY          12.5, 25    VSS       0.83%     0.80%
+=========== =========== ========= ========= =========

@@ -1486,6 +1486,13 @@ is therefore read in ``func`` and in ``shift`` after every clock tree and
 after routing, and the placement density inside each tap-row fence is read
 after hold repair and must stay at most 90%.
 
+Release 2.2 uses no useful skew for closure. Its tree clocked the AFE input
+registers about 5 ps before the mean arrival and the gates of tap macros 3
+and 4 about 27 ps before their release 2.0 arrivals at SS, so after the
+tree one buffer is put in front of the AFE input registers' clock pins on
+each of their leaf nets, and one in front of each of those two gates
+(integration notes, sections 9.1 and 9.4).
+
 Power and drop. Power rises with the clock rate and with the added LVT and
 SLVT cells. By frequency alone release 2.1's 53.71 mW at TT (run 028)
 becomes about 56 mW, since the fixed macro power that the limits add and
