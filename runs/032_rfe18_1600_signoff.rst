@@ -63,8 +63,11 @@ On layout D, at commit a8327b2 or later:
   and 364.5 ps for the ``clk_core`` synchronizers;
 - margins by group: ``runs/rfe18_1600_path_groups.rst``;
 - macro arrivals: integration notes, section 9.4;
-- static drop at all 14 supported bump alignments:
-  ``make -j7 rfe18_1600_ir_alignments`` (below).
+- static drop at all 14 supported bump alignments
+  (``make -j7 rfe18_1600_ir_alignments``, 14 sign-off runs of the drop
+  group, each passing): 0.76% to 0.87% per rail, the worst 0.86714% on VDD
+  at reader b's delay macro with the MY row at 25, 12.5 um on a VSS site
+  (integration notes, section 9.5).
 
 The floorplan check (with every pin against release 2.1's abstract), the
 route check, the bump-file check, the scan shift through all 16 chains, the
