@@ -57,4 +57,6 @@ Run   Config      EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC  
 031B  rfe18_1600  18      timing     +4.5    0          +12.1                     23,032.49 die
 031C  rfe18_1600  18      sign-off   +6.82   0          +9.88              0      23,032.49 die
 031D  rfe18_1600  18      timing     +6.5    0          +10.1                     23,032.49 die
+032   rfe18_1600  18      sign-off   +6.47   0          +10.12             0      23,032.49 die
+033   rfe18_1600  18      release    +6.47   0          +10.12             0      23,032.49 die
 ===== =========== ======= ========== ======= ========== ======== ========= ====== ============
