@@ -313,7 +313,7 @@ typical-only SRAM views with 10% derate, so every figure that rests on the
 SRAMs is an estimate.
 
 | Target | Limit | Release 1.1 | rfe18 release 2.0 | rfe18 release 2.1 | Release 2.2 (`rfe18_1600`) |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|
 | Setup, `clk_core` 0.6667 ns (0.625 ns for release 2.2), func SS | 0 ps | +15.5 ps (`afe_adc_b[6]` into its port register) | +20.0 ps | +15.4 ps | +6.5 ps at 0.625 ns (`afe_adc_*` into its port register) |
 | Setup inside the block, func SS | 0 ps | +19.1 ps (equalizer row a, run 014, `runs/path_groups.rst`) | +20.0 ps (equalizer row a, `runs/rfe18_path_groups.rst`) | +15.4 ps (equalizer row b, `runs/rfe18_power_path_groups.rst`) | +18.2 ps (equalizer row a, `runs/rfe18_1600_path_groups.rst`) |
 | Hold, FF, both modes | 0 ps | +11.0 ps | +7.2 ps | +10.3 ps | +10.1 ps |
@@ -351,7 +351,7 @@ units and macros). The macro figures rest on the macro views and the
 limits' added power, and are estimates.
 
 | Group, mW | rfe18 release 2.0 | rfe18 release 2.1 | Release 2.2 |
-|---|---|---|
+|---|---|---|---|
 | Total | 101.70 | 53.71 | 56.76 |
 | Internal | 66.73 | 18.90 | 20.92 |
 | Switching | 9.41 | 9.26 | 10.25 |
