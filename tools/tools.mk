@@ -20,3 +20,9 @@ LAYOUT_CMD    = $(LAYOUT_TOOL) -no_init -threads 8 -exit
 # Simulation: four states, from X, with cell timing off
 XSIM_THREADS  = 4
 XSIM_CMD      = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(XSIM_THREADS) --build-threads $(XSIM_THREADS) --seed 1
+
+# Bench build for the bench's own bad-input cases: the simulator's
+# Verilator-compatible front end, from random initial values
+BENCH_THREADS   = 4
+BENCH_BUILD_CMD = $(SIM_TOOL) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                  -j $(BENCH_THREADS) --x-initial unique --x-assign unique -DFUNCTIONAL
