@@ -1017,3 +1017,24 @@ MY          25, 12.5    VSS       0.87%     0.79%
 MY          12.5, 25    VDD       0.85%     0.79%
 MY          12.5, 25    VSS       0.83%     0.80%
 =========== =========== ========= ========= =========
+
+10 Servo formats
+================
+
+The address mark is matched on the signs of the detector samples, and a
+sample of 0 reads as a 1 (datasheet, section 6.1). The design finds a mark
+reliably only when its sampling points lie near the symbol centres while
+the mark passes. At a transition of the mark, a sample taken between two
+symbols lies near zero, and whether the mark is found then depends on the
+interpolator's table row at that moment, that is on elapsed cycles.
+
+Firmware must therefore write each servo context with reader phases
+(``PH``) and a frequency (``F``) that place the sampling points near the
+symbol centres of its servo format, or the format must give the timing
+loop a preamble long enough to settle before the mark. The loop runs from
+the edge that registers the servo gate, acts 13 cycles after a change at
+its input (``timing_loop_latency_cycles``), and its steps are set by
+LOOP_CTRL. A format whose mark samples lie within a few codes of zero will
+find or miss its mark by chance. The testbench places every mark that it
+sends at the symbol centres and requires each mark sample to lie at least
+8 codes from zero, of 56 at full scale (run 035).

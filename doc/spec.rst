@@ -685,6 +685,16 @@ it (the mark ends on the even sample). The D1 pair at that edge is pair
 cycle after that edge. The search is not repeated until the state has been
 idle again.
 
+The match compares signs only, and a detector sample of 0 gives the bit 1.
+A mark is therefore decided by the signal only when each of its 16 detector
+samples lies clearly on the side of zero that its symbol gives. At about
+one sample per symbol, a sample taken at a symbol transition lies near
+zero, and its sign then follows the interpolator's table row (section 5.4),
+which moves with ``P``. A mark is decided with a margin when the sampling
+points lie near the symbol centres while it passes, which the timing loop
+(section 5.7) or the reader phases of the servo context (section 7.1) must
+bring about before the mark.
+
 At an edge in search at which a data context or no context is in use, no
 mark is found, whatever ``SR`` holds. The servo context is loaded at edge 6
 of the switch that the gate's rise starts (section 7.2), together with its
