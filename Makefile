@@ -225,20 +225,19 @@ ci_release: final eco_release check_floorplan check_route check_route_release ch
 
 # Release 1.1's bench, release 2.2's share and the mutant proof read no
 # released layout, so they run beside the rest, each flow on its own eight
-# threads, to keep CI near 30 minutes. Release 2.1's bench with its mutants
-# and coverage runs there too, because release 2.2 has the same RTL and its
-# mutants stand pending at 0.625 ns. The patched sources, which both parts
-# read, are made first. The side's output follows once both parts have
-# ended. Releases 2.0 and 2.1 are laid out only by make release, which
-# compares them with their sums.
-ci_side: signoff_ci rfe18_power_signoff_ci rfe18_1600_ci mutant_proof
+# threads, to keep CI near 30 minutes. Release 2.2's share runs its bench
+# with mutants and coverage at 0.625 ns on the RTL that release 2.1 shares.
+# The patched sources, which both parts read, are made first. The side's
+# output follows once both parts have ended. Releases 2.0 and 2.1 are laid
+# out only by make release, which compares them with their sums.
+ci_side: signoff_ci rfe18_1600_ci mutant_proof
 
 ci: eco_sources
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci_side > $(BUILD)/ci_side.log 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory ci_release; release=$$?; \
 	wait $$side; status=$$?; \
-	echo "==== make ci_side (signoff_ci rfe18_power_signoff_ci rfe18_1600_ci mutant_proof)"; cat $(BUILD)/ci_side.log; \
+	echo "==== make ci_side (signoff_ci rfe18_1600_ci mutant_proof)"; cat $(BUILD)/ci_side.log; \
 	echo "ci: ci_release exit $$release, ci_side exit $$status"; \
 	test $$release -eq 0 -a $$status -eq 0
 
@@ -267,15 +266,12 @@ signoff: final
 	$(MAKE) --no-print-directory rfe18_1600_signoff
 	$(MAKE) --no-print-directory check_layouts
 
-# Release 2.2 with its own checks and bad inputs, and the layouts of
-# releases 1.0, 1.1 (both ECO steps), 2.0 and 2.1 rebuilt and compared with
-# their sums, each having been signed off in a release run of its own. The
-# layouts share no result, so release 1.x and the two earlier rfe18 releases
-# are built beside release 2.2 once the patched sources that all read are
-# made, and their output follows. Release 2.2's bench item listed in
-# signoff/pending keeps its release bars from passing, so its whole sign-off
-# is run here, whose verdict is SIGNOFF OPEN while that row stands, and
-# rfe18_1600_release_bars runs the bars.
+# Release 2.2.1 under the release bars with its own checks and bad inputs,
+# and the layouts of releases 1.0, 1.1 (both ECO steps), 2.0 and 2.1 rebuilt
+# and compared with their sums, each having been signed off in a release run
+# of its own. The layouts share no result, so release 1.x and the two
+# earlier rfe18 releases are built beside release 2.2.1 once the patched
+# sources that all read are made, and their output follows.
 release: eco_sources rfe18_sources rfe18_power_sources rfe18_1600_sources
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory release_layouts_1 > $(BUILD)/release_layouts_1.log 2>&1 & layouts_1=$$!; \

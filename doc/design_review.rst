@@ -1429,8 +1429,10 @@ below.
        over a whole core period in 390 ns. The datasheet states this, and
        that a shorter test sees only part of the alignments. The bench is
        locked and was not changed.
-     - open: the crossing and reset tests at 0.625 ns see the alignments
-       that their length covers, and no test sweeps the phase on purpose
+     - closed by the bench patch of section 11: ``test=reset_meet`` sets
+       ``clk_ring``'s phase before each trial to steps of at most an eighth
+       of the core period, every kind of trial meeting every step, with the
+       test's crossing and reset checks (runs 035 and 036)
    * - SR-8
      - Resolution time had no minimum, so no figure could fail, and the
        synchronizers were not kept out of useful skew.
@@ -1482,3 +1484,145 @@ below.
      - note
      - The speed grade publishes its own insertion rows.
      - the clock check's rows of ``rfe18_1600`` (integration notes 2)
+
+11 Findings on the bench patch of release 2.2.1
+===============================================
+
+The bench patch of ``rfe18_1600`` (``rfe18_1600/bench_marks.patch``) places
+every marked servo field at the symbol centres, checks every mark, replaces
+the hold test's phase search, and sweeps ``clk_ring``'s phase in
+``test=reset_meet`` (run 035). Its first version was read by a reviewer who
+had no part in it, given the datasheet and the diff, with the bench before
+the patch. The reviewer read the patch in full, the tests it touches, the
+parts of the model that the placement reads and the datasheet's sections 4,
+5.2, 5.4, 5.5, 5.7 and 6 to 6.3, and ran both benches (built with the
+simulator) over all twelve runs, seeds 1 to 3 and seven periods from 0.6 to
+0.8 ns, with bench variants that misplace the fields or the sweep and six
+RTL mutants. The reviewer found no check removed or loosened and no RTL
+mutant newly hidden, and wrote cases BR-1 to BR-10. A second reviewer, who
+had no part in the patch or the first review, read the second version
+against those cases, ran it over 252 runs with bad-input variants and three
+mutants, found no check weakened, and wrote BR-11 to BR-13. The third
+version answers BR-11 to BR-13 and was checked by its own runs (run 035),
+not read by a reviewer again. Gate-level runs, the 20-tap configuration and
+the model's own correctness were read by neither. Severities are the
+reviewers' (high, medium, low).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BR-1
+     - The phase step was the trial number modulo the step count, so at
+       eight steps each kind of trial met only two phases, 312 ps apart,
+       where the free slide of the old bench gave each kind 39 to 49.
+     - high
+     - Each kind of trial (core reset alone or with the ring reset, read or
+       write first) takes the steps in turn on a count of its own, and the
+       coverage is checked for each kind. Each kind now meets 8 or 9
+       phases, each exactly; no spread within a step was added.
+     - ``test=reset_meet`` at seven periods (run 035) and in the sign-off
+       (run 036); the held-phase bad input of ``make
+       rfe18_1600_bench_case``
+   * - BR-2
+     - At 8 of 56 the stimulus check passed a placement that was wrong by
+       0.25 symbol, and in some runs by 0.4.
+     - medium
+     - The margin is 20 of 56, and the placement itself is checked (BR-13).
+     - every marked field of every run (run 035)
+   * - BR-3
+     - With every workload mark now decided, the workload still asked for
+       one mark only.
+     - medium
+     - The workload requires 6 marks and 6 results in its 6 wedges, beside
+       the old check.
+     - ``test=workload`` (runs 035 and 036)
+   * - BR-4
+     - No mark holds a sample near zero any more, so the rule that 0 reads
+       as 1 (datasheet 6.1) is not exercised, and servo fields lose the
+       workload's wander and rate offset.
+     - medium
+     - The servo test sends two placed marks with samples of exactly 0: its
+       ones at zero amplitude, which must be found, and its zeros, which
+       must not. A design copy that reads 0 as 0 fails both, and passed the
+       bench before the patch. Open: small negative sums that round to 0
+       (a mutant taking the bit from the joint sum's sign escapes, as it
+       did before the patch), and a servo field with a rate offset.
+     - ``test=servo`` (runs 035 and 036)
+   * - BR-5
+     - A field was judged a fixed time after its push, and the lag search
+       was unbounded, so a large alignment delay gave a wrong lag.
+     - low
+     - Judging waits half the alignment delay more, and the lag search is
+       bounded to 600 samples and the delay. Open: no window around a
+       predicted lag.
+     - every marked field (run 035)
+   * - BR-6
+     - Saving and restoring the channel settings could overwrite a test's
+       own settings, a new placement could move a queued field, and the
+       offsets stay placed although the comment said the settings return.
+     - low
+     - A placement while an earlier marked field is still queued is a
+       bench error, and the comment says that the offsets keep their
+       placed values. Open: a test's own write to a saved setting while a
+       field is drawn is not flagged (no test makes one).
+     - every marked field (run 035)
+   * - BR-7
+     - The hold test's alignment check now measures the placement on a
+       field with full-width edges, not the channel's sharp edges.
+     - low
+     - The comment says so. The check and its message stay.
+     - ``test=hold`` (runs 035 and 036)
+   * - BR-8
+     - Nothing checked that the ring stretch is even, and the coverage
+       bound had 8 ps of slack.
+     - low
+     - The stretch's parity is checked, and the widest gap must not exceed
+       the step.
+     - ``test=reset_meet`` (run 035)
+   * - BR-9
+     - The placement advances by a mean output spacing, and an alignment
+       delay above about 990 samples would read old position history.
+     - low
+     - A placement with a delay above 900 is a bench error, and the comment
+       says that the spacing is a mean.
+     - every marked field (run 035)
+   * - BR-10
+     - In the simulator the bench before the patch passes ``test=hold``
+       at 0.625 ns with seed 1, and fails it at other seeds and periods.
+       ``test=switch`` fails at 0.8 ns and with a random start at seed 7,
+       before and after the patch.
+     - low
+     - The failure of run 032 is sign-off's, and it reproduces there
+       (run 034). The stimulus check fails the old stimulus in both
+       simulators. The two ``test=switch`` failures are outside the runs
+       of the design file and are listed as open.
+     - run 034, ``make rfe18_1600_bench_case``
+   * - BR-11
+     - The search test pads a field to an even symbol before placing it,
+       and the queued-field check would then fail falsely.
+     - low
+     - The check looks only for a marked field still queued.
+     - ``test=servo`` (run 035)
+   * - BR-12
+     - The zero-sample wedges were neither placed nor judged, and were
+       exact only because of the servo test's setup.
+     - low
+     - They are placed like every marked field, and their outcomes are
+       checked. Open: the 16 samples are not compared with 0 one by one.
+     - ``test=servo`` (run 035)
+   * - BR-13
+     - Nothing checked that marks are sampled at the symbol centres: at a
+       quarter-symbol error the margins overlap those of a good placement.
+     - medium
+     - At every interpolator edge, the sampling point of each mark sample
+       is taken in the channel's symbols, and every one of the mark's 32
+       samples must lie within 0.1 symbol of a symbol centre. A placement
+       moved by 0.25 symbol fails every marked field of the hold, workload,
+       switch and servo tests.
+     - every marked field of every run (run 035)

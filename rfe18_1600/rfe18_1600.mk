@@ -92,14 +92,13 @@ rfe18_1600_checks: $(addprefix rfe18_1600_,$(R22_CHECKS)) rfe18_1600_equiv rfe18
                    rfe18_1600_vt_units rfe18_1600_fence_fill rfe18_1600_sync_resolution
 
 rfe18_1600_cases: $(addprefix rfe18_1600_,$(R22_CASES)) rfe18_1600_equiv_cases \
-                  rfe18_1600_vt_units_case rfe18_1600_fence_fill_case rfe18_1600_sync_resolution_case
+                  rfe18_1600_vt_units_case rfe18_1600_fence_fill_case rfe18_1600_sync_resolution_case \
+                  rfe18_1600_bench_case
 
-# The release run: the whole sign-off, whose verdict is SIGNOFF OPEN while
-# the bench row of signoff/pending stands, then every own check and bad
-# input. The release bars fail on any open item, so they are a target of
-# their own.
+# The release run: the whole sign-off under the release bars, then every
+# own check and bad input. The release bars alone are a target of their own.
 rfe18_1600_release: rfe18_1600_final rfe18_1600_handoff
-	signoff run signoff/rfe18_1600.toml --out $(R22_DIR)/signoff_release
+	signoff run signoff/rfe18_1600.toml --release --out $(R22_DIR)/signoff_release
 	$(MAKE) --no-print-directory rfe18_1600_checks
 	$(MAKE) --no-print-directory rfe18_1600_cases
 
@@ -156,8 +155,43 @@ rfe18_1600_sync_resolution_case: rfe18_1600_margins
 	    echo "sync_short_period: the check passed synchronizers under the bound"; exit 1; \
 	else grep -E '^FAIL' $(R22_DIR)/sync_case.log; echo "sync_short_period: failed as it must"; fi
 
+# The bench's mark stimulus check and clk_ring phase sweep on bad inputs.
+# The bench is built as patched, where test=hold at 0.625 ns with seed 1 and
+# test=reset_meet pass, and with tests/cases/bench_marks_bad.patch, which
+# puts back the old servo-field stimulus and holds clk_ring at one phase, so
+# that both runs must fail on the new checks.
+R22_BENCH_CASE := $(R22_DIR)/cases/bench
+R22_BENCH_TB   := $(addprefix tb/,rfe_model.sv rfe_tb_channel.sv rfe_tb_ring.sv rfe_tb.sv)
+R22_HOLD_RUN   := +verilator+seed+1 +test=hold +period_ns=0.625
+R22_MEET_RUN   := +test=reset_meet +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.625
+
+# r22_bench_build FOLDER,PATCH: the bench of release 2.2's sources, with PATCH if given
+define r22_bench_build
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r $(R22_OUT)/src/tb $(R22_OUT)/src/rtl $(1)/
+	$(if $(2),patch -p1 -s -d $(1) < $(2))
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(XSIM_SEQ) > $(1)/seq_cells.v
+	cd $(1) && $(BENCH_BUILD_CMD) --Mdir obj --top-module rfe_tb -o bench -Itb -Irtl seq_cells.v \
+	    $(addprefix $(CURDIR)/,$(sort $(wildcard models/*.sv))) $$(ls rtl/*.sv | LC_ALL=C sort) $(R22_BENCH_TB) \
+	    > build.log 2>&1 || { tail -20 build.log; exit 1; }
+endef
+
+rfe18_1600_bench_case: $(R22_SOURCES) tests/cases/bench_marks_bad.patch
+	$(call r22_bench_build,$(R22_BENCH_CASE)/good)
+	$(call r22_bench_build,$(R22_BENCH_CASE)/bad,$(CURDIR)/tests/cases/bench_marks_bad.patch)
+	cd $(R22_BENCH_CASE)/good && ./obj/bench $(R22_HOLD_RUN) > hold.log 2>&1; ./obj/bench $(R22_MEET_RUN) > meet.log 2>&1; true
+	cd $(R22_BENCH_CASE)/bad && ./obj/bench $(R22_HOLD_RUN) > hold.log 2>&1; ./obj/bench $(R22_MEET_RUN) > meet.log 2>&1; true
+	@cd $(R22_BENCH_CASE) && for run in good/hold good/meet; do \
+	    grep -q '^BENCH PASS' $$run.log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$run.log \
+	    || { grep 'BENCH' $$run.log | head; echo "bench_marks: $$run did not pass"; exit 1; }; done
+	@cd $(R22_BENCH_CASE) && grep -q '^BENCH FAIL' bad/hold.log && grep 'stimulus: wedge .* of test hold, .* under the margin' bad/hold.log \
+	    || { echo "bench_marks_bad: the stimulus check passed the old stimulus"; exit 1; }
+	@cd $(R22_BENCH_CASE) && grep -q '^BENCH FAIL' bad/meet.log && grep 'clk_ring phases leave a gap' bad/meet.log \
+	    || { echo "bench_marks_bad: the phase coverage check passed a held clk_ring phase"; exit 1; }
+	@echo "bench_marks_bad: failed as it must"
+
 .PHONY: rfe18_1600_vt_units rfe18_1600_vt_units_case rfe18_1600_fence_fill rfe18_1600_fence_fill_case \
-        rfe18_1600_sync_resolution rfe18_1600_sync_resolution_case
+        rfe18_1600_sync_resolution rfe18_1600_sync_resolution_case rfe18_1600_bench_case
 
 # CI: the bench with mutants and coverage, the flow through detailed routing
 # with the route check, the early check and the netlist's equivalence. The
