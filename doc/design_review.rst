@@ -1504,7 +1504,10 @@ had no part in the patch or the first review, read the second version
 against those cases, ran it over 252 runs with bad-input variants and three
 mutants, found no check weakened, and wrote BR-11 to BR-13. The third
 version answers BR-11 to BR-13 and was checked by its own runs (run 035),
-not read by a reviewer again. Gate-level runs, the 20-tap configuration and
+not read by a reviewer again. A fourth version stops the centre check's
+count of sampling points at a core reset, after sign-off's gate-level run
+of ``test=switch`` counted a point after its reset (run 036); it was not
+read by a reviewer either. Gate-level runs, the 20-tap configuration and
 the model's own correctness were read by neither. Severities are the
 reviewers' (high, medium, low).
 

@@ -51,8 +51,12 @@ Patch
 
 The patch was reviewed before it was committed (design review, section
 11): the first version by one reviewer (cases BR-1 to BR-10), the second
-by another (BR-11 to BR-13). The figures below are those of the third
-version, which answers them.
+by another (BR-11 to BR-13). The third version answers them. The fourth
+stops counting a field's sampling points once a core reset has restarted
+the model's cycle count, because the gate-level run of ``test=switch`` on
+the final netlist in sign-off (run 036) counted a 33rd point for its
+wedge, which a core reset cuts 60 edges after the push. The figures below
+are those of the fourth version.
 
 RTL runs
 ========
@@ -76,9 +80,10 @@ field dipped to 33 of 56 at the least. ``test=reset_meet`` set every
 phase step for each kind of trial at every period (widest gap 76 to 82 ps,
 the step). All 6 workload wedges found their mark and gave a result in
 every run (before the patch, 4 of 6 at 0.625 ns with seed 1). The twelve
-runs at 0.625 ns with seed 1, run side by side beside a sign-off run, took
-14.8 s of wall time added up (about 7.8 s before the patch); the longest
-is ``test=reset_meet`` at 2.4 s.
+runs at 0.625 ns with seed 1, run side by side beside a whole sign-off,
+took 21.3 s of wall time added up (7.8 s before the patch, with less on
+the machine); ``test=reset_meet`` simulates 52 us where it simulated 50
+us before.
 
 The same patch on release 2.1's own sources (``build/rfe18_power``), built
 in the same way, passed all 12 runs at 0.6667 ns with seeds 1 to 5 (60
