@@ -62,4 +62,5 @@ Run   Config      EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC  
 034   rfe18_1600  18      bench trace                                             23,032.49 die
 035   rfe18_1600  18      bench                                                   23,032.49 die
 036   rfe18_1600  18      sign-off   +6.47   0          +10.12             0      23,032.49 die
+037   rfe18_1600  18      release    +6.47   0          +10.12             0      23,032.49 die
 ===== =========== ======= ========== ======= ========== ======== ========= ====== ============

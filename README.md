@@ -1,4 +1,4 @@
-# Mevagissey-RFE read front end, release 2.2
+# Mevagissey-RFE read front end, release 2.2.1
 
 Mevagissey-RFE is the read front end of one actuator of a two-reader TDMR
 hard-disk SoC, on ASAP7 at 1.5 GHz. Two readers each deliver two 7-bit ADC
@@ -14,10 +14,11 @@ its own. Release 2.2 adds `rfe18_1600`, the speed grade of rfe18 at
 1.6 GHz for the SoC's faster drive (3.2 GS/s per reader), with the function,
 macros, outline and pins of rfe18 release 2.1. Releases 1.1, 2.0 and 2.1
 stay as released: release 2.1 clocks each macro only on its accesses and
-draws 53.7 mW in place of release 2.0's 101.7 mW. Release 2.2 is not
-signed off: its whole sign-off ends SIGNOFF OPEN, because one run of the
-locked bench, `test=hold`, fails at 0.625 ns in the design and the locked
-model alike (see below).
+draws 53.7 mW in place of release 2.0's 101.7 mW. Release 2.2's whole
+sign-off ended SIGNOFF OPEN, because one bench run, `test=hold`, missed an
+address mark at 0.625 ns in the design and the model alike. Release 2.2.1
+fixes the bench at the cause and signs off release 2.2's layout unchanged
+(see below).
 
 ![Cells of rfe by unit and macros by function in the release layout, drawn by make pictures with runs/rfe_density.png and runs/rfe_routed.png](runs/rfe_placement.png)
 
@@ -34,6 +35,32 @@ in `runs/rfe18_power_placement.png`, `runs/rfe18_power_density.png` and
 `runs/rfe18_1600_placement.png`, `runs/rfe18_1600_density.png` and
 `runs/rfe18_1600_routed.png`.
 
+## Release 2.2.1
+
+Release 2.2.1 is commit f14492c. It signs off release 2.2's
+`rfe18_1600` layout, RTL, constraints and views unchanged, on a bench
+corrected at the cause of release 2.2's open item. The bench drew servo
+symbols with sharp edges at about one sample per symbol, so the samples at
+a mark's transitions lay near zero, with signs set by the interpolator's
+table row at that moment, that is by elapsed cycles; the mark match
+compares signs only, and at 0.625 ns with seed 1 the first timed wedge of
+`test=hold` lost its mark that way (run 034). The bench patch of
+`rfe18_1600` now draws every marked field with full-width edges, places its
+symbol centres on the interpolator's sampling points, and checks every
+mark for its centres and a margin of 20 of 56; it also sweeps `clk_ring`'s
+phase in `test=reset_meet` (review case SR-7) and tightens the workload
+and servo checks (run 035, reviewed in `doc/design_review.rst`, section
+11). Its release run (run 037, `runs/037_release_2_2_1.rst`) cloned
+f14492c into a build folder that started empty and ran `make release`
+once, with nothing else on the machine, to exit 0 in 101 minutes: release
+2.2.1's whole sign-off under the release bars ended **SIGNOFF PASS** (29
+checks passed, the record within 2%; the lock check does not apply in a
+clone and passed in run 036), every own check passed and every bad input
+failed as it must, the layout equals release 2.2's byte for byte, and the
+layouts of releases 1.0, 1.1, 2.0 and 2.1 equal their sums (15 of 15).
+**Release 2.2.1 is signed off.** The commits after f14492c change only
+the README and run records.
+
 ## Release 2.2
 
 Release 2.2 is commit 1b546fb. Its release run (run 033,
@@ -48,8 +75,8 @@ sign-off of release 2.2 ended **SIGNOFF OPEN** (25 checks passed; open:
 the bench run `test=hold` with its gate-level runs, mutants and coverage,
 all in `signoff/pending`), so **release 2.2 is not signed off**. Every
 own check and every bad input passed as it must, and its layout equals
-that of runs 031 and 032 byte for byte. The commits after 1b546fb change
-only documents and run records.
+that of runs 031 and 032 byte for byte. Release 2.2.1 closes the open
+item with a bench patch and changes nothing else of release 2.2.
 
 Releases 1.1, 2.0 and 2.1 are unchanged in release 2.2: their RTL,
 constraints, layouts and views are those of their releases (commits
@@ -89,16 +116,24 @@ SG-5 from the plan and SR-1 to SR-14 from the review).
   retimed and no useful skew was used for closure. The SLVT allowance by
   unit moved 300 cells from row a to the timing loops after the closure
   layout exceeded the first split there (615 of 500).
-- **Sign-off (run 032):** the whole sign-off with `--record` ends
+- **Sign-off (run 032):** the whole sign-off with `--record` ended
   **SIGNOFF OPEN** with 25 checks passed: setup +6.5 ps at SS (the AFE
   inputs, against +6.4 ps for release 2.1's layout at 625 ps), hold
   +10.1 ps at FF, 56.76 mW at TT (goal at most 65), drop 0.83% at the
-  stated alignment, die area 23,032 um2. Open are the bench run
-  `test=hold`, which fails at 0.625 ns in the design and the locked model
-  alike (0 mismatches; the first timed wedge gives no address mark with
-  seed 1, while seeds 2 to 5 and seed 1 at six other periods pass), and
-  the gate-level runs, mutants and coverage that depend on it, all listed
-  in `signoff/pending`. Release 2.2 is therefore not signed off.
+  stated alignment, die area 23,032 um2. Open were the bench run
+  `test=hold`, which missed a mark at 0.625 ns in the design and the model
+  alike, and the gate-level runs, mutants and coverage that depend on it.
+- **Bench (runs 034 and 035):** the missed mark came from the bench's
+  stimulus, not the design (release 2.2.1, above). The patched bench passes
+  every run at seven periods from 0.61 to 0.6667 ns with five seeds (420
+  runs, smallest mark margin 29 of 56), and on release 2.1's sources at
+  0.6667 ns (60 runs).
+- **Sign-off of release 2.2.1 (run 036):** the whole sign-off with
+  `--record` on the same layout ends **SIGNOFF PASS** (29 checks passed):
+  all 12 bench runs at 0.625 ns, all 24 gate-level items on both netlists
+  from four starts, coverage 99.19% of lines and 96.49% of branches,
+  mutants 96.7% and 100%, setup +6.47 ps and hold +10.12 ps, 56.756 mW at
+  TT.
 
 ## Release 2.1
 
@@ -305,23 +340,23 @@ signoff/rfe18.toml --release` with the die-area goal, and the own checks on
 the same layout, which is that of runs 020 to 025 byte for byte). The
 figures of rfe18 release 2.1 come from run 028 (commit 4c8aead, `signoff
 run signoff/rfe18_power.toml --record` and `make rfe18_power_checks` on the
-same layout), unless they name another run. The figures of release 2.2
-come from run 032 (commit d27743b, `signoff run signoff/rfe18_1600.toml
---record` on the layout of commit a8327b2) and the own checks of runs 031
-to 033. Sign-off timing uses extracted parasitics, 5% OCV and
+same layout), unless they name another run. The figures of release 2.2.1
+come from run 036 (commit f14492c, `signoff run signoff/rfe18_1600.toml
+--record` on release 2.2's layout of commit a8327b2), from run 035 for the
+bench, and from the own checks of runs 031 to 033 on the same layout. Sign-off timing uses extracted parasitics, 5% OCV and
 typical-only SRAM views with 10% derate, so every figure that rests on the
 SRAMs is an estimate.
 
-| Target | Limit | Release 1.1 | rfe18 release 2.0 | rfe18 release 2.1 | Release 2.2 (`rfe18_1600`) |
+| Target | Limit | Release 1.1 | rfe18 release 2.0 | rfe18 release 2.1 | Release 2.2.1 (`rfe18_1600`) |
 |---|---|---|---|---|---|
-| Setup, `clk_core` 0.6667 ns (0.625 ns for release 2.2), func SS | 0 ps | +15.5 ps (`afe_adc_b[6]` into its port register) | +20.0 ps | +15.4 ps | +6.5 ps at 0.625 ns (`afe_adc_*` into its port register) |
+| Setup, `clk_core` 0.6667 ns (0.625 ns for release 2.2.1), func SS | 0 ps | +15.5 ps (`afe_adc_b[6]` into its port register) | +20.0 ps | +15.4 ps | +6.5 ps at 0.625 ns (`afe_adc_*` into its port register) |
 | Setup inside the block, func SS | 0 ps | +19.1 ps (equalizer row a, run 014, `runs/path_groups.rst`) | +20.0 ps (equalizer row a, `runs/rfe18_path_groups.rst`) | +15.4 ps (equalizer row b, `runs/rfe18_power_path_groups.rst`) | +18.2 ps (equalizer row a, `runs/rfe18_1600_path_groups.rst`) |
 | Hold, FF, both modes | 0 ps | +11.0 ps | +7.2 ps | +10.3 ps | +10.1 ps |
 | Detector samples per cycle | at least 1.96 | 1.9612 (bench workload) | 1.9612 | 1.9612 | 1.9614 at 0.625 ns (3.14 G samples per second) |
 | Interpolator input to phase update | at most 14 cycles | 13, one hold inside (bench) | 13 | 13 | 13 |
 | Servo-gate edge to new context | at most 8 cycles | 6 (bench) | 6 | 6 | 6 |
-| No ring request taken while the core reset is active | none | 0 of 80 taken requests in 200 reset trials (bench run `reset_meet`) | bench run `reset_meet` passes | bench run `reset_meet` passes | bench run `reset_meet` passes at 0.625 ns |
-| Hold at each switch edge 1 to 9, both directions | against the model | 18 switches match (bench run `hold`, CI) | 18 switches match (bench run `hold`) | 18 switches match (bench run `hold`) | 18 switches match, but the run fails on its timed wedge (pending) |
+| No ring request taken while the core reset is active | none | 0 of 80 taken requests in 200 reset trials (bench run `reset_meet`) | bench run `reset_meet` passes | bench run `reset_meet` passes | bench run `reset_meet` passes at 0.625 ns, `clk_ring` set to 8 phase steps of 78 ps for every kind of trial |
+| Hold at each switch edge 1 to 9, both directions | against the model | 18 switches match (bench run `hold`, CI) | 18 switches match (bench run `hold`) | 18 switches match (bench run `hold`) | 18 switches match (bench run `hold`, every mark placed and checked) |
 | Unmapped tap word 6 | ERROR, no core request | mapped at 20 taps (bench run `ring`, CI) | ERROR for reads and writes, held read kept (bench run `ring`) | ERROR for reads and writes, held read kept (bench run `ring`) | ERROR for reads and writes, held read kept (bench run `ring`) |
 | Two halves of the data entry in use read across a write-back | each half against the model at its own issue edge | match, half 1 adapted (bench run `ring`, CI) | match, half 1 adapted (bench run `ring`) | match, half 1 adapted (bench run `ring`) | match, half 1 adapted (bench run `ring`) |
 | SLVT share of cells | at most 35% | 22.2% (LVT 30.7%, RVT 47.1%) | 21.8% (LVT 31.0%, RVT 47.2%) | 18.3% (LVT 33.8%, RVT 47.9%); bound 21.83% (release 2.0) | 25.35% (LVT 36.0%, RVT 38.7%); every unit within its allowance (datasheet 9.7) |
@@ -334,18 +369,18 @@ SRAMs is an estimate.
 | Port registers about the mean register arrival | within 30 ps | 6.9 ps (SS), 10.4 ps (FF) | 14.2 ps (SS), 9.0 ps (FF) | 8.9 ps (SS), 8.3 ps (FF) | 19.8 ps (SS), 12.9 ps (FF) |
 | Clock insertion to the mean register arrival, `clk_core` | published (integration notes, section 2) | 208 ps (SS), 132 ps (FF) | 203 ps (SS), 131 ps (FF) | 202 ps (SS), 130 ps (FF) | 210 ps (SS), 134 ps (FF) |
 | Clock-pin slew at TT | at most 60 ps | 33.1 ps | 36.4 ps | 36.0 ps | 30.6 ps |
-| Bench runs | 12 of 12 | 12 pass, on RTL and on both netlists | 12 pass, on RTL and on both netlists | 12 pass, on RTL and on both netlists | 15 of 16 pass, on RTL and on both netlists; `test=hold` fails at 0.625 ns (pending) |
-| Coverage, lines and branches | 90% | 99.2% and 96.5% | 99.2% and 96.5% | 99.2% and 96.5% | not run at 0.625 ns (pending); release 2.1's figures hold for the same RTL |
-| Mutants caught, all and control | 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | not run at 0.625 ns (pending); release 2.1's figures hold for the same RTL |
-| Power, workload at TT | | 109.65 mW, of which the clock tree 5.74 mW | 101.70 mW, of which the clock tree 5.17 mW | **53.71 mW** (goal at most 65), of which the macros 29.87 mW (estimate) and the clock tree 5.02 mW; leakage 1.552 mW (goal at most 1.559) | **56.76 mW** (goal at most 65), of which the macros 30.18 mW (estimate) and the clock tree 5.44 mW; leakage 1.595 mW |
+| Bench runs | 12 of 12 | 12 pass, on RTL and on both netlists | 12 pass, on RTL and on both netlists | 12 pass, on RTL and on both netlists | 12 pass at 0.625 ns, on RTL and on both netlists; 420 RTL runs at seven periods and five seeds (run 035) |
+| Coverage, lines and branches | 90% | 99.2% and 96.5% | 99.2% and 96.5% | 99.2% and 96.5% | 99.19% and 96.49% at 0.625 ns |
+| Mutants caught, all and control | 85% and 70% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% | 96.7% and 100% at 0.625 ns |
+| Power, workload at TT | | 109.65 mW, of which the clock tree 5.74 mW | 101.70 mW, of which the clock tree 5.17 mW | **53.71 mW** (goal at most 65), of which the macros 29.87 mW (estimate) and the clock tree 5.02 mW; leakage 1.552 mW (goal at most 1.559) | **56.76 mW** (goal at most 65; run 032, 56.756 mW in run 036), of which the macros 30.18 mW (estimate) and the clock tree 5.44 mW; leakage 1.595 mW |
 | Synthesized cells | about 48,500 planned, at most 97,000; rfe18 about 44,600, at most 89,200 | 48,548 (patched RTL) at `EQ_TAPS` = 20 | 44,594 at `EQ_TAPS` = 18 (sign-off counts 44,583) | 45,039 (sign-off count), with the 13 macro gates | 46,011 (sign-off count), synthesized at 625 ps |
 | Spare cells | about 1% | 600 in 40 groups (1.2%), 8 used | 600 in 40 groups (1.3%), none used | 600 in 40 groups (1.3%), none used | 600 in 40 groups (1.2%), none used |
 | Scan shift through every chain | all | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 (run 033) |
 | Equivalence of the final netlist to the RTL (own proof) | proved | proved after reset | proved after reset (33 s) | proved after reset (27 s) | proved after reset (16 s, run 033) |
 
 The power of the rfe18 releases on the bench workload at TT, by
-sign-off's group, is given below from runs 026, 028 and 032 (release 2.2
-at 0.625 ns)
+sign-off's group, is given below from runs 026, 028 and 032 (release 2.2's
+layout at 0.625 ns; run 036 gives 56.756 mW on the patched bench)
 (`runs/power_release_2_0.rst` and `runs/power_release_2_1.rst` add the
 units and macros). The macro figures rest on the macro views and the
 limits' added power, and are estimates.
@@ -454,21 +489,37 @@ Still open for rfe18 release 2.1:
   unjoined supplies, one case of DV-15, build-bound GDS and SPEF checksums,
   proofs after reset, no scan patterns) hold for release 2.1 too.
 
-For release 2.2 (`rfe18_1600`), run 032 gave **SIGNOFF OPEN**: 25 checks
-passed, the record row was written, and the bench run `test=hold` with its
-gate-level runs, mutants and coverage is open in `signoff/pending`, so
-release 2.2 is not signed off and its release bars (`make
-rfe18_1600_release_bars`) fail. The review of the speed grade is in
-`doc/design_review.rst`, section 10 (cases SG-1 to SG-5 and SR-1 to
-SR-14).
+For release 2.2 (`rfe18_1600`), run 032 gave **SIGNOFF OPEN** on the
+bench item that release 2.2.1 closes. For release 2.2.1, run 036 gave **SIGNOFF PASS** (29 checks passed;
+frozen, antenna, levels, faults and the record comparison do not apply,
+and the record row was written), with `signoff/pending` empty, and the release run of release 2.2.1 (run
+037) gave **SIGNOFF PASS** under the release bars with every own check and
+bad input. The
+review of the speed grade is in `doc/design_review.rst`, section 10 (cases
+SG-1 to SG-5 and SR-1 to SR-14, SR-7 now closed), and that of the bench
+patch in section 11 (cases BR-1 to BR-13).
 
-Still open for release 2.2:
+Closed in release 2.2.1 (runs 034 to 036):
 
-- the bench run `test=hold` fails at 0.625 ns with seed 1 (first timed
-  wedge, no address mark in the design or the model), its cause not found,
-  and with it mutants and coverage are not judged at this period (review
-  case SR-7 adds that no bench run sweeps the ring clock's phase against
-  the core clock on purpose);
+- the bench run `test=hold` at 0.625 ns, its cause found in the stimulus
+  (run 034) and fixed in the bench of `rfe18_1600` (run 035), with its
+  gate-level runs, mutants and coverage now judged at 0.625 ns;
+- review case SR-7: `test=reset_meet` sets `clk_ring`'s phase before each
+  trial to steps of at most an eighth of the core period, every kind of
+  trial meeting every step;
+- the rule for a mark to be decided is stated in the datasheet, section
+  6.1, and what firmware must do in the integration notes, section 10.
+
+Still open for release 2.2.1:
+
+- the stimulus check compares each mark with the placement and a margin,
+  but no mark holds samples that round to 0 from small negative sums (a
+  mutant that takes the mark bit from the joint sum's sign escapes, as
+  before the patch), no servo field runs with a rate offset under the
+  loop, and the zero-sample marks are judged by their outcome only (review
+  cases BR-4, BR-5, BR-6 and BR-12);
+- `test=switch` fails at 0.8 ns and with a random start at seed 7, outside
+  the runs of the design file, before and after the patch (BR-10);
 - the AFE input registers lie about 18 ps after the mean arrival at SS, more
   than the 0.4 ps asked, because one buffer is the smallest step that was
   tried, and the skew over the flip-flops is 37.7 ps;
@@ -478,7 +529,7 @@ Still open for release 2.2:
 - the items listed for release 2.1 above (trial top of one instance with
   unjoined supplies, one case of DV-15, build-bound GDS and SPEF checksums,
   proofs after reset, no scan patterns, the surviving mutant's proof on the
-  ungated wrapper) hold for release 2.2 too.
+  ungated wrapper) hold for release 2.2.1 too.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -529,29 +580,34 @@ constraint check; the equivalence proof of the release netlist against its
 patched RTL; release 1.1's hand-off views with their read-backs, the proof
 that the committed views equal them, and the top-level route trial.
 Beside it, since they read no released layout, `make ci_side` runs release
-1.1's bench with mutants and coverage through the sign-off command, release
-2.1's bench with mutants and coverage (`make rfe18_power_signoff_ci`,
-because release 2.2 has the same RTL and its mutants stand pending at
-0.625 ns), the proof of the surviving mutant, and `make rfe18_1600_ci`:
-release 2.2's bench with mutants and coverage through the sign-off command
-(SIGNOFF PARTIAL, with the rows of `signoff/pending` open), its flow from
-synthesis through detailed routing with the route check, its early
-constraint check and the equivalence proof of its final netlist. CI took
-27.6 minutes on a clean clone of commit 631284b, while other layout and
-sign-off runs shared the machine.
+1.1's bench with mutants and coverage through the sign-off command, the
+proof of the surviving mutant, and `make rfe18_1600_ci`: release 2.2.1's
+bench with mutants and coverage at 0.625 ns through the sign-off command
+(SIGNOFF PARTIAL, the other checks left out), its flow from synthesis
+through detailed routing with the route check, its early constraint check
+and the equivalence proof of its final netlist. Release 2.1's bench share
+(`make rfe18_power_signoff_ci`) left CI with release 2.2.1, whose bench
+runs mutants and coverage on the same RTL. CI took 27.6 minutes on a clean
+clone of commit 631284b, while other layout and sign-off runs shared the
+machine; its time with release 2.2.1's share, which now runs its mutants,
+was not measured before the release.
 
-`make release` rebuilds release 2.2 from synthesis to its hand-off views,
-runs its whole sign-off (`signoff run signoff/rfe18_1600.toml`, which ends
-SIGNOFF OPEN while the bench row of `signoff/pending` stands), its own
-checks and their bad inputs, and beside it rebuilds the layouts of release
-1.0, both ECO steps (release 1.1), rfe18 release 2.0 and release 2.1. Once
-all are built, `make check_layouts` compares those layouts with their sums
-in `runs/layouts.sha256`. Each earlier release was signed off under the
+`make release` rebuilds release 2.2.1 from synthesis to its hand-off views,
+runs its whole sign-off under the release bars (`signoff run
+signoff/rfe18_1600.toml --release`), its own checks and their bad inputs,
+and beside it rebuilds the layouts of release 1.0, both ECO steps (release
+1.1), rfe18 release 2.0 and release 2.1. Once all are built, `make
+check_layouts` compares those layouts with their sums in
+`runs/layouts.sha256`. Each earlier release was signed off under the
 release bars in a release run of its own (runs 018, 026 and 029), and
 `make release_signoffs` runs those sign-offs, own checks and bad inputs
-again. `make rfe18_1600_release_bars` runs release 2.2's sign-off under the
-release bars, which fail while any item is open. `make cases` runs each own
-check of release 1.1 on a bad input, which must fail.
+again. `make rfe18_1600_release_bars` runs release 2.2.1's sign-off under
+the release bars alone. `make rfe18_1600_bench_case` builds the bench of
+release 2.2.1 with the simulator, as patched and with the bad input
+`tests/cases/bench_marks_bad.patch` (the old servo-field stimulus and a
+held `clk_ring` phase), and requires the first to pass and the second to
+fail on the stimulus and phase checks; the release runs it. `make cases`
+runs each own check of release 1.1 on a bad input, which must fail.
 
 From a clean clone, `make` rebuilds every result from committed files into
 `build/`, release 1.0's layout, the ECO steps, hand-off views and pictures
