@@ -190,14 +190,14 @@ ROUTE_JSON = $(FLOW_WORK)/logs/asap7/rfe/base/5_2_route.json
 
 ECO_LOG    = $(FLOW_WORK)/logs/asap7/rfe/base/5_4_eco.log
 
-# Router markers and negative slack fail unless signoff/pending lists them.
+# Router markers and negative slack fail unless tb/pending lists them.
 # Each ECO step stops on a router marker itself and logs its slack.
 check_route: $(OUT)/final.def
-	python3 scripts/check_route.py $(ROUTE_JSON) $(ECO_LOG) signoff/pending
+	python3 scripts/check_route.py $(ROUTE_JSON) $(ECO_LOG) tb/pending
 
 check_route_release: $(RELEASE_DIR)/final.def
-	python3 scripts/check_route.py $(ROUTE_JSON) $(FLOW_WORK)/logs/asap7/rfe/eco_metal/5_4_eco.log signoff/pending
-	python3 scripts/check_route.py $(ROUTE_JSON) $(FLOW_WORK)/logs/asap7/rfe/eco_release/5_4_eco.log signoff/pending
+	python3 scripts/check_route.py $(ROUTE_JSON) $(FLOW_WORK)/logs/asap7/rfe/eco_metal/5_4_eco.log tb/pending
+	python3 scripts/check_route.py $(ROUTE_JSON) $(FLOW_WORK)/logs/asap7/rfe/eco_release/5_4_eco.log tb/pending
 
 # Three markers and a negative slack must fail the check.
 check_route_cases:

@@ -276,11 +276,12 @@ module rfe_model #(
   int          switch_step;
   logic [7:0]  switch_entry;
   logic        write_back_decided;
+  logic [TAP_MACROS-1:0] write_back_words;
   logic [7:0]  write_back_entry;
   logic        switch_ended;
   logic        context_in_use;
   logic [7:0]  entry_in_use;
-  logic        armed;
+  logic [TAP_MACROS-1:0] armed;
   logic [63:0] switch_words [TAP_MACROS + 3];
   logic [63:0] captured_taps [TAP_MACROS];
 
@@ -398,10 +399,11 @@ module rfe_model #(
       switch_ended         <= 1'b0;
       switch_entry         <= '0;
       write_back_decided   <= 1'b0;
+      write_back_words     <= '0;
       write_back_entry     <= '0;
       context_in_use       <= 1'b0;
       entry_in_use         <= '0;
-      armed                <= 1'b0;
+      armed                <= '0;
       det_data             <= '0;
       det_valid            <= 1'b0;
       fmt_pes              <= '0;
@@ -735,7 +737,8 @@ module rfe_model #(
       if (switch_start) begin
         switch_step        <= 1;
         switch_entry       <= {servo_gate, band};
-        write_back_decided <= armed;
+        write_back_decided <= |armed;
+        write_back_words   <= armed;
         write_back_entry   <= entry_in_use;
       end else if (switch_step != 0) begin
         switch_step <= switch_step == 8 ? 0 : switch_step + 1;
@@ -777,11 +780,13 @@ module rfe_model #(
         sam_pattern <= word[63:48];
         context_in_use <= 1'b1;
         entry_in_use   <= switch_entry;
-        armed          <= !switch_entry[7];
+        armed          <= {TAP_MACROS{!switch_entry[7]}};
       end
 
+      // Only the tap words that no ring write reached since the load
       if (switch_step == 8 && write_back_decided)
-        for (int n = 0; n < TAP_MACROS; n++) tap_macro[n][write_back_entry] <= captured_taps[n];
+        for (int n = 0; n < TAP_MACROS; n++)
+          if (write_back_words[n]) tap_macro[n][write_back_entry] <= captured_taps[n];
 
       // ----------------------------------------------------------------------
       // Handshake, core side
@@ -813,7 +818,7 @@ module rfe_model #(
             2'd0: core_read_data <= {9'd0, 7'(target_level), 1'b0, 7'(threshold), 8'(mu_step)};
             2'd1: core_read_data <= {16'd0, 4'(offset_step), 4'(gain_step), 4'(frequency_shift), 4'(phase_shift)};
             2'd2: core_read_data <= {31'd0, enable};
-            default: core_read_data <= {5'd0, 11'(frequency), 5'd0, switch_step != 0, armed, context_in_use,
+            default: core_read_data <= {5'd0, 11'(frequency), 5'd0, switch_step != 0, |armed, context_in_use,
                                         entry_in_use};
           endcase
         end else begin
@@ -847,7 +852,7 @@ module rfe_model #(
           if (address < 16'h1000) tap_macro[int'(address[11:9])][entry] <= captured_data;
           else if (address < 16'h1400) reader_macro[int'(address[9])][entry] <= captured_data;
           else servo_macro[entry] <= captured_data;
-          if (address < 16'h1000 && armed && entry_in_use == 8'(entry)) armed <= 1'b0;
+          if (address < 16'h1000 && entry_in_use == 8'(entry)) armed[int'(address[11:9])] <= 1'b0;
         end
       end
 

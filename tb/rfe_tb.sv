@@ -1753,14 +1753,26 @@ module rfe_tb;
       taps_check(5, expected, "data entry after a reset in a servo wedge");
     end
 
-    // ring write cancelling a write-back
+    // ring write to one tap word: the others are still written back
     switch_to(0, 1, 6);
     core_wait(100);
     word = 64'h0000_0123_4567_89AB;
     word_write(0, 6, word);
     core_wait(20);
     register_read(STATUS, status);
-    check(status[9] === 1'b0, $sformatf("write-back still armed after a ring write: STATUS %h", status));
+    check(status[9] === 1'b1, $sformatf("write-back of the other tap words disarmed by a ring write: STATUS %h", status));
+    switch_to(1, 0, 6);
+    taps_from_accumulators(captured_coefficient, expected);
+    expected[0] = word;
+    taps_check(6, expected, "data entry after a ring write to one tap word");
+
+    // ring writes to every tap word cancelling the write-back
+    switch_to(0, 1, 6);
+    core_wait(100);
+    for (int macro = 0; macro < TAP_MACROS; macro++) word_write(macro, 6, 64'(macro + 1) << 40 | 64'h0000_0000_0123_4567);
+    core_wait(20);
+    register_read(STATUS, status);
+    check(status[9] === 1'b0, $sformatf("write-back still armed after ring writes to every tap word: STATUS %h", status));
     switch_to(1, 0, 6);
     for (int macro = 0; macro < TAP_MACROS; macro++) expected[macro] = shadow[macro][6];
     taps_check(6, expected, "data entry after a cancelled write-back");
