@@ -126,10 +126,10 @@ module rfe_context #(
   logic       context_in_use;
   logic [7:0] entry_in_use;
   logic [7:0] entry_index;
-  logic       writeback_armed;
-  logic       writeback_pending;
-  logic [6:0] writeback_band;
-  logic       tap_write_in_use;
+  logic [TAP_MACROS-1:0] writeback_armed;
+  logic [TAP_MACROS-1:0] writeback_pending;
+  logic [6:0]            writeback_band;
+  logic [TAP_MACROS-1:0] tap_write_in_use;
 
   assign switch_busy = |switch_step;
   assign switch_due = contexts_enabled & (~context_in_use | (servo_gate_q != entry_in_use[7]));
@@ -142,19 +142,23 @@ module rfe_context #(
   assign macro_access = ~core_rst & request_seen & request_pending & ~request_control & ~macro_issued
                       & ~switch_busy & (switch_ended | ~switch_due);
   assign switch_start = ~switch_busy & switch_due & ~macro_access;
-  // A ring write to the taps in use cancels their write-back
-  assign tap_write_in_use = macro_access & request_write & request_tap & (request_entry == entry_in_use);
+  // A ring write to a tap word of the entry in use cancels that word's
+  // write-back alone, at the edge at which it reaches the macro
+  for (genvar n = 0; n < TAP_MACROS; n++) begin : gen_tap_write
+    assign tap_write_in_use[n] = macro_access & request_write & request_tap & (request_macro == MACRO_BITS'(n))
+                               & (request_entry == entry_in_use);
+  end
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       switch_step <= '0;
       switch_ended <= 1'b0;
       entry_index <= '0;
-      writeback_pending <= 1'b0;
+      writeback_pending <= '0;
       writeback_band <= '0;
       context_in_use <= 1'b0;
       entry_in_use <= '0;
-      writeback_armed <= 1'b0;
+      writeback_armed <= '0;
     end else begin
       switch_step <= {switch_step[7:1], switch_start};
       switch_ended <= switch_step[8];
@@ -168,9 +172,9 @@ module rfe_context #(
       if (switch_step[5]) begin
         context_in_use <= 1'b1;
         entry_in_use <= entry_index;
-        writeback_armed <= ~entry_index[7];
-      end else if (tap_write_in_use) begin
-        writeback_armed <= 1'b0;
+        writeback_armed <= {TAP_MACROS{~entry_index[7]}};
+      end else begin
+        writeback_armed <= writeback_armed & ~tap_write_in_use;
       end
     end
   end
@@ -182,14 +186,15 @@ module rfe_context #(
   // ---------------------------------------------------------------------------
 
   logic              macro_read_switch;
-  logic              macro_writeback;
+  logic [TAP_MACROS-1:0] macro_writeback;
   logic [7:0]        macro_address;
   logic [MACROS-1:0] macro_enable;
   logic [MACROS-1:0] macro_write;
   logic [63:0]       macro_read_data [MACROS];
 
   assign macro_read_switch = switch_step[1];
-  assign macro_writeback = ~core_rst & switch_step[8] & writeback_pending;
+  // A switch writes back only the tap words that are still armed
+  assign macro_writeback = {TAP_MACROS{~core_rst & switch_step[8]}} & writeback_pending;
 
   always_comb begin
     if (switch_step[1]) begin
@@ -206,8 +211,8 @@ module rfe_context #(
       macro_enable[i] = macro_read_switch | (macro_access & (request_macro == MACRO_BITS'(i)));
       macro_write[i] = macro_access & request_write & (request_macro == MACRO_BITS'(i));
       if (i < TAP_MACROS) begin
-        macro_enable[i] = macro_enable[i] | macro_writeback;
-        macro_write[i] = macro_write[i] | macro_writeback;
+        macro_enable[i] = macro_enable[i] | macro_writeback[i];
+        macro_write[i] = macro_write[i] | macro_writeback[i];
       end
     end
   end
@@ -234,7 +239,7 @@ module rfe_context #(
     logic [63:0]        write_data;
 
     assign gather_word = {4'd0, 30'(second_gather[WIDTH +: WIDTH]), 30'(second_gather[0 +: WIDTH])};
-    assign write_data = macro_writeback ? gather_word : request_data;
+    assign write_data = macro_writeback[n] ? gather_word : request_data;
 
     rfe_sram_256x64 u_sram (
       .clk          (clk_core),
@@ -281,7 +286,7 @@ module rfe_context #(
       .clk_core (clk_core),
       .core_rst (core_rst),
       .scan_en  (scan_en),
-      .load     (switch_step[5] & writeback_pending),
+      .load     (switch_step[5] & writeback_pending[n]),
       .d        ({coefficients[LOW_B +: WIDTH], coefficients[LOW_A +: WIDTH]}),
       .q        (captured)
     );
@@ -290,7 +295,7 @@ module rfe_context #(
       .clk_core (clk_core),
       .core_rst (core_rst),
       .scan_en  (scan_en),
-      .load     (switch_step[6] & writeback_pending),
+      .load     (switch_step[6] & writeback_pending[n]),
       .d        (captured),
       .q        (first_gather)
     );
@@ -299,7 +304,7 @@ module rfe_context #(
       .clk_core (clk_core),
       .core_rst (core_rst),
       .scan_en  (scan_en),
-      .load     (switch_step[7] & writeback_pending),
+      .load     (switch_step[7] & writeback_pending[n]),
       .d        (first_gather),
       .q        (second_gather)
     );
@@ -525,7 +530,7 @@ module rfe_context #(
       2'd0: control_read = {9'd0, target_level, 1'b0, slicer_threshold, mu_step};
       2'd1: control_read = {16'd0, offset_step, gain_step, sf, sp};
       2'd2: control_read = {31'd0, contexts_enabled};
-      default: control_read = {5'd0, freq, 5'd0, switch_busy, writeback_armed, context_in_use, entry_in_use};
+      default: control_read = {5'd0, freq, 5'd0, switch_busy, |writeback_armed, context_in_use, entry_in_use};
     endcase
   end
 
