@@ -61,7 +61,7 @@ CONSTRAINTS  ?= $(wildcard constraints/*.sdc)
 FLOW_COMMON  := $(FLOW_CONFIGS) flow/layer_rc.tcl tools/tools.mk $(FLOW_SCRIPTS)
 FLOORPLAN_IN := flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_IN     := flow/place_rows.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl flow/place_post.tcl flow/spares.tcl flow/place_repair.tcl \
-                flow/lef_pins.tcl
+                flow/lef_pins.tcl flow/place_keep_pins.tcl
 CTS_IN       := flow/cts.tcl flow/post_cts.tcl
 
 $(eval $(call stamp,synth,$(RTL) tools/synth.tcl tools/tools.mk $(CONSTRAINTS),EQ_TAPS=$(EQ_TAPS)))

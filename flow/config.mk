@@ -77,7 +77,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/place_rows.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
-export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place_keep_pins.tcl
+# Release 1.1's pins, read from its committed abstract
+export RFE_PIN_LEF                   = $(PROJECT_DIR)/views/rfe.lef
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_post.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/spares.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/place_repair.tcl

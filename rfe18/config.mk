@@ -10,3 +10,6 @@ include $(dir $(DESIGN_CONFIG))../flow/config.mk
 # frozen with the RTL
 export RFE_CORE_WIDTH  = 189.108
 export RFE_CORE_HEIGHT = 118.260
+
+# rfe18 release 2.0's pins, read from its committed abstract
+export RFE_PIN_LEF = $(PROJECT_DIR)/views/rfe18/rfe.lef

@@ -33,7 +33,7 @@ $(R18_SOURCES): $(ECO_SOURCES) $(R18_PATCHES) rfe18/rfe18.mk
 R18_HANDOFF := $(CURDIR)/$(R18_DIR)/handoff
 R18_SIGNOFF_PARASITICS := $(R18_DIR)/signoff_parasitics_handoff
 
-R18_MAKE = $(MAKE) --no-print-directory BUILD=$(R18_DIR) EQ_TAPS=18 \
+R18_MAKE = $(MAKE) --no-print-directory BUILD=$(R18_DIR) EQ_TAPS=18 PIN_REFERENCE_LEF=views/rfe18/rfe.lef \
            FLOW_CONFIGS="flow/config.mk rfe18/config.mk" FLOW_SCRIPTS="$(sort $(wildcard rfe18/*.tcl))" \
            RTL="$$(ls $(R18_OUT)/src/rtl/*.sv | LC_ALL=C sort | tr "\n" " ")" \
            RELEASE_DIR=$(R18_OUT) CLOCK_DIR=$(R18_DIR)/clock CLOCK_NOTES=$(R18_CLOCK_NOTES) CLOCK_CONFIGURATION=rfe18 \

@@ -26,8 +26,7 @@ export RFE_FLOP_VT_UNITS = u_capture u_interp u_timing u_eq u_servo u_core_reset
 # =============================================================================
 
 # Release 2.1's pins, read from its committed abstract
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/rfe18_1600/place.tcl
-export RFE_PIN_LEF          = $(PROJECT_DIR)/views/rfe18_power/rfe.lef
+export RFE_PIN_LEF = $(PROJECT_DIR)/views/rfe18_power/rfe.lef
 
 # =============================================================================
 # Clock tree

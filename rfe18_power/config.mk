@@ -21,3 +21,6 @@ export RFE_CLOCK_MACRO_PINS = 13
 # an access, so its pin buffer is LVT.
 export RFE_CLOCK_MACRO_LEVELS = 4
 export RFE_CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+
+# Release 2.1's pins, read from its committed abstract
+export RFE_PIN_LEF = $(PROJECT_DIR)/views/rfe18_power/rfe.lef

@@ -27,7 +27,7 @@ $(R21_SOURCES): $(ECO_SOURCES) $(R21_PATCHES) rfe18_power/rfe18_power.mk
 R21_HANDOFF := $(CURDIR)/$(R21_DIR)/handoff
 R21_SIGNOFF_PARASITICS := $(R21_DIR)/signoff_parasitics_handoff
 
-R21_MAKE = $(MAKE) --no-print-directory BUILD=$(R21_DIR) EQ_TAPS=18 \
+R21_MAKE = $(MAKE) --no-print-directory BUILD=$(R21_DIR) EQ_TAPS=18 PIN_REFERENCE_LEF=views/rfe18_power/rfe.lef \
            FLOW_CONFIGS="flow/config.mk rfe18/config.mk rfe18_power/config.mk" \
            FLOW_SCRIPTS="$(sort $(wildcard rfe18/*.tcl rfe18_power/*.tcl))" \
            RTL="$$(ls $(R21_OUT)/src/rtl/*.sv | LC_ALL=C sort | tr "\n" " ")" \

@@ -1,13 +1,14 @@
 # =============================================================================
-# place.tcl : release 2.1's pin positions before global placement
+# place_keep_pins.tcl : released pin positions before global placement
 # =============================================================================
 
-source [file join [file dirname [info script]] .. flow place.tcl]
-source [file join [file dirname [info script]] .. flow lef_pins.tcl]
+source [file join [file dirname [info script]] place.tcl]
+source [file join [file dirname [info script]] lef_pins.tcl]
 
-# The speed grade keeps release 2.1's pins, so that the SoC's floorplan takes
-# either grade. Each pin is moved to its shape in release 2.1's abstract
-# before the cells spread, and every pin of the block must be found there.
+# A new layout of a released configuration keeps the pins of its committed
+# abstract (RFE_PIN_LEF), so that the SoC's floorplan takes it unchanged.
+# Each pin is moved to its shape there before the cells spread, and every
+# pin of the block must be found there.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -33,4 +34,4 @@ foreach bterm [$block getBTerms] {
 if {$moved != [dict size $pins]} {
     error "pins: $moved pins placed, but $::env(RFE_PIN_LEF) has [dict size $pins]"
 }
-puts "pins: $moved pins at their release 2.1 positions"
+puts "pins: $moved pins at their positions in $::env(RFE_PIN_LEF)"
