@@ -17,8 +17,6 @@ FLOW_SDC  ?= constraints/rfe_flow.sdc
 FUNC_SDC  ?= constraints/rfe_func.sdc
 SHIFT_SDC ?= constraints/rfe_shift.sdc
 
-RTL ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
-
 # Margins of the last repair on extracted wires, in ps
 ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN  ?= 3
@@ -29,10 +27,16 @@ RESULTS      := $(FLOW_WORK)/results/asap7/rfe/base
 REPORTS      := $(FLOW_WORK)/reports/asap7/rfe/base
 OUT          := $(BUILD)/rfe
 
-# Release 1.1, the product that is signed off and handed over, is the last
-# ECO step on the 1.0 database (eco/eco.mk).
-RELEASE_DIR     := $(BUILD)/eco/release
-RELEASE_RESULTS := $(FLOW_WORK)/results/asap7/rfe/eco_release
+# Release 1.x is laid out from the patched copy of the sources
+# (eco/eco.mk), whose RTL list is made before the rest is read. A derivative
+# names its own RTL.
+ifeq ($(origin RTL),undefined)
+include $(BUILD)/rfe/src/rtl.mk
+endif
+
+# The layout that is signed off and handed over
+RELEASE_DIR     := $(OUT)
+RELEASE_RESULTS := $(RESULTS)
 # Layout settings: flow/config.mk for release 1.x; a derivative names its own
 # file last, which reads flow/config.mk and changes what differs.
 FLOW_CONFIGS ?= flow/config.mk
@@ -175,7 +179,7 @@ equiv: $(EQUIV_MERGED) $(EQUIV_REF)
 
 # Constraints and taps of the placed design against the sign-off limits
 early: $(OUT)/placed.def
-	signoff run signoff/rfe.toml --early $< --out $(BUILD)/signoff_early
+	signoff run signoff/rfe_release.toml --early $< --out $(BUILD)/signoff_early
 
 clean:
 	rm -rf $(OUT) $(FLOW_WORK) $(BUILD)/stamps $(BUILD)/cases $(BUILD)/signoff_early $(CLOCK_DIR) $(HANDOFF_DIR) \
@@ -195,18 +199,14 @@ ECO_LOG    = $(FLOW_WORK)/logs/asap7/rfe/base/5_4_eco.log
 check_route: $(OUT)/final.def
 	python3 scripts/check_route.py $(ROUTE_JSON) $(ECO_LOG) tb/pending
 
-check_route_release: $(RELEASE_DIR)/final.def
-	python3 scripts/check_route.py $(ROUTE_JSON) $(FLOW_WORK)/logs/asap7/rfe/eco_metal/5_4_eco.log tb/pending
-	python3 scripts/check_route.py $(ROUTE_JSON) $(FLOW_WORK)/logs/asap7/rfe/eco_release/5_4_eco.log tb/pending
-
 # Three markers and a negative slack must fail the check.
 check_route_cases:
 	@if python3 scripts/check_route.py tests/cases/route_markers.json tests/cases/route_slack.log /dev/null; then \
 	    echo "route cases: the check passed markers and negative slack"; exit 1; \
 	else echo "route cases: failed as it must"; fi
 
-# Release 1.1's sources, as patched, and their bench
-signoff_ci: eco_sources
+# Release 1.x's sources, as patched, and their bench
+signoff_ci: sources
 	signoff run signoff/rfe_release.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 
 # SLVT share of the placed cells against the specification's 35%
@@ -220,19 +220,19 @@ check_vt_cases:
 	    echo "vt case: the check passed a layout over the SLVT limit"; exit 1; \
 	else echo "vt case: failed as it must"; fi
 
-ci_release: final eco_release check_floorplan check_route check_route_release check_vt check_clock check_bumps \
-    scan_sim xsim early equiv_release handoff views_rebuilt handoff_top
+ci_release: final check_floorplan check_route check_vt check_clock check_bumps scan_sim xsim early equiv handoff \
+    views_rebuilt handoff_top
 
-# Release 1.1's bench, release 2.2's share and the mutant proof read no
-# released layout, so they run beside the rest, each flow on its own eight
-# threads, to keep CI near 30 minutes. Release 2.2's share runs its bench
-# with mutants and coverage at 0.625 ns on the RTL that release 2.1 shares.
-# The patched sources, which both parts read, are made first. The side's
-# output follows once both parts have ended. Releases 2.0 and 2.1 are laid
-# out only by make release, which compares them with their sums.
+# Release 1.x's bench, the speed grade's share and the mutant proof read no
+# layout, so they run beside the rest, each flow on its own eight threads,
+# to keep CI near 30 minutes. The speed grade's share runs its bench with
+# mutants and coverage at 0.625 ns on the RTL that release 2.1 shares. The
+# patched sources, which both parts read, are made first. The side's output
+# follows once both parts have ended. The two rfe18 configurations at 1.5
+# GHz are laid out only by make release.
 ci_side: signoff_ci rfe18_1600_ci mutant_proof
 
-ci: eco_sources
+ci: sources
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory ci_side > $(BUILD)/ci_side.log 2>&1 & side=$$!; \
 	$(MAKE) --no-print-directory ci_release; release=$$?; \
@@ -241,71 +241,53 @@ ci: eco_sources
 	echo "ci: ci_release exit $$release, ci_side exit $$status"; \
 	test $$release -eq 0 -a $$status -eq 0
 
-OWN_CHECKS = check_floorplan check_route check_route_release check_vt check_clock check_bumps scan_sim xsim \
-             equiv_release handoff_top mutant_proof check_layouts
+OWN_CHECKS = check_floorplan check_route check_vt check_clock check_bumps scan_sim xsim equiv handoff_top mutant_proof
 
 # Each own check on a bad input, which must fail. CI leaves them out to keep
 # to its time, and the whole sign-off and the release run them.
 CASES = check_floorplan_cases check_route_cases check_vt_cases check_clock_cases check_bumps_case scan_sim_case \
-        xsim_case equiv_release_case equiv_case handoff_cases handoff_top_cases check_layouts_case
+        xsim_case equiv_case handoff_cases handoff_top_cases marks_case
 
 cases: $(CASES)
 
-# The whole sign-off of 1.0, of each ECO step and of release 1.1, then the own
-# checks and their bad inputs on release 1.1, and then the derivative rfe18
-# with its own checks, outside CI
-signoff: final
-	signoff run signoff/rfe.toml --out $(BUILD)/signoff_full
-	$(MAKE) --no-print-directory eco_metal eco_synth
-	signoff run signoff/rfe_metal.toml --out $(BUILD)/signoff_metal
-	$(MAKE) --no-print-directory eco_release handoff
+# The whole sign-off of release 1.x with its own checks and bad inputs, then
+# that of each rfe18 configuration with its own checks, outside CI
+signoff: final handoff
 	signoff run signoff/rfe_release.toml --out $(BUILD)/signoff_release
-	$(MAKE) --no-print-directory $(filter-out check_layouts,$(OWN_CHECKS)) $(CASES)
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
 	$(MAKE) --no-print-directory rfe18_signoff
 	$(MAKE) --no-print-directory rfe18_power_signoff
 	$(MAKE) --no-print-directory rfe18_1600_signoff
-	$(MAKE) --no-print-directory check_layouts
 
-# Release 2.2.1 under the release bars with its own checks and bad inputs,
-# and the layouts of releases 1.0, 1.1 (both ECO steps), 2.0 and 2.1 rebuilt
-# and compared with their sums, each having been signed off in a release run
-# of its own. The layouts share no result, so release 1.x and the two
-# earlier rfe18 releases are built beside release 2.2.1 once the patched
-# sources that all read are made, and their output follows.
-release: eco_sources rfe18_sources rfe18_power_sources rfe18_1600_sources
+# Every configuration from synthesis to its hand-off views, its sign-off
+# under the release bars, its own checks and their bad inputs, and then the
+# four layouts against the sums of their signed-off runs. The configurations
+# share no result, so two run side by side once the patched sources that
+# all read are made, and their output follows.
+RELEASE_PARTS := release_1 rfe18_release rfe18_power_release rfe18_1600_release
+
+release: sources rfe18_sources rfe18_power_sources rfe18_1600_sources
 	@mkdir -p $(BUILD)
-	@$(MAKE) --no-print-directory release_layouts_1 > $(BUILD)/release_layouts_1.log 2>&1 & layouts_1=$$!; \
-	$(MAKE) --no-print-directory release_layouts_2 > $(BUILD)/release_layouts_2.log 2>&1 & layouts_2=$$!; \
-	$(MAKE) --no-print-directory rfe18_1600_release; release=$$?; \
-	wait $$layouts_1; status_1=$$?; \
-	wait $$layouts_2; status_2=$$?; \
-	echo "==== make release_layouts_1"; cat $(BUILD)/release_layouts_1.log; \
-	echo "==== make release_layouts_2"; cat $(BUILD)/release_layouts_2.log; \
-	$(MAKE) --no-print-directory check_layouts check_layouts_case; layouts=$$?; \
-	echo "release: rfe18_1600_release exit $$release, release_layouts_1 exit $$status_1," \
-	     "release_layouts_2 exit $$status_2, check_layouts exit $$layouts"; \
-	test $$release -eq 0 -a $$status_1 -eq 0 -a $$status_2 -eq 0 -a $$layouts -eq 0
+	@status=0; \
+	for pair in "release_1 rfe18_1600_release" "rfe18_release rfe18_power_release"; do \
+	    set -- $$pair; \
+	    $(MAKE) --no-print-directory $$1 > $(BUILD)/$$1.log 2>&1 & first=$$!; \
+	    $(MAKE) --no-print-directory $$2 > $(BUILD)/$$2.log 2>&1 & second=$$!; \
+	    wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	    echo "==== make $$1 (exit $$first_status)"; cat $(BUILD)/$$1.log; \
+	    echo "==== make $$2 (exit $$second_status)"; cat $(BUILD)/$$2.log; \
+	    test $$first_status -eq 0 -a $$second_status -eq 0 || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check_layouts check_layouts_case || status=1; \
+	echo "release: exit $$status"; exit $$status
 
-# Layouts of release 1.0 and its two ECO steps, and of rfe18 releases 2.0
-# and 2.1, with the netlists and GDS that runs/layouts.sha256 lists
-release_layouts_1: final $(EQUIV_NETLIST) eco_metal eco_release
-
-release_layouts_2:
-	$(MAKE) --no-print-directory rfe18_netlist
-	$(MAKE) --no-print-directory rfe18_power_netlist
-
-# The release bars, own checks and bad inputs of each earlier release, each
-# of which was run in its own release run
-release_signoffs: release_1_1
-	$(MAKE) --no-print-directory rfe18_release
-	$(MAKE) --no-print-directory rfe18_power_release
-
-release_1_1: eco_synth eco_release handoff
+# Release 1.x under the release bars, with its own checks and bad inputs
+release_1: final handoff
 	signoff run signoff/rfe_release.toml --release --out $(BUILD)/signoff_release_bars
-	$(MAKE) --no-print-directory $(filter-out check_layouts,$(OWN_CHECKS)) $(filter-out check_layouts_case,$(CASES))
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(CASES)
 
-.PHONY: check_route check_route_release check_route_cases check_vt check_vt_cases signoff_ci ci ci_release ci_side cases signoff release \
-        release_1_1 release_layouts_1 release_layouts_2 release_signoffs
+.PHONY: check_route check_route_cases check_vt check_vt_cases signoff_ci ci ci_release ci_side cases signoff release \
+        release_1
 
 # Pictures of the release layout for the README and runs/
 PICTURE_DEF := $(RELEASE_DIR)/final.def
@@ -409,6 +391,9 @@ HANDOFF_NETLIST := $(RELEASE_DIR)/final.v
 HANDOFF_GDS     := $(RELEASE_DIR)/final.gds
 HANDOFF_SIGNOFF := $(BUILD)/signoff_parasitics_release
 HANDOFF_CONFIG  ?= signoff/rfe_release.toml
+# Sign-off's extraction is handed over, and the timing views are written on it
+HANDOFF_SPEF_COPY    ?= $(HANDOFF_SIGNOFF)/parasitics/SS.spef
+HANDOFF_LIBERTY_SPEF ?= $(HANDOFF_DIR)/rfe.spef
 include scripts/clock.mk
 include scripts/power_sources.mk
 include flow/handoff.mk
@@ -416,15 +401,12 @@ include scripts/mutant_proof.mk
 include scripts/margins.mk
 include eco/eco.mk
 
-# A derivative hands over its base layout, whose database and netlist have
-# rules of their own.
+# The hand-off's database and layout come with the final DEF.
+$(RESULTS)/6_final.odb: $(OUT)/final.def ;
 $(filter-out $(RESULTS)/6_final.odb $(EQUIV_NETLIST),$(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_NETLIST)): $(RELEASE_DIR)/final.def ;
 
-# Sign-off's extraction of a layout, which the ECO steps and the spare table
-# read: the 1.0 layout for the ECO, release 1.1 for the hand-off
-$(BUILD)/signoff_parasitics/parasitics/SS.spef: $(OUT)/final.def
-	signoff run signoff/rfe.toml --only parasitics --out $(BUILD)/signoff_parasitics
-
+# Sign-off's extraction of the release layout, which is handed over and
+# under the timing views and the spare table
 $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_SIGNOFF)/parasitics/FF.spef &: $(RELEASE_DIR)/final.def \
         $(RELEASE_DIR)/src/design.json
 	signoff run $(HANDOFF_CONFIG) --only parasitics --out $(HANDOFF_SIGNOFF)
@@ -457,8 +439,8 @@ include rfe18_1600/rfe18_1600.mk
 # Released layouts rebuilt
 # =============================================================================
 
-# Release 1.0 and both ECO steps against their signed-off layouts: DEF and
-# netlist byte for byte, GDS apart from the time stamps that it is written with
+# The four layouts against those of their signed-off runs: DEF and netlist
+# byte for byte, GDS apart from the time stamps that it is written with
 LAYOUTS_LIST ?= runs/layouts.sha256
 
 define check_layouts

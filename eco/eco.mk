@@ -1,118 +1,90 @@
 # =============================================================================
-# eco.mk : release 1.1 sources, synthesis and layout ECO steps
+# eco.mk : patched copy of the release sources
 # =============================================================================
 
-# Release 1.1 is made in two metal steps on the 1.0 database, each with its
-# own patched copy of the sources. The first makes RS-9 alone, and the
-# second adds RS-6 and gives release 1.1.
-ECO_DIR           := $(BUILD)/eco
-ECO_METAL_PATCHES := eco/rs9_sam_search.patch $(wildcard eco/rs9_bench.patch)
-ECO_RELEASE_PATCHES := $(ECO_METAL_PATCHES) eco/rs6_core_reset_wait.patch $(wildcard eco/rs6_bench.patch) \
-                       $(wildcard eco/dv_bench.patch)
-ECO_SOURCES       := design.json $(wildcard rtl/*.sv tb/*.sv models/*.sv)
+# The RTL and bench of every configuration are the shared sources with the
+# patches of review cases RS-9 and RS-6 and their bench cases. Each
+# configuration adds its own patches, and the placed servo fields of the
+# bench come last.
+ECO_RELEASE_PATCHES := eco/rs9_sam_search.patch eco/rs9_bench.patch eco/rs6_core_reset_wait.patch eco/rs6_bench.patch \
+                       eco/dv_bench.patch
+MARKS_PATCH         := eco/bench_marks.patch
+ECO_SOURCES         := design.json $(wildcard rtl/*.sv tb/*.sv models/*.sv)
+SOURCE_DIR          := $(BUILD)/rfe/src
 
-.PHONY: eco_sources eco_synth
+.PHONY: sources
 
-# =============================================================================
-# Patched sources
-# =============================================================================
-
-# eco_sources STEP,PATCHES: a copy of the sources with the patches applied,
-# and a design description whose paths point into the copy
-define eco_sources
-$(ECO_DIR)/$(1)/src/design.json: $(ECO_SOURCES) $(2) eco/eco.mk
-	rm -rf $(ECO_DIR)/$(1)/src
-	mkdir -p $(ECO_DIR)/$(1)/src
-	cp -r rtl tb models design.json $(ECO_DIR)/$(1)/src/
-	for patch in $(2); do patch -p1 -s -d $(ECO_DIR)/$(1)/src < $$$$patch || exit 1; done
-	sed -i -E 's#"(rtl|tb|models)/#"$(ECO_DIR)/$(1)/src/\1/#' $$@
+# patched_sources FOLDER,PATCHES: a copy of the sources in FOLDER with the
+# patches applied and the design file's paths pointing into the copy. Only
+# the files whose content changes are replaced, so that an edit of one patch
+# does not date every result that reads the copy.
+define patched_sources
+	rm -rf $(1).new
+	mkdir -p $(1).new
+	cp -r rtl tb models design.json $(1).new/
+	for patch in $(2); do patch -p1 -s -d $(1).new < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb|models)/#"$(1)/\1/#' $(1).new/design.json
+	mkdir -p $(1)
+	cd $(1).new && find . -type f | while read -r file; do cmp -s "$$file" "../src/$$file" \
+	    || { mkdir -p "../src/$$(dirname "$$file")" && cp "$$file" "../src/$$file"; } || exit 1; done
+	cd $(1) && find . -type f | while read -r file; do [ -e "../src.new/$$file" ] || rm "$$file"; done
+	rm -rf $(1).new
 endef
 
-$(eval $(call eco_sources,metal,$(ECO_METAL_PATCHES)))
-$(eval $(call eco_sources,release,$(ECO_RELEASE_PATCHES)))
+# Release 1.x's sources, whose RTL list the Makefile reads. A derivative's
+# make names its own RTL and sources.
+ifeq ($(origin RTL),undefined)
+$(SOURCE_DIR)/design.json: $(ECO_SOURCES) $(ECO_RELEASE_PATCHES) $(MARKS_PATCH) eco/eco.mk
+	$(call patched_sources,$(SOURCE_DIR),$(ECO_RELEASE_PATCHES) $(MARKS_PATCH))
 
-eco_sources: $(ECO_DIR)/metal/src/design.json $(ECO_DIR)/release/src/design.json
+$(SOURCE_DIR)/rtl.mk: $(SOURCE_DIR)/design.json
+	{ echo 'RTL := \'; ls $(SOURCE_DIR)/rtl/*.sv | LC_ALL=C sort | sed 's/$$/ \\/'; echo; } > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endif
+
+sources: $(SOURCE_DIR)/design.json
 
 # =============================================================================
-# Synthesis of the patched RTL
+# Bench stimulus check on a bad input
 # =============================================================================
 
-# The netlist that the equivalence checks compare each step's layout with
-define eco_synth
-$(eval $(call stamp,eco_synth_$(1),$(ECO_DIR)/$(1)/src/design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS),EQ_TAPS=$(EQ_TAPS)))
+# marks_case TARGET,SOURCES,FOLDER: the bench of a 1.5 GHz configuration's
+# sources built by the simulator, as patched and with
+# tests/cases/bench_marks_bad.patch (the old servo-field stimulus and a held
+# clk_ring phase). test=workload and test=reset_meet must pass on the first,
+# and on the second fail on the stimulus check, the count of marks and the
+# phase coverage check.
+MARKS_TB           := $(addprefix tb/,rfe_model.sv rfe_tb_channel.sv rfe_tb_ring.sv rfe_tb.sv)
+MARKS_WORKLOAD_RUN := +verilator+seed+1 +test=workload +period_ns=0.6667
+MARKS_MEET_RUN     := +test=reset_meet +verilator+rand+reset+2 +verilator+seed+7 +period_ns=0.6667
 
-$(ECO_DIR)/$(1)/synth.v: $(BUILD)/stamps/eco_synth_$(1)
-	rm -rf $(ECO_DIR)/$(1)/synth_stages
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_MACROS="$(MACROS)" \
-	SYNTH_SOURCES="$$(sort $$(wildcard $(ECO_DIR)/$(1)/src/rtl/*.sv))" \
-	SYNTH_SDC=constraints/rfe_flow.sdc SYNTH_NETLIST=$$@.tmp SYNTH_STAGES=$(ECO_DIR)/$(1)/synth_stages \
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) EQ_TAPS=$(EQ_TAPS) \
-	$(SYNTH_CMD) > $(ECO_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(ECO_DIR)/$(1)/synth.log; exit 1; }
-	mv $$@.tmp $$@
-	@grep -E 'FLOW-040|^cells|^area|worst slack' $(ECO_DIR)/$(1)/synth.log
+# marks_bench FOLDER,SOURCES,PATCH: the bench built and both runs made
+define marks_bench
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r $(2)/tb $(2)/rtl $(1)/
+	$(if $(3),patch -p1 -s -d $(1) < $(3))
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(XSIM_SEQ) > $(1)/seq_cells.v
+	cd $(1) && $(BENCH_BUILD_CMD) --Mdir obj --top-module rfe_tb -o bench -Itb -Irtl seq_cells.v \
+	    $(addprefix $(CURDIR)/,$(sort $(wildcard models/*.sv))) $$$$(ls rtl/*.sv | LC_ALL=C sort) $(MARKS_TB) \
+	    > build.log 2>&1 || { tail -20 build.log; exit 1; }
+	cd $(1) && ./obj/bench $(MARKS_WORKLOAD_RUN) > workload.log 2>&1; ./obj/bench $(MARKS_MEET_RUN) > meet.log 2>&1; true
 endef
 
-$(eval $(call eco_synth,metal))
-$(eval $(call eco_synth,release))
+define marks_case
+$(1): $(2)/design.json tests/cases/bench_marks_bad.patch
+	$(call marks_bench,$(3)/good,$(2))
+	$(call marks_bench,$(3)/bad,$(2),$(CURDIR)/tests/cases/bench_marks_bad.patch)
+	@cd $(3) && for run in good/workload good/meet; do \
+	    grep -q '^BENCH PASS' $$$$run.log && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$$$run.log \
+	    || { grep 'BENCH' $$$$run.log | head; echo "bench_marks: $$$$run did not pass"; exit 1; }; done
+	@cd $(3) && grep -q '^BENCH FAIL' bad/workload.log && grep -m2 'stimulus: wedge .* of test workload' bad/workload.log \
+	    && grep 'marks and .* results in 6 servo wedges, expected 6 of each' bad/workload.log \
+	    || { echo "bench_marks_bad: the stimulus check passed the old stimulus"; exit 1; }
+	@cd $(3) && grep -q '^BENCH FAIL' bad/meet.log && grep 'clk_ring phases leave a gap' bad/meet.log \
+	    || { echo "bench_marks_bad: the phase coverage check passed a held clk_ring phase"; exit 1; }
+	@echo "bench_marks_bad: failed as it must"
 
-eco_synth: $(ECO_DIR)/metal/synth.v $(ECO_DIR)/release/synth.v
-
-# =============================================================================
-# Layout steps
-# =============================================================================
-
-# Each step runs in a flow variant of its own, from a copy of its start
-# database. Both read the parasitics that sign-off extracted from the 1.0
-# database, for the slack before the edit, and extract their own after it.
-# The flow's final stage then writes the database, DEF and GDS.
-ECO_FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rfe/$(1)
-ECO_FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/rfe/$(1)
-ECO_FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/rfe/$(1)
-
-ECO_METAL_START ?= $(RESULTS)/6_final.odb
-ECO_METAL_SPEF   ?= $(BUILD)/signoff_parasitics/parasitics/SS.spef
-ECO_RELEASE_SPEF ?= $(ECO_METAL_SPEF)
-
-ECO_COMMON := $(FLOW_COMMON) flow/eco_common.tcl
-
-# Start databases, written by the stage that writes each DEF
-$(RESULTS)/6_final.odb: $(OUT)/final.def ;
-$(call ECO_FLOW_RESULTS,eco_metal)/6_final.odb: $(ECO_DIR)/metal/final.def ;
-
-# eco_step STEP,VARIANT,START_ODB,SPEF,SCRIPT: one ECO step to its final DEF,
-# netlist and GDS in build/eco/STEP
-define eco_step
-$(eval $(call stamp,eco_$(1),$(3) $(4) $(5) $(ECO_COMMON) $(CONSTRAINTS)))
-
-$(ECO_DIR)/$(1)/final.def: $(BUILD)/stamps/eco_$(1) $(if $(filter release,$(1)),$(ECO_DIR)/metal/final.def,$(OUT)/final.def)
-	rm -rf $(call ECO_FLOW_RESULTS,$(2)) $(call ECO_FLOW_LOGS,$(2)) $(call ECO_FLOW_REPORTS,$(2))
-	mkdir -p $(call ECO_FLOW_RESULTS,$(2)) $(ECO_DIR)/$(1)
-	cp $(3) $(call ECO_FLOW_RESULTS,$(2))/6_start.odb
-	cp $(basename $(3)).sdc $(call ECO_FLOW_RESULTS,$(2))/6_start.sdc
-	cp $(basename $(3)).sdc $(call ECO_FLOW_RESULTS,$(2))/5_route.sdc
-	$(FLOW_MAKE) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/$(5) RUN_LOG_NAME_STEM=5_4_eco \
-	    RFE_ECO_SPEF=$(abspath $(4)) > /dev/null
-	@grep -E '^eco' $(call ECO_FLOW_LOGS,$(2))/5_4_eco.log
-	cat $(if $(filter release,$(1)),$(ECO_DIR)/metal/registers.txt) $(call ECO_FLOW_RESULTS,$(2))/eco_registers.txt \
-	    > $(ECO_DIR)/$(1)/registers.txt
-	$(FLOW_MAKE) FLOW_VARIANT=$(2) do-final do-gds
-	ODB_FILE=$(call ECO_FLOW_RESULTS,$(2))/6_final.odb DEF_FILE=$(CURDIR)/$$@.tmp \
-	    $(LAYOUT_CMD) flow/write_def.tcl > $(ECO_DIR)/$(1)/final.def.log 2>&1
-	cp $(call ECO_FLOW_RESULTS,$(2))/6_final.gds $(ECO_DIR)/$(1)/final.gds
-	ODB_FILE=$(call ECO_FLOW_RESULTS,$(2))/6_final.odb NETLIST_FILE=$(CURDIR)/$(ECO_DIR)/$(1)/final.v \
-	    $(LAYOUT_CMD) tools/equiv_netlist.tcl > $(ECO_DIR)/$(1)/final.v.log 2>&1
-	mv $$@.tmp $$@
+.PHONY: $(1)
 endef
 
-$(eval $(call eco_step,metal,eco_metal,$(ECO_METAL_START),$(ECO_METAL_SPEF),flow/eco_metal.tcl))
-
-.PHONY: eco_metal
-eco_metal: $(ECO_DIR)/metal/final.def
-
-ECO_RELEASE_START ?= $(call ECO_FLOW_RESULTS,eco_metal)/6_final.odb
-
-$(eval $(call eco_step,release,eco_release,$(ECO_RELEASE_START),$(ECO_RELEASE_SPEF),flow/eco_reset.tcl))
-
-.PHONY: eco_release
-eco_release: $(ECO_DIR)/release/final.def
-include tools/equiv_eco.mk
+$(eval $(call marks_case,marks_case,$(SOURCE_DIR),$(BUILD)/cases/bench))

@@ -12,7 +12,7 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-PICTURES       := runs/rfe_placement.png runs/rfe_density.png runs/rfe_routed.png runs/rfe_eco.png
+PICTURES       := runs/rfe_placement.png runs/rfe_density.png runs/rfe_routed.png
 
 .PHONY: pictures
 all: pictures
@@ -34,6 +34,3 @@ runs/rfe_density.png: $(PICTURE_DEF) flow/pictures.py
 
 runs/rfe_routed.png: $(PICTURE_DEF) flow/pictures.py
 	$(call picture,routed)
-
-runs/rfe_eco.png: $(PICTURE_DEF) flow/pictures.py
-	$(call picture,eco)

@@ -14,11 +14,11 @@ R18_PATCHES := $(ECO_RELEASE_PATCHES) rfe18/taps.patch
 
 # Only the files whose content changes are replaced in the copy, so that an
 # edit of this file or of one patch does not date every result that reads it.
-$(R18_SOURCES): $(ECO_SOURCES) $(R18_PATCHES) rfe18/rfe18.mk
+$(R18_SOURCES): $(ECO_SOURCES) $(R18_PATCHES) $(MARKS_PATCH) rfe18/rfe18.mk
 	rm -rf $(R18_OUT)/src.new
 	mkdir -p $(R18_OUT)/src.new
 	cp -r rtl tb models design.json $(R18_OUT)/src.new/
-	for patch in $(R18_PATCHES); do patch -p1 -s -d $(R18_OUT)/src.new < $$patch || exit 1; done
+	for patch in $(R18_PATCHES) $(MARKS_PATCH); do patch -p1 -s -d $(R18_OUT)/src.new < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|tb|models)/#"$(R18_OUT)/src/\1/#; s#"flow/config.mk"#"rfe18/config.mk"#' $(R18_OUT)/src.new/design.json
 	mkdir -p $(R18_OUT)/src
 	cd $(R18_OUT)/src.new && find . -type f | while read -r file; do cmp -s "$$file" "../src/$$file" \
@@ -86,7 +86,7 @@ rfe18_signoff: rfe18_final
 rfe18_checks: $(addprefix rfe18_,$(R18_CHECKS)) rfe18_equiv rfe18_handoff_top
 
 # Each own check on a bad input, which must fail
-rfe18_cases: $(addprefix rfe18_,$(R18_CASES)) rfe18_equiv_cases
+rfe18_cases: $(addprefix rfe18_,$(R18_CASES)) rfe18_equiv_cases rfe18_marks_case
 
 # The release bars, under which nothing may be open, then the own checks and
 # their bad inputs, one make at a time because the stages share their stamps
@@ -101,6 +101,9 @@ rfe18_release: rfe18_final rfe18_handoff
 rfe18_ci: rfe18_signoff_ci rfe18_check_route rfe18_early rfe18_equiv rfe18_views_rebuilt rfe18_handoff_top
 
 include tools/equiv_rfe18.mk
+
+# The bench's stimulus check and phase sweep on a bad input
+$(eval $(call marks_case,rfe18_marks_case,$(R18_OUT)/src,$(R18_DIR)/cases/bench))
 
 # Pictures of the derivative's final layout in runs/
 R18_PICTURES := runs/rfe18_placement.png runs/rfe18_density.png runs/rfe18_routed.png

@@ -11,7 +11,7 @@
 R22_DIR     := $(BUILD)/rfe18_1600
 R22_OUT     := $(R22_DIR)/rfe
 R22_SOURCES := $(R22_OUT)/src/design.json
-R22_PATCHES := $(R21_PATCHES) $(sort $(wildcard rfe18_1600/*.patch))
+R22_PATCHES := $(R21_PATCHES) $(MARKS_PATCH)
 R22_FUNC_SDC := constraints/rfe18_1600/rfe_func.sdc
 R22_FLOW_SDC := constraints/rfe18_1600/rfe_flow.sdc
 

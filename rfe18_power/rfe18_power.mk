@@ -12,11 +12,11 @@ R21_OUT     := $(R21_DIR)/rfe
 R21_SOURCES := $(R21_OUT)/src/design.json
 R21_PATCHES := $(R18_PATCHES) rfe18_power/macro_gates.patch
 
-$(R21_SOURCES): $(ECO_SOURCES) $(R21_PATCHES) rfe18_power/rfe18_power.mk
+$(R21_SOURCES): $(ECO_SOURCES) $(R21_PATCHES) $(MARKS_PATCH) rfe18_power/rfe18_power.mk
 	rm -rf $(R21_OUT)/src.new
 	mkdir -p $(R21_OUT)/src.new
 	cp -r rtl tb models design.json $(R21_OUT)/src.new/
-	for patch in $(R21_PATCHES); do patch -p1 -s -d $(R21_OUT)/src.new < $$patch || exit 1; done
+	for patch in $(R21_PATCHES) $(MARKS_PATCH); do patch -p1 -s -d $(R21_OUT)/src.new < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|tb|models)/#"$(R21_OUT)/src/\1/#; s#"flow/config.mk"#"rfe18_power/config.mk"#' $(R21_OUT)/src.new/design.json
 	mkdir -p $(R21_OUT)/src
 	cd $(R21_OUT)/src.new && find . -type f | while read -r file; do cmp -s "$$file" "../src/$$file" \
@@ -77,7 +77,8 @@ rfe18_power_signoff: rfe18_power_final
 
 rfe18_power_checks: $(addprefix rfe18_power_,$(R21_CHECKS)) rfe18_power_equiv rfe18_power_handoff_top
 
-rfe18_power_cases: $(addprefix rfe18_power_,$(R21_CASES)) rfe18_power_equiv_cases power_table_case
+rfe18_power_cases: $(addprefix rfe18_power_,$(R21_CASES)) rfe18_power_equiv_cases power_table_case \
+                   rfe18_power_marks_case
 
 rfe18_power_release: rfe18_power_final rfe18_power_handoff
 	signoff run signoff/rfe18_power.toml --release --out $(R21_DIR)/signoff_release_bars
@@ -90,6 +91,9 @@ rfe18_power_release: rfe18_power_final rfe18_power_handoff
 rfe18_power_ci: rfe18_power_signoff_ci rfe18_power_check_route rfe18_power_early rfe18_power_equiv
 
 include tools/equiv_rfe18_power.mk
+
+# The bench's stimulus check and phase sweep on a bad input
+$(eval $(call marks_case,rfe18_power_marks_case,$(R21_OUT)/src,$(R21_DIR)/cases/bench))
 
 # Pictures of release 2.1's final layout in runs/
 R21_PICTURES := runs/rfe18_power_placement.png runs/rfe18_power_density.png runs/rfe18_power_routed.png

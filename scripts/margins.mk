@@ -7,7 +7,7 @@ MARGINS_SIGNOFF ?= build/signoff_timing
 MARGINS_DIR     ?= build/margins
 MARGINS_TABLE   ?= runs/path_groups.rst
 MARGINS_THREADS := 2
-MARGINS_CONFIG  ?= signoff/rfe.toml
+MARGINS_CONFIG  ?= signoff/rfe_release.toml
 MARGINS_SIGNOFF_FLAGS ?=
 MARGINS_CASES   := tests/cases
 

@@ -56,7 +56,7 @@ check_bumps_case: $(BUMPS_DEF) scripts/power_sources.py
 # Static drop at every alignment, one sign-off run each with its own folder.
 # The runs are independent, so make -j runs several at once.
 IR_ALIGNMENTS_DIR    := $(BUILD)/signoff_ir
-IR_ALIGNMENTS_CONFIG ?= signoff/rfe.toml
+IR_ALIGNMENTS_CONFIG ?= signoff/rfe_release.toml
 IR_ALIGNMENT_NAMES   := $(foreach alignment,$(BUMP_ALIGNMENTS),$(call bump_name,$(alignment)))
 
 .PHONY: $(addprefix ir_alignment_,$(IR_ALIGNMENT_NAMES))

@@ -2,6 +2,9 @@
 # rfe.toml : sign-off configuration of the read front end
 # ============================================================================
 
+# Release 1.0, whose RTL the write-back repair replaced. This configuration
+# runs at commit e7d419b and is not used by the build.
+
 include = ["signoff/rfe.limits.toml", "signoff/bumps/$bumps.toml"]
 design  = "design.json"
 patience = 3

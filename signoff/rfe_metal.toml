@@ -2,6 +2,9 @@
 # rfe_metal.toml : sign-off of the metal ECO step (RS-9)
 # ============================================================================
 
+# The first ECO step of release 1.1, on release 1.0's layout. This
+# configuration runs at commit e7d419b and is not used by the build.
+
 include = ["signoff/rfe.limits.toml", "signoff/bumps/$bumps.toml"]
 name    = "rfe-metal"
 design  = "build/eco/metal/src/design.json"

@@ -1,10 +1,10 @@
 # ============================================================================
-# rfe_release.toml : sign-off of release 1.1 (RS-9 and RS-6 in metal)
+# rfe_release.toml : sign-off of release 1.x
 # ============================================================================
 
 include = ["signoff/rfe.limits.toml", "signoff/bumps/$bumps.toml"]
 name    = "rfe-release"
-design  = "build/eco/release/src/design.json"
+design  = "build/rfe/src/design.json"
 patience = 3
 
 # Bump alignment of the static drop, one of the files in signoff/bumps
@@ -12,40 +12,9 @@ patience = 3
 bumps = "r0_vdd_12.5_12.5"
 
 [files]
-synth = "build/eco/release/synth.v"
-def   = "build/eco/release/final.def"
-gds   = "build/eco/release/final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen against release 1.0
-# ----------------------------------------------------------------------------
-
-# Both changes are made with spare cells and existing pins, so every cell,
-# fill included, stays where release 1.0 placed it.
-[frozen]
-start  = "build/rfe/final.def"
-keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.1 is made in metal on the layout of release 1.0"
-
-# Targets of release 1.1, from the two changes: eight spare cells change
-# their connections (four gates and a buffer for RS-9, a flip-flop, a NOR2
-# and an inverter for RS-6) and none is added, removed or moved. The router
-# may move wires of neighbouring nets as well.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 120
+synth = "build/rfe/synth.v"
+def   = "build/rfe/final.def"
+gds   = "build/rfe/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
