@@ -274,9 +274,9 @@ proc scan_loads {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 if {!$inverted} { lappend inputs $inst }
-            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 set out [[$inst findITerm Y] getNet]
-                if {$out ne "NULL"} { lappend queue $out [expr {[string match INV* $master] ? !$inverted : $inverted}] }
+                if {$out ne "NULL"} { lappend queue $out [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}] }
             }
         }
     }
