@@ -158,6 +158,9 @@ $(OUT)/final.def: $(BUILD)/stamps/final
 
 CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
 
+# The pins of the layout are those of the committed abstract.
+PIN_REFERENCE_LEF ?= views/rfe.lef
+
 check_floorplan: $(OUT)/placed.def
 	DEF_FILE=$< $(if $(PIN_REFERENCE_LEF),PIN_REFERENCE_LEF=$(PIN_REFERENCE_LEF)) $(CHECK_FLOORPLAN)
 
@@ -458,6 +461,20 @@ endef
 check_layouts: $(RELEASE_DIR)/final.def $(EQUIV_NETLIST)
 	$(call check_layouts,$(LAYOUTS_LIST))
 
+# The sums of a signed-off run's layouts, written into runs/layouts.sha256
+LAYOUT_FOLDERS := $(BUILD)/rfe $(BUILD)/rfe18/rfe $(BUILD)/rfe18_power/rfe $(BUILD)/rfe18_1600/rfe
+
+layouts_sums:
+	@{ echo '# Layouts of the four configurations from their signed-off runs: SHA-256 of'; \
+	   echo '# each DEF and netlist, and of each GDS without its time stamps'; \
+	   echo '# (scripts/gds_compare.py --digest). Written by make layouts_sums and'; \
+	   echo '# checked by make check_layouts.'; \
+	   for dir in $(LAYOUT_FOLDERS); do \
+	       for file in $$dir/final.def $$dir/final.v; do echo "$$(sha256sum < $$file | cut -d' ' -f1)  $$file"; done; \
+	       echo "$$(python3 scripts/gds_compare.py --digest $$dir/final.gds | cut -d' ' -f1)  $$dir/final.gds"; \
+	   done; } > $(LAYOUTS_LIST).tmp
+	mv $(LAYOUTS_LIST).tmp $(LAYOUTS_LIST)
+
 # A list with one wrong sum must fail.
 check_layouts_case: $(RELEASE_DIR)/final.def $(EQUIV_NETLIST)
 	@if $(MAKE) --no-print-directory check_layouts LAYOUTS_LIST=tests/cases/layouts_wrong.sha256 \
@@ -465,4 +482,4 @@ check_layouts_case: $(RELEASE_DIR)/final.def $(EQUIV_NETLIST)
 	    echo "layouts_wrong: the check passed a wrong sum"; exit 1; \
 	else grep '^FAIL' $(BUILD)/layouts_case.log; echo "layouts_wrong: failed as it must"; fi
 
-.PHONY: check_layouts check_layouts_case
+.PHONY: check_layouts check_layouts_case layouts_sums
