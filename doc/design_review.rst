@@ -162,8 +162,10 @@ was checked against the specification as it now stands.
        unprogrammed SRAM and arms the write-back. Firmware then programs the
        entries, and the next servo wedge writes the random taps over them.
      - serious
-     - Nothing is loaded before CTRL.ENABLE is set. A ring write to the tap
-       words of the data entry in use disarms its write-back.
+     - Nothing is loaded before CTRL.ENABLE is set. A ring write to a tap
+       word of the data entry in use disarms the write-back of that word
+       alone, so firmware that programs every tap word of the entry in use
+       cancels the whole write-back.
      - ``test=switch``
    * - SR-3
      - With the read gate low for a whole data wedge, LMS adapts on noise
@@ -234,9 +236,9 @@ first rank, reset lengths in ``shift``) were settled in the specification.
        gate change, could reach the macro after the write-back decision and
        be overwritten at edge 9.
      - serious
-     - The write disarms the write-back at the edge at which it reaches the
-       macro, and a macro access is issued only after a cycle in which the
-       controller is idle and starts no switch.
+     - The write disarms the write-back of its tap word at the edge at which
+       it reaches the macro, and a macro access is issued only after a cycle
+       in which the controller is idle and starts no switch.
      - ``test=switch`` (a ring write and a ring read swept across a switch)
    * - SP-4
      - With a negative reader phase, I1 reads an older window rank, so the

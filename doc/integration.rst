@@ -397,8 +397,9 @@ so the master addresses the node by the number of nodes before it. A ring
 must have at most 64 nodes. Firmware must program every context entry that
 it will use before it sets CTRL.ENABLE after a core reset, and keep SP at
 or below 8 and SF at or below 12. The data entry in use is written back
-with its adapted taps at the end of each switch away from it, so firmware
-that reads its taps must first clear CTRL.ENABLE and then wait for
+with its adapted taps at the end of each switch away from it, apart from
+the tap words that a ring write has replaced since the entry was loaded, so
+firmware that reads its taps must first clear CTRL.ENABLE and then wait for
 STATUS.10 (switch busy) to read 0. Otherwise the two halves of one word can
 come from either side of a write-back (the interface specification,
 section 4).
@@ -1038,3 +1039,13 @@ LOOP_CTRL. A format whose mark samples lie within a few codes of zero will
 find or miss its mark by chance. The testbench places every mark that it
 sends at the symbol centres and requires each mark sample to lie at least
 8 codes from zero, of 56 at full scale (run 035).
+
+Each reader's alignment delay (``D``) changes at edge 6 of the switch to
+the servo context, and samples captured with the old delay can reach the
+detector up to edge 29, counted from the edge that registers the servo gate
+(datasheet, section 6.1). Where the servo context's alignment delay differs
+from that of the context in use before the switch, for example after a band
+change between the data context in use and the servo context, the format
+must place the mark so that its first sample reaches the detector stage D1
+at edge 30 or later, one edge later for each hold after edge 6. Otherwise
+part of the mark is matched on samples taken with the old delay.

@@ -93,7 +93,8 @@ whatever the state of either reset (section 3.1).
 
 The registers below are reached over the ring (section 3). The core
 registers reset with the core. A control-register write takes effect at the
-core edge at which the handshake's acknowledge rises (section 3.3).
+core edge at which the handshake's acknowledge rises (section 3.3). A read
+returns the registers as they were before that edge.
 
 ======= ========== ====== ========== ===========================================
 Address Name       Access Reset      Fields
@@ -104,8 +105,8 @@ Address Name       Access Reset      Fields
                                      shift), 11:8 GAIN_STEP, 15:12 OFFSET_STEP
 0x2002  CTRL       rw     0x00000000 0 ENABLE (contexts)
 0x2003  STATUS     ro     0x00000000 7:0 entry in use, 8 a context is in use,
-                                     9 write-back armed, 10 switch busy,
-                                     26:16 F
+                                     9 write-back armed for any tap word,
+                                     10 switch busy, 26:16 F
 0x3000  NODE       r/w1c  0x00000000 0 WRITE_LOST (ring domain), 1 core in reset
 ======= ========== ====== ========== ===========================================
 
@@ -197,7 +198,8 @@ header.
 The node is idle, holds a request, or holds a read result. Its answer to a
 header that arrives with HOP 0 and the node out of ring reset is given in
 the table below, where the first row that applies wins. A node in ring reset
-answers nothing. A fetch's ADDR is not compared.
+answers nothing. The data word of a fetch answered before the ring reset
+acts is still filled. A fetch's ADDR is not compared.
 
 ================== ======================== =====================================
 Command            Node state               Answer and action
@@ -217,7 +219,8 @@ write, read        idle                     TAKEN; the request is held
 
 A taken write takes its data from the following data word. Writes to
 staging and to NODE complete at once. A taken read of NODE holds its result
-at once. Every other request crosses to the core (the datasheet's section 8.3),
+at the edge that takes it, with bit 1 the flag as it was before that edge.
+Every other request crosses to the core (the datasheet's section 8.3),
 and the node stays busy until the acknowledge has been seen low again. A
 read's result is held until fetched. A request succeeds when the ring side
 sees the acknowledge high, even if the core-reset flag is set in the same
@@ -240,24 +243,31 @@ BUSY.
 3.3 Handshake time
 ------------------
 
-A request reaches the core two to three ``clk_core`` cycles after ``req``
-rises. The core edges are as follows. When the synchronized ``req`` is high
-and ``ack`` low in a cycle, the next edge captures the command, address and
-data. A control-register access is done at the edge after that, which also
-raises ``ack``. No access is captured again while one is pending, that is
-until the edge that raises ``ack`` or drops the request. A macro access is
-issued at the first edge after the capture edge that follows a cycle in
-which the controller is idle and either no switch is due or the cycle is the
-first after a switch (the datasheet's section 7.2). A ring write to a macro
-is done at that edge, and ``ack`` rises at the next, with the read data for
-a read. A pending request that has not been done or issued is dropped at the
+For a request that crosses to the core, ``req`` rises at the ``clk_ring``
+edge that takes a read's header or a write's data word. A request reaches
+the core two to three ``clk_core`` cycles after ``req`` rises. The core
+edges are as follows. When the synchronized ``req`` is high and ``ack`` low
+in a cycle, the next edge captures the command, address and data. A
+control-register access is done at the edge after that, which also raises
+``ack``. No access is captured again while one is pending, that is until the
+edge that raises ``ack`` or drops the request. A macro access is issued at
+the first edge after the capture edge that follows a cycle in which the
+controller is idle and either no switch is due or the cycle is the first
+after a switch (the datasheet's section 7.2). A ring write to a macro is
+done at that edge, and ``ack`` rises at the next, with the read data for a
+read. A pending request that has not been done or issued is dropped at the
 edge after any cycle in which the synchronized ``req`` is low, and the drop
 wins over an issue at the same edge (the datasheet's section 8.3). When the
 synchronized ``req`` is low in a cycle with ``ack`` high, the next edge
 lowers ``ack``. The acknowledge is seen by the ring side two to three
-``clk_ring`` cycles later, and its fall takes the same again. A request
-therefore holds the node for about six ``clk_ring`` cycles, and a master
-that sends requests more often is answered BUSY and retries.
+``clk_ring`` cycles later, and its fall takes the same again. From its
+header, a write holds the node for 8 ``clk_ring`` cycles, and a read's
+result is held 7 cycles later. The rise and the fall of ``ack`` each add one
+cycle when its synchronizer takes its third edge, so these are at most 10
+and 9 cycles when every synchronizer takes its third edge, apart from a wait
+for a switch, which adds more. A third edge of the request synchronizer adds
+no ``clk_ring`` cycle at either core frequency. A master that sends requests
+more often is answered BUSY and retries.
 
 4 Ordering and shared resources
 ===============================
@@ -268,10 +278,13 @@ or resource. Each gives the outcome.
 ============================== ================================================
 Case                           Outcome
 ============================== ================================================
-Ring write and write-back on   The ring write wins. A write that reaches the
-the data entry in use          macro before the switch starts disarms the
-                               write-back; one that arrives later waits until
-                               the write-back is done.
+Ring write and write-back on   The ring write wins over the tap word that it
+the data entry in use          writes, and the other words are written back.
+                               A write that reaches the macro before the
+                               switch starts disarms that word's write-back.
+                               One that arrives later waits until the
+                               write-back is done and then overwrites the
+                               word.
 Macro access during a switch   It waits until the switch has written back
                                (edge 9) and is issued at the next edge, ahead
                                of any new switch, which starts one edge later.

@@ -310,7 +310,7 @@ Each gate is an ICG behind ``rfe_clock_gate`` inside the macro's wrapper,
 with ``scan_en`` as its test enable. Its enable is the macro pin's enable of
 release 2.0 ORed with the synchronized core reset. The pin's enable is
 formed in the cycle before the edge at which the macro samples it, from the
-same registers as in release 2.0 (the switch steps, the write-back flag,
+same registers as in release 2.0 (the switch steps, the write-back flags,
 the synchronized ring request with its pending and issued flags, the
 captured request address, the switch-due terms, the core reset, and the
 group phase and count), so no stage is added to any path: the context load stays 6 cycles, the interpolator-to-phase
@@ -664,11 +664,13 @@ The servo demodulator's registers take the D1 pair at every edge that is not
 held (stage D2), in the states idle, search, track ID, bursts, result,
 output and done. Below, "the gate" is the formatter's servo gate register in
 the cycle before the edge. At any edge that is not held and at which the
-gate is 0, the state becomes idle. From idle with the gate at 1 it becomes
-search. From release 1.1 the search is held while the context in use is not
-a servo context, so that every mark is decided with the SAM pattern of the
-servo context in use (section 6.1). The data-bit shift register and the saved odd-sample terms of
-sections 6.2 and 6.3 update at every edge that is not held, in every state.
+gate is 0, the state becomes idle. At an edge at which the gate is 0, no
+mark is found and no result is loaded. From idle with the gate at 1 it
+becomes search. From release 1.1 the search is held while the context in use
+is not a servo context, so that every mark is decided with the SAM pattern
+of the servo context in use (section 6.1). The data-bit shift register and
+the saved odd-sample terms of sections 6.2 and 6.3 update at every edge that
+is not held, in every state.
 
 6.1 Servo address mark
 ----------------------
@@ -701,15 +703,20 @@ of the switch that the gate's rise starts (section 7.2), together with its
 SAM pattern, so the first edge at which a mark can be found is edge 7, which
 is 7 cycles after the edge that registers the gate. A format must therefore
 end its mark at pair 7 or later, counted from the edge that registers the
-gate. ``SR`` keeps shifting while the search is held, so a mark that starts
-before edge 7 and ends after it is found. Release 1.0 searched from edge 2
-with the SAM pattern of the context that was in use before the switch.
-While CTRL.ENABLE is clear no switch starts, so a gate that rises while a
-data context or no context is in use finds no mark, and the wedge gives no
-result. With a gate level shorter than the 10 cycles of section 7.2, a gate
-that rises again while the switch to a data context is still busy finds the
-outgoing servo context in use until edge 6 of that switch, and a mark can
-then be found with that context's pattern.
+gate. The alignment delay loads at edge 6 as well, and pairs captured with
+the old delay can still reach D1 at edge 29 (sections 5.1, 5.2 and 5.4).
+When the servo context's alignment delay differs from that of the context in
+use before the switch, every sample of the mark must therefore reach D1 at
+edge 30 or later, plus one edge for each hold after edge 6. ``SR`` keeps
+shifting while the search is held, so a mark that starts before edge 7 and
+ends after it is found. Release 1.0 searched from edge 2 with the SAM
+pattern of the context that was in use before the switch. While CTRL.ENABLE
+is clear no switch starts, so a gate that rises while a data context or no
+context is in use finds no mark, and the wedge gives no result. With a gate
+level shorter than the 10 cycles of section 7.2, a gate that rises again
+while the switch to a data context is still busy finds the outgoing servo
+context in use until edge 6 of that switch, and a mark can then be found
+with that context's pattern.
 
 6.2 Track ID
 ------------
@@ -859,7 +866,7 @@ Edge Action
      are captured for write-back
 7    first gather stage
 8    second gather stage
-9    write-back of the tap words to the data entry in use, if decided
+9    write-back of the armed tap words to the data entry in use
 ==== ===========================================================================
 
 From the gate's registration to the new context in every tap and loop
@@ -900,15 +907,19 @@ The loaded registers are the tap accumulators, ``PH_a``, ``PH_b``, ``F``,
 7.3 Write-back
 --------------
 
-The write-back is armed when a data context is loaded and disarmed when a
-servo context is loaded, on a core reset, and by a ring write to a tap macro
-at the data entry in use, at the edge at which that write reaches the
-macro. A switch that starts while the write-back is armed
-writes the captured taps at edge 9 to the data entry that was in use before
-edge 6. A ring write to
-the taps of the data entry in use therefore always wins: a write before the
-switch disarms the write-back, and a write that arrives during the switch
-waits until edge 9 has passed.
+The write-back is armed for each tap word of the entry in use on its own.
+Loading a data context arms every tap word, and loading a servo context or a
+core reset disarms all of them. A ring write to a tap macro at the data
+entry in use disarms that tap word alone, at the edge at which the write
+reaches the macro. A switch decides at edge 1 which words are armed and
+writes only those at edge 9, with the taps captured at edge 6, to the data
+entry that was in use before edge 6. Bit 9 of STATUS reads 1 while any tap
+word is armed. A ring write to the taps of the data entry in use therefore
+wins over the tap word that it writes. A write before the switch disarms
+that word, and a write that arrives during the switch waits until edge 9 has
+passed and then overwrites the word. The other words keep their adaptation,
+so firmware that replaces a whole tap set writes every tap word of the entry
+in use, which cancels the whole write-back.
 
 8 Register ring
 ===============
