@@ -1490,7 +1490,8 @@ below.
 11 Findings on the bench patch of release 2.2.1
 ===============================================
 
-The bench patch of ``rfe18_1600`` (``rfe18_1600/bench_marks.patch``) places
+The bench patch ``eco/bench_marks.patch``, written for ``rfe18_1600`` and
+applied to every configuration from release 2.3, places
 every marked servo field at the symbol centres, checks every mark, replaces
 the hold test's phase search, and sweeps ``clk_ring``'s phase in
 ``test=reset_meet`` (run 035). Its first version was read by a reviewer who
@@ -1631,3 +1632,117 @@ reviewers' (high, medium, low).
        moved by 0.25 symbol fails every marked field of the hold, workload,
        switch and servo tests.
      - every marked field of every run (run 035)
+
+12 Findings on the write-back of each tap word, release 2.3
+===========================================================
+
+Release 2.3 arms and disarms the write-back for each tap word (datasheet,
+section 7.3) in the shared RTL, so that a ring write to one tap word of the
+data entry in use no longer throws away the adaptation of the others, and
+lays out all four configurations again with their pins where their
+abstracts have them. The change was written into the RTL and checked with
+the bench before the review. A reviewer who had no part in it was given
+the requirements, the plan and a description of the change, and read
+nothing else; the RTL, interface specification, timing and power were not
+read, and nothing was simulated in the review. The reviewer wrote cases
+WB-1 to WB-11. The answers below were checked against the RTL of release
+2.3 and its bench (run 038). Severities are the reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WB-1
+     - The change alters the function of released configurations, whose
+       layouts were to rebuild byte for byte and whose RTL changed only
+       by patches; release 2.1 and the speed grade were defined as the
+       same function cycle for cycle.
+     - high
+     - Not adopted as stated. The releases up to 2.2.1 stay as released at
+       their commits (the README names them). Release 2.3 is a new layout
+       of every configuration, with the rule stated in the datasheet and
+       the interface specification, the model and ``test=switch`` of the
+       locked bench, and every sign-off run again. Every configuration
+       keeps its pins, and the speed grade's Vt, skew and hold closure is
+       rerun by its scripts and judged again by sign-off.
+     - runs 038 and 039
+   * - WB-2
+     - A ring write and a switch start at one edge could leave a written
+       word armed, so edge 9 overwrites the firmware's word.
+     - medium
+     - Not a fault of the design. A macro access and a switch start are
+       never taken in the same cycle, and the disarm takes effect at the
+       edge that writes the macro, before any later switch start copies
+       the armed bits (interface specification, section 4).
+     - ``test=switch`` (a ring write and a ring read swept across a
+       switch)
+   * - WB-3
+     - A write landing between the macro read (edge 2) and the arm
+       (edge 6) would be overwritten by the next write-back.
+     - medium
+     - Not a fault of the design. No macro access is issued while a switch
+       is busy, the first load after CTRL.ENABLE included (datasheet,
+       section 7.2).
+     - ``test=switch``
+   * - WB-4
+     - A core reset during a switch could leave a pending write-back.
+     - medium
+     - Not a fault of the design. The core reset clears the armed and
+       pending bits and blocks the macro writes at every edge in reset.
+     - ``test=reset_core``; the four-state reset simulation
+   * - WB-5
+     - STATUS bit 9 changes meaning, and firmware cannot see which words
+       are armed.
+     - medium
+     - Bit 9 reads 1 while any tap word is armed (interface specification,
+       section 2). A field for each word was not added, since the change
+       adds no register.
+     - ``test=switch``
+   * - WB-6
+     - Servo-gate edges in quick succession around edge 6.
+     - low
+     - Unchanged by the change: the armed bits are copied when a switch
+       starts, and the gate level of at least 10 cycles stands (datasheet,
+       section 7.2).
+     - ``test=switch``, ``test=servo``
+   * - WB-7
+     - With macro clock gates, the write-back must open only the gates of
+       the words that are written.
+     - low
+     - Each tap macro's enable includes its own word's write-back, so its
+       gate opens only for that word. The capture and gather stages of a
+       word load only when that word is pending, with the same function.
+     - bench, gate-level runs and power of release 2.1's configuration
+       (run 038)
+   * - WB-8
+     - Arrays sized for 20 taps would leave a bit at 18 taps that is never
+       disarmed.
+     - low
+     - The armed and pending bits are sized from the configuration's tap
+       macro count (6 at 18 taps, 7 at 20).
+     - ``test=switch`` at 18 and 20 taps
+   * - WB-9
+     - A partial update gives a tap set that mixes the firmware's word with
+       adapted neighbours.
+     - low
+     - Stated in the datasheet, section 7.3: firmware that replaces a whole
+       tap set writes every tap word of the entry in use.
+     - none needed
+   * - WB-10
+     - A 64-bit tap word takes two ring accesses.
+     - low
+     - The first half goes to the staging register and reaches no macro;
+       the second half writes the macro and disarms the word (interface
+       specification, section 2).
+     - ``test=switch``
+   * - WB-11
+     - Writes to other entries or macros, reads, ring reset, latencies and
+       ports.
+     - none
+     - None needed.
+     - none

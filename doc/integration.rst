@@ -1038,7 +1038,7 @@ its input (``timing_loop_latency_cycles``), and its steps are set by
 LOOP_CTRL. A format whose mark samples lie within a few codes of zero will
 find or miss its mark by chance. The testbench places every mark that it
 sends at the symbol centres and requires each mark sample to lie at least
-8 codes from zero, of 56 at full scale (run 035).
+20 codes from zero, of 56 at full scale (run 035).
 
 Each reader's alignment delay (``D``) changes at edge 6 of the switch to
 the servo context, and samples captured with the old delay can reach the
