@@ -34,19 +34,19 @@ rfe-metal,wire_length_um,465371
 rfe-release,bench_context_load_latency_cycles,6
 rfe-release,bench_det_samples_per_cycle,1.9612
 rfe-release,bench_timing_loop_latency_cycles,13
-rfe-release,cell_area_um2,8234.92
+rfe-release,cell_area_um2,8291.79
 rfe-release,core_area_um2,24247
 rfe-release,die_area_um2,24943
 rfe-release,excepted_endpoints,468
 rfe-release,exceptions,14
-rfe-release,hold_slack_ns,0.010987
+rfe-release,hold_slack_ns,0.012355
 rfe-release,max_delays_ns,0.6
 rfe-release,period_ns,0.6667
-rfe-release,power_mw,109.65
-rfe-release,setup_slack_ns,0.015494
-rfe-release,synth_cells,48548
-rfe-release,timed_endpoints,34046
-rfe-release,wire_length_um,465449
+rfe-release,power_mw,109.799
+rfe-release,setup_slack_ns,0.015183
+rfe-release,synth_cells,49338
+rfe-release,timed_endpoints,34094
+rfe-release,wire_length_um,459773
 rfe18,bench_context_load_latency_cycles,6
 rfe18,bench_det_samples_per_cycle,1.9612
 rfe18,bench_timing_loop_latency_cycles,13
@@ -82,16 +82,16 @@ rfe18-power,wire_length_um,400118
 rfe18_1600,bench_context_load_latency_cycles,6
 rfe18_1600,bench_det_samples_per_cycle,1.9614
 rfe18_1600,bench_timing_loop_latency_cycles,13
-rfe18_1600,cell_area_um2,7935.76
+rfe18_1600,cell_area_um2,7946.44
 rfe18_1600,core_area_um2,22363.9
 rfe18_1600,die_area_um2,23032.5
 rfe18_1600,excepted_endpoints,468
 rfe18_1600,exceptions,14
-rfe18_1600,hold_slack_ns,0.010124
+rfe18_1600,hold_slack_ns,0.012022
 rfe18_1600,max_delays_ns,0.6
 rfe18_1600,period_ns,0.625
-rfe18_1600,power_mw,56.7559
-rfe18_1600,setup_slack_ns,0.006469
-rfe18_1600,synth_cells,46011
-rfe18_1600,timed_endpoints,31662
-rfe18_1600,wire_length_um,413150
+rfe18_1600,power_mw,56.5499
+rfe18_1600,setup_slack_ns,0.012108
+rfe18_1600,synth_cells,46265
+rfe18_1600,timed_endpoints,31700
+rfe18_1600,wire_length_um,406837
