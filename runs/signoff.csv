@@ -50,35 +50,35 @@ rfe-release,wire_length_um,459773
 rfe18,bench_context_load_latency_cycles,6
 rfe18,bench_det_samples_per_cycle,1.9612
 rfe18,bench_timing_loop_latency_cycles,13
-rfe18,cell_area_um2,7590.7
+rfe18,cell_area_um2,7628.77
 rfe18,core_area_um2,22363.9
 rfe18,die_area_um2,23032.5
 rfe18,excepted_endpoints,468
 rfe18,exceptions,14
-rfe18,hold_slack_ns,0.007247
+rfe18,hold_slack_ns,0.010026
 rfe18,max_delays_ns,0.6
 rfe18,period_ns,0.6667
-rfe18,power_mw,101.698
-rfe18,setup_slack_ns,0.020022
-rfe18,synth_cells,44583
-rfe18,timed_endpoints,31640
-rfe18,wire_length_um,398943
+rfe18,power_mw,101.622
+rfe18,setup_slack_ns,0.017355
+rfe18,synth_cells,44920
+rfe18,timed_endpoints,31678
+rfe18,wire_length_um,404594
 rfe18-power,bench_context_load_latency_cycles,6
 rfe18-power,bench_det_samples_per_cycle,1.9612
 rfe18-power,bench_timing_loop_latency_cycles,13
-rfe18-power,cell_area_um2,7678.78
+rfe18-power,cell_area_um2,7650.87
 rfe18-power,core_area_um2,22363.9
 rfe18-power,die_area_um2,23032.5
 rfe18-power,excepted_endpoints,468
 rfe18-power,exceptions,14
-rfe18-power,hold_slack_ns,0.010328
+rfe18-power,hold_slack_ns,0.011784
 rfe18-power,max_delays_ns,0.6
 rfe18-power,period_ns,0.6667
-rfe18-power,power_mw,53.7137
-rfe18-power,setup_slack_ns,0.015414
-rfe18-power,synth_cells,45039
-rfe18-power,timed_endpoints,31662
-rfe18-power,wire_length_um,400118
+rfe18-power,power_mw,53.6305
+rfe18-power,setup_slack_ns,0.017416
+rfe18-power,synth_cells,44793
+rfe18-power,timed_endpoints,31706
+rfe18-power,wire_length_um,402383
 rfe18_1600,bench_context_load_latency_cycles,6
 rfe18_1600,bench_det_samples_per_cycle,1.9614
 rfe18_1600,bench_timing_loop_latency_cycles,13
