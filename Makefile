@@ -365,7 +365,7 @@ xsim: $(RELEASE_DIR)/src/design.json
 	@grep -E '^reset' $(XSIM_DIR)/release/sim.log
 
 # The RTL with det_valid left out of the core reset must fail.
-XSIM_CASE_SOURCE ?= rtl/rfe_eq_decision.sv
+XSIM_CASE_SOURCE ?= $(BUILD)/rfe/src/rtl/rfe_eq_decision.sv
 XSIM_CASE_RTL     = $(patsubst $(XSIM_CASE_SOURCE),$(XSIM_DIR)/case/rfe_eq_decision.sv,$(RTL))
 
 xsim_case:
