@@ -17,9 +17,11 @@ FLOW_SDC  ?= constraints/rfe_flow.sdc
 FUNC_SDC  ?= constraints/rfe_func.sdc
 SHIFT_SDC ?= constraints/rfe_shift.sdc
 
-# Margins of the last repair on extracted wires, in ps
+# Margins of the last repair on extracted wires, in ps, and the files
+# besides the scripts that a configuration's repair reads
 ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN  ?= 3
+ECO_INPUTS       ?=
 
 # Flow folders
 FLOW_WORK    := $(CURDIR)/$(BUILD)/flow
@@ -73,7 +75,7 @@ $(eval $(call stamp,floorplan,$(OUT)/synth.v $(CONSTRAINTS) $(FLOW_COMMON) $(FLO
 $(eval $(call stamp,place,$(OUT)/floorplan.def $(FLOW_COMMON) $(PLACE_IN)))
 $(eval $(call stamp,cts,$(OUT)/placed.def $(FLOW_COMMON) $(CTS_IN)))
 $(eval $(call stamp,route,$(OUT)/cts.def $(FLOW_COMMON)))
-$(eval $(call stamp,eco,$(OUT)/routed.def $(FLOW_COMMON) flow/eco.tcl flow/eco_afe_hold.tcl $(CONSTRAINTS)))
+$(eval $(call stamp,eco,$(OUT)/routed.def $(FLOW_COMMON) flow/eco.tcl flow/eco_afe_hold.tcl flow/eco_vt.tcl $(ECO_INPUTS) $(CONSTRAINTS)))
 $(eval $(call stamp,final,$(OUT)/eco.def $(FLOW_COMMON)))
 
 # =============================================================================

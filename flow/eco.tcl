@@ -48,11 +48,15 @@ foreach inst [$block getInsts] {
 }
 
 source $flow_dir/eco_afe_hold.tcl
+set vt_swaps {}
+if {[env_var_exists_and_non_empty RFE_VT_ALLOWANCE]} {
+    source $flow_dir/eco_vt.tcl
+}
 lassign [report_slack trim] setup hold
 set repair [expr {$setup < $setup_margin || $hold < $hold_margin}]
 
 if {!$repair && ![llength $afe_swaps]} {
-    puts "eco: slack is within the margins, the routed database is kept as it is"
+    puts "eco: slack is within the margins, so no cell is placed or routed again"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit 0
 }

@@ -40,3 +40,13 @@ export RFE_AFE_SKEW_BUFFER   = BUFx2_ASAP7_75t_L
 export RFE_MACRO_SKEW_GATES  = u_context.gen_tap[3].u_sram.u_clock_gate.u_cell \
                                u_context.gen_tap[4].u_sram.u_clock_gate.u_cell
 export RFE_MACRO_SKEW_BUFFER = BUFx2_ASAP7_75t_L
+
+# =============================================================================
+# SLVT allowance
+# =============================================================================
+
+# The last repair swaps a unit's SLVT cells over its allowance of datasheet
+# section 9.7 to LVT, where the slack through each keeps 10 ps.
+export RFE_VT_ALLOWANCE   = $(PROJECT_DIR)/rfe18_1600/vt_allowance.toml
+export RFE_VT_UNITS       = $(PROJECT_DIR)/scripts/vt_units.py
+export RFE_VT_SWAP_MARGIN = 10

@@ -44,6 +44,7 @@ R22_MAKE = $(MAKE) --no-print-directory BUILD=$(R22_DIR) EQ_TAPS=18 \
            FLOW_SDC=$(R22_FLOW_SDC) FUNC_SDC=$(R22_FUNC_SDC) SHIFT_SDC=constraints/rfe_shift.sdc \
            CONSTRAINTS="$(R22_FLOW_SDC) $(R22_FUNC_SDC) constraints/rfe18_1600/rfe_layout.sdc constraints/rfe_shift.sdc" \
            RTL="$$(ls $(R22_OUT)/src/rtl/*.sv | LC_ALL=C sort | tr "\n" " ")" \
+           ECO_INPUTS="rfe18_1600/vt_allowance.toml scripts/vt_units.py scripts/power_table.py" \
            RELEASE_DIR=$(R22_OUT) CLOCK_DIR=$(R22_DIR)/clock CLOCK_NOTES=doc/integration.rst \
            CLOCK_CONFIGURATION=rfe18_1600 CLOCK_CHECK_FLAGS="--afe-offset 0.4 1.9" VT_LIMIT=35 PIN_REFERENCE_LEF=views/rfe18_power/rfe.lef \
            HANDOFF_DIR=$(R22_HANDOFF) VIEWS_DIR=$(CURDIR)/views/rfe18_1600 HANDOFF_CONFIG=signoff/rfe18_1600.toml \

@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--allowance", required=True)
     parser.add_argument("--output")
+    parser.add_argument("--over", help="write each unit over its allowance with its excess and SLVT cells")
     arguments = parser.parse_args()
 
     try:
@@ -94,6 +95,14 @@ def main():
         lines.append(f"{unit:<18} {cells:>7} {count['SL']:>6} {count['L']:>6} {count['R']:>6} {limit:>9} {used:>6.1f}%")
         if count["SL"] > limit:
             failures.append(f"unit {unit} has {count['SL']} SLVT cells, allowance {limit}")
+    if arguments.over:
+        with open(arguments.over, "w") as handle:
+            for unit in sorted(counts):
+                excess = counts[unit]["SL"] - allowance.get(unit, 0)
+                if excess > 0:
+                    names = sorted(name for name, flavour in instances.items()
+                                   if flavour == "SL" and refined[name] == unit)
+                    handle.write(f"{unit} {excess} {' '.join(names)}\n")
     for unit in allowance:
         if unit not in counts:
             failures.append(f"allowance names unit {unit}, which holds no cell")
