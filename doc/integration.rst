@@ -302,37 +302,36 @@ published here from the routed run. The Liberty views of section 1 carry the
 block's insertion in every port arc, counted without the SoC's clock driver.
 
 The figures below are the mean clock arrivals at all rising-edge registers,
-with a BUFx2 as the clock port's driver, from the project's clock check. The
-rows of release 1.x (configuration ``rfe``) come from the layout of run 014
-(commit ed4c39a), which the sign-off timing of that run confirms and which
-release 1.1 keeps. The rows of the derivative (``rfe18``) come from its
-signed-off layout of run 020 (sign-off runs 022, 024 and 025), which
-release 2.0 is. The rows of release 2.1 (``rfe18-power``) come from its
-layout of run 028, and those of release 2.2 (``rfe18_1600``) from its
-layout of run 031. The clock check (``make check_clock``, ``make
-rfe18_check_clock`` and ``make rfe18_power_check_clock``) reads the rows of
-its own configuration, and fails when a measured mean is more than 5 ps
-from them, or a port register is more than 30 ps from the mean.
+with a BUFx2 as the clock port's driver, from the project's clock check, on
+the release 2.3 layout of each configuration (run 038). The clock check
+(``make check_clock`` and the same target with the prefix of each rfe18
+configuration) reads the rows of its own configuration, and fails when a
+measured mean is more than 5 ps from them, or a port register is more than
+30 ps from the mean.
 
 =============== =========== ============== ==============
 Configuration   Clock       Insertion SS   Insertion FF
 =============== =========== ============== ==============
 rfe             clk_core    208 ps         132 ps
-rfe             clk_ring    78 ps          48 ps
-rfe18           clk_core    203 ps         131 ps
-rfe18           clk_ring    91 ps          58 ps
-rfe18-power     clk_core    202 ps         130 ps
-rfe18-power     clk_ring    97 ps          61 ps
-rfe18_1600      clk_core    210 ps         134 ps
-rfe18_1600      clk_ring    99 ps          63 ps
+rfe             clk_ring    96 ps          61 ps
+rfe18           clk_core    200 ps         128 ps
+rfe18           clk_ring    90 ps          56 ps
+rfe18-power     clk_core    211 ps         133 ps
+rfe18-power     clk_ring    85 ps          53 ps
+rfe18_1600      clk_core    207 ps         133 ps
+rfe18_1600      clk_ring    95 ps          58 ps
 =============== =========== ============== ==============
 
-In that layout the port registers lie within 6.9 ps (``clk_core``) and
-1.3 ps (``clk_ring``) of the mean at SS, and within 10.4 ps and 1.8 ps at
-FF. The skew over all flip-flops is 23.2 ps and 2.2 ps at SS. In the
-layout of rfe18 they lie within 14.2 ps and 1.7 ps of the mean at SS, and
-the skew is 26.5 ps and 3.0 ps. In release 2.1 they lie within 8.9 ps and
-1.6 ps of the mean at SS, and the skew is 19.2 ps and 3.0 ps.
+The port registers lie within these distances of the mean:
+
+=============== =============== =============== =============== ===============
+Configuration   clk_core SS     clk_ring SS     clk_core FF     clk_ring FF
+=============== =============== =============== =============== ===============
+rfe             10.6 ps         0.8 ps          9.5 ps          1.8 ps
+rfe18           11.8 ps         1.8 ps          6.5 ps          1.5 ps
+rfe18-power     12.5 ps         2.2 ps          5.4 ps          3.2 ps
+rfe18_1600      23.5 ps         1.5 ps          14.0 ps         1.6 ps
+=============== =============== =============== =============== ===============
 
 In release 2.1 each macro clock pin is behind its own clock gate
 (datasheet, section 2.4). The macros' clock arrivals of release 2.0 and

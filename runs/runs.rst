@@ -63,4 +63,8 @@ Run   Config      EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC  
 035   rfe18_1600  18      bench                                                   23,032.49 die
 036   rfe18_1600  18      sign-off   +6.47   0          +10.12             0      23,032.49 die
 037   rfe18_1600  18      release    +6.47   0          +10.12             0      23,032.49 die
+038   rfe-release 20      sign-off   +15.18  0          +12.36   0 short   0      24,943 die
+038   rfe18       18      sign-off   +17.36  0          +10.03   0 short   0      23,032.49 die
+038   rfe18-power 18      sign-off   +17.42  0          +11.78   0 short   0      23,032.49 die
+038   rfe18_1600  18      sign-off   +12.11  0          +12.02   0 short   0      23,032.49 die
 ===== =========== ======= ========== ======= ========== ======== ========= ====== ============
