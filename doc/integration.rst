@@ -333,45 +333,42 @@ rfe18-power     12.5 ps         2.2 ps          5.4 ps          3.2 ps
 rfe18_1600      23.5 ps         1.5 ps          14.0 ps         1.6 ps
 =============== =============== =============== =============== ===============
 
-In release 2.1 each macro clock pin is behind its own clock gate
-(datasheet, section 2.4). The macros' clock arrivals of release 2.0 and
-2.1 are given below, with the mean arrival of the flip-flops that feed
-each macro's inputs and of those that its outputs reach in release 2.1
-(``make rfe18_macro_arrivals`` and ``make rfe18_power_macro_arrivals``,
-run 028, propagated clocks without derates).
+In release 2.1's configuration (``rfe18-power``) each macro clock pin is
+behind its own clock gate (datasheet, section 2.4). The macros' clock
+arrivals of that configuration's release 2.3 layout are given below beside
+those of release 2.0's layout, which the datasheet takes as the reference,
+with the mean arrival of the flip-flops that feed each macro's inputs and
+of those that its outputs reach (``make rfe18_power_macro_arrivals``, run
+038, and ``make rfe18_macro_arrivals`` on release 2.0's layout, run 028,
+propagated clocks without derates).
 
 ============= ======= ======= ====== ====== ====== ======= ======= ====== ====== ======
-Macro pin     SS 2.0  SS 2.1  Change Feed   Read   FF 2.0  FF 2.1  Change Feed   Read
+Macro pin     SS 2.0  SS 2.3  Change Feed   Read   FF 2.0  FF 2.3  Change Feed   Read
 ============= ======= ======= ====== ====== ====== ======= ======= ====== ====== ======
-Delay a wclk  199.4   216.8   +17.4  202.8  203.6  126.5   137.5   +11.0  131.6  132.0
-Delay a rclk  200.1   217.1   +17.0  202.8  203.6  127.2   137.8   +10.6  131.6  132.0
-Delay b wclk  196.2   199.9   +3.7   202.0  203.2  124.8   125.5   +0.7   131.7  132.2
-Delay b rclk  196.8   200.0   +3.2   202.0  203.2  125.4   125.7   +0.2   131.7  132.2
-Tap 0         183.1   200.2   +17.1  204.3  201.0  116.8   122.1   +5.4   131.5  128.4
-Tap 1         173.0   191.8   +18.7  205.0  201.6  111.1   117.3   +6.2   132.2  126.2
-Tap 2         175.7   188.4   +12.7  206.1  205.2  112.4   115.3   +2.9   132.9  130.8
-Tap 3         192.7   190.8   -1.8   205.8  203.1  123.9   116.7   -7.3   131.5  128.6
-Tap 4         189.8   194.1   +4.3   205.7  205.3  122.0   118.5   -3.5   131.2  132.3
-Tap 5         179.3   195.3   +16.1  205.1  206.8  115.6   122.4   +6.8   131.1  132.1
-Reader a      183.4   211.0   +27.6  206.7  204.1  118.2   132.3   +14.1  132.9  130.0
-Reader b      175.2   192.1   +17.0  206.7  204.4  114.0   120.8   +6.8   132.9  128.5
-Servo         187.2   200.8   +13.6  206.7  204.9  119.2   122.5   +3.2   132.9  130.1
+Delay a wclk  199.4   217.0   +17.6  208.0  205.0  126.5   132.5   +6.0   130.9  129.3
+Delay a rclk  200.1   217.2   +17.2  208.0  205.0  127.2   132.8   +5.6   130.9  129.3
+Delay b wclk  196.2   200.2   +4.0   209.7  209.9  124.8   123.7   -1.1   132.3  132.1
+Delay b rclk  196.8   201.0   +4.2   209.7  209.9  125.4   124.6   -0.8   132.3  132.1
+Tap 0         183.1   199.8   +16.7  212.2  216.1  116.8   121.0   +4.2   133.9  137.6
+Tap 1         173.0   186.2   +13.2  212.6  213.9  111.1   110.2   -0.9   133.9  136.5
+Tap 2         175.7   184.9   +9.2   211.0  215.6  112.4   109.5   -2.9   132.6  135.3
+Tap 3         192.7   176.3   -16.4  213.6  215.3  123.9   103.4   -20.5  133.6  136.5
+Tap 4         189.8   173.2   -16.6  211.1  215.3  122.0   101.5   -20.5  132.5  135.5
+Tap 5         179.3   173.2   -6.1   210.9  212.4  115.6   101.7   -13.9  132.6  133.8
+Reader a      183.4   210.9   +27.5  211.9  211.6  118.2   128.6   +10.4  132.8  132.2
+Reader b      175.2   190.5   +15.3  211.9  211.2  114.0   118.0   +4.0   132.8  132.7
+Servo         187.2   189.4   +2.2   211.9  213.2  119.2   112.6   -6.6   132.8  134.8
 ============= ======= ======= ====== ====== ====== ======= ======= ====== ====== ======
 
 All figures are in ps. The gate and its LVT pin buffer add about 20 ps at
-SS to a branch, and the feed taken one trunk level higher gains back up to
-one level, so most macros are now clocked within a few picoseconds of
-their flip-flops instead of 10 to 30 ps ahead of them. The reader-a
-context macro misses the datasheet's target of 20 ps by 7.6 ps at SS. Its
-feed buffer stands at the second trunk level near (37, 49) um and drives
-about 85 um of wire to the macro's pin at (24, 119) um, and giving the
-feed nets the trunk's rule took only 2.8 ps off it. Sign-off's timing
-holds every macro path at the new arrivals (run 028). Into the macros the
-worst setup is 65.5 ps at SS and the worst hold 18.3 ps at FF, and out of
-them 66.6 ps and 161.4 ps, against 74.0, 17.8, 96.9 and 159.7 ps in
-release 2.0. Sign-off times the enables of the 13 gates, and none of them
-is the worst path of the context or capture groups, whose worst setup
-slacks are 57.4 ps and 36.5 ps at SS.
+SS to a branch, and the feed is taken one trunk level higher, so the
+macros are clocked 0 to 40 ps ahead of their flip-flops. Three pins miss
+the datasheet's target of 20 ps: the reader-a context macro by 7.5 ps at
+SS, as in release 2.1, because its feed buffer stands at the second trunk
+level and drives about 85 um of wire to the macro's pin, and tap macros 3
+and 4 by 0.5 ps at FF. Sign-off's timing holds
+every macro path at these arrivals (run 038), and times the enables of the
+13 gates.
 
 3 Resets
 ========

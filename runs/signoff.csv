@@ -90,7 +90,7 @@ rfe18_1600,exceptions,14
 rfe18_1600,hold_slack_ns,0.012022
 rfe18_1600,max_delays_ns,0.6
 rfe18_1600,period_ns,0.625
-rfe18_1600,power_mw,56.5499
+rfe18_1600,power_mw,56.5474
 rfe18_1600,setup_slack_ns,0.012108
 rfe18_1600,synth_cells,46265
 rfe18_1600,timed_endpoints,31700
