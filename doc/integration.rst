@@ -512,6 +512,16 @@ placements are not supported. In R90 and R270 the M9 straps would run across
 the SoC's own M9, and MX, R180 and offsets other than those above have not
 been analysed.
 
+
+The release 2.3 layouts keep the grid, the macros and the outline of these
+runs. For them only the stated row (R0, 12.5 and 12.5 um, VDD) was read
+again, by the whole sign-off of run 038: VDD 1.20% and VSS 1.77% for
+release 1.x, 1.27% and 1.56% for rfe18, 0.72% and 0.73% for release 2.1's
+configuration (0.60% and 0.73% above) and 0.62% and 0.76% for the speed
+grade (0.83% and 0.81% in section 9.5). The other rows were not read again,
+so for release 2.3 they are estimates, which the stated row's changes of at
+most 0.21 points leave far below 3%.
+
 6 Top-level route trial
 =======================
 
