@@ -900,31 +900,29 @@ The budgets of the two grades are given below, each counted from its own
 mean register arrival (section 2, rows ``rfe18-power`` and
 ``rfe18_1600``), with the block's own worst slack at each interface
 (setup at SS and hold at FF in ``func``, ``runs/rfe18_power_path_groups.rst``
-and ``runs/rfe18_1600_path_groups.rst``).
+and ``runs/rfe18_1600_path_groups.rst``, release 2.3 layouts).
 
 =================== ===== ============= ============= ============= =============
 Interface           Dir   1.5 GHz       Setup, hold   1.6 GHz       Setup, hold
 =================== ===== ============= ============= ============= =============
-AFE inputs          in    433.3 ps      +21.0, +17.7  406.25 ps     +6.5, +14.7
-AFE outputs         out   433.3 ps      +55.2, +50.2  406.25 ps     +72.1, +43.9
-Detector            out   300 ps        +140.1, +48.2 281.25 ps     +128.9, +50.7
-Formatter           in    333.3 ps      +102.2, +21.7 312.5 ps      +89.9, +10.1
-Formatter           out   270 ps        +145.8, +53.6 250 ps        +148.1, +53.8
-Ring                in    2.5 ns        +1380, +18.1  2.5 ns        +1417, +19.9
-Ring                out   2.5 ns        +2176, +60.5  2.5 ns        +2239, +60.3
+AFE inputs          in    433.3 ps      +29.8, +18.4  406.25 ps     +12.1, +13.0
+AFE outputs         out   433.3 ps      +79.8, +45.4  406.25 ps     +67.5, +40.1
+Detector            out   300 ps        +154.9, +54.8 281.25 ps     +125.6, +50.7
+Formatter           in    333.3 ps      +111.8, +14.0 312.5 ps      +68.3, +24.8
+Formatter           out   270 ps        +128.3, +56.2 250 ps        +129.8, +55.0
+Ring                in    2.5 ns        +1477, +19.2  2.5 ns        +1537, +15.8
+Ring                out   2.5 ns        +2217, +57.6  2.5 ns        +2142, +60.6
 =================== ===== ============= ============= ============= =============
 
 All figures are in ps, and the budgets are the shares of the core period
 in interface section 1 (``clk_ring`` for the ring).
 
 The SoC that places the speed grade must align its neighbouring registers
-to the speed grade's insertion rows of section 2 (210 ps at SS and 134 ps
+to the speed grade's insertion rows of section 2 (207 ps at SS and 133 ps
 at FF for ``clk_core``), not to release 2.1's. In the speed grade the 28
 AFE input registers are clocked behind one buffer on each of their leaf
-nets, +16.0 to +19.8 ps after the mean arrival at SS and +11.6 to +12.9 ps
-at FF (release 2.1: -0.8 to +1.8 ps and +0.7 to +2.9 ps), and every port
-register lies within 19.8 ps of the mean at SS. The skew over all
-``clk_core`` flip-flops is 37.7 ps at SS (release 2.1: 19.2 ps).
+nets, +13.9 to +23.5 ps after the mean arrival at SS and +5.4 to +14.0 ps
+at FF, and every port register lies within 23.5 ps of the mean at SS.
 
 Throughput on the bench workload is 1.9614 samples per cycle at 0.625 ns,
 about 3.14 G equalized samples per second (1.9612 and 2.94 G at 1.5 GHz).
@@ -937,62 +935,66 @@ reset minimum in core cycles counts 40 at 1.6 GHz.
 
 The resolution time of each synchronizer, the setup slack at SS from its
 first stage to its second on sign-off's parasitics
-(``make rfe18_1600_sync_resolution``; release 2.1 at 0.6667 ns, run 030), is
-given below. The datasheet's bound is 250 ps for the ``clk_core`` ones at
+(``make rfe18_1600_sync_resolution``; release 2.1's layout at 0.6667 ns,
+run 030, and the speed grade's release 2.3 layout, run 038), is given
+below. The datasheet's bound is 250 ps for the ``clk_core`` ones at
 0.625 ns.
 
 ============================== ========== ================ ================
-Synchronizer                   Clock      Release 2.1      Release 2.2
+Synchronizer                   Clock      Release 2.1      Release 2.3
 ============================== ========== ================ ================
-Ring request                   clk_core   493.7 ps         447.1 ps
-Core reset                     clk_core   341.9 ps         364.5 ps
-Acknowledge                    clk_ring   4,819.9 ps       4,799.6 ps
-Ring side's core-reset flag    clk_ring   4,771.1 ps       4,823.7 ps
-Ring reset                     clk_ring   4,711.1 ps       4,818.9 ps
+Ring request                   clk_core   493.7 ps         356.1 ps
+Core reset                     clk_core   341.9 ps         399.4 ps
+Acknowledge                    clk_ring   4,819.9 ps       4,792.7 ps
+Ring side's core-reset flag    clk_ring   4,771.1 ps       4,826.3 ps
+Ring reset                     clk_ring   4,711.1 ps       4,753.7 ps
 ============================== ========== ================ ================
 
-The core reset's synchronizer is faster in release 2.2 than in release 2.1
-although the period is shorter, because its flip-flops are LVT and its
+The core reset's synchronizer of the speed grade is faster than release
+2.1's although the period is shorter, because its flip-flops are LVT and its
 layout bounds the path from the first stage to the second.
 
 9.3 Vt mix and power
 --------------------
 
-The speed grade has 55,039 cells in its final netlist, 25.35% SLVT (13,950),
-36.0% LVT and 38.7% RVT, against 18.33% SLVT in release 2.1. The scan
-flip-flops of the capture, interpolator, timing-loop, equalizer, servo and
-core-reset units are LVT. Sign-off gives 56.76 mW on the bench workload at
-TT, of which the macros 30.18 mW (an estimate, as in section 5), the clock
-tree 5.44 mW, the flip-flops 10.14 mW and leakage 1.59 mW, against
-53.71 mW for release 2.1 (run 028).
+The speed grade's release 2.3 layout has 55,044 cells in its final
+netlist, 25.35% SLVT (13,955), every unit within its allowance after the
+last repair's Vt swaps (datasheet, section 9.7). The scan flip-flops of the
+capture, interpolator, timing-loop, equalizer, servo and core-reset units
+are LVT. Sign-off gives 56.55 mW on the bench workload at TT, of which the
+macros 30.18 mW (an estimate, as in section 5), the clock tree 5.32 mW, the
+flip-flops 10.23 mW and leakage 1.60 mW, against 53.63 mW for release
+2.1's configuration (run 038).
 
 9.4 Macro clock arrivals
 ------------------------
 
-The macro clock pins of release 2.2 are given below against release 2.0's
-(section 2), with the mean arrival of the flip-flops that feed each macro
-and of those that its outputs reach (``make rfe18_1600_macro_arrivals``,
-run 031, propagated clocks without derates). Every pin lies within 20 ps of
-its release 2.0 arrival at both corners. The gates of tap macros 3 and 4
-are each behind one buffer, without which they lay 28.0 and 26.2 ps before
-release 2.0 at SS. All figures are in ps.
+The macro clock pins of the speed grade's release 2.3 layout are given
+below against release 2.0's (section 2), with the mean arrival of the
+flip-flops that feed each macro and of those that its outputs reach (``make
+rfe18_1600_macro_arrivals``, run 038, propagated clocks without derates).
+The gates of tap macros 3 and 4 are each behind one buffer. Tap macro 1
+lies 28.6 ps after its release 2.0 arrival at SS, 8.6 ps past the
+datasheet's 20 ps, and every other pin lies within 20 ps at both corners.
+Sign-off's timing holds every macro path at these arrivals. All figures are
+in ps.
 
 ============ ====== ====== ====== ===== ===== ====== ====== ====== ===== =====
-Macro pin    SS 2.0 SS 2.2 Change Feed  Read  FF 2.0 FF 2.2 Change Feed  Read
+Macro pin    SS 2.0 SS 2.3 Change Feed  Read  FF 2.0 FF 2.3 Change Feed  Read
 ============ ====== ====== ====== ===== ===== ====== ====== ====== ===== =====
-Delay a wclk 199.4  202.2  +2.8   207.1 203.7 126.5  126.5  +0.0   135.4 133.4
-Delay a rclk 200.1  202.5  +2.4   207.1 203.7 127.2  126.8  -0.5   135.4 133.4
-Delay b wclk 196.2  194.5  -1.7   205.7 200.4 124.8  119.6  -5.2   134.5 132.3
-Delay b rclk 196.8  195.8  -1.0   205.7 200.4 125.4  120.7  -4.8   134.5 132.3
-Tap 0        183.1  184.0  +0.9   207.9 215.2 116.8  111.3  -5.5   130.8 138.1
-Tap 1        173.0  178.4  +5.4   208.3 214.3 111.1  107.6  -3.5   130.9 135.5
-Tap 2        175.7  175.8  +0.1   208.1 213.2 112.4  106.4  -6.0   130.7 136.2
-Tap 3        192.7  188.3  -4.4   210.1 212.1 123.9  112.8  -11.1  130.6 133.2
-Tap 4        189.8  185.9  -3.9   207.2 213.3 122.0  110.4  -11.6  130.5 138.2
-Tap 5        179.3  176.3  -3.0   209.2 214.4 115.6  106.0  -9.6   132.2 140.3
-Reader a     183.4  196.9  +13.5  206.6 214.1 118.2  121.4  +3.2   129.4 138.2
-Reader b     175.2  183.4  +8.2   206.6 211.2 114.0  110.2  -3.8   129.4 135.8
-Servo        187.2  186.2  -1.0   206.6 210.1 119.2  112.9  -6.3   129.3 132.5
+Delay a wclk 199.4  204.4  +5.0   209.1 205.9 126.5  127.0  +0.5   134.5 132.6
+Delay a rclk 200.1  204.2  +4.1   209.1 205.9 127.2  127.5  +0.3   134.5 132.6
+Delay b wclk 196.2  178.7  -17.5  207.4 204.3 124.8  108.6  -16.2  133.5 131.9
+Delay b rclk 196.8  177.4  -19.4  207.4 204.3 125.4  108.1  -17.3  133.5 131.9
+Tap 0        183.1  196.0  +12.9  203.3 208.2 116.8  122.0  +5.2   130.4 134.1
+Tap 1        173.0  201.6  +28.6  206.8 208.6 111.1  123.8  +12.8  131.9 133.6
+Tap 2        175.7  194.0  +18.3  204.8 211.8 112.4  118.5  +6.1   131.9 138.5
+Tap 3        192.7  211.2  +18.5  206.1 209.0 123.9  127.9  +4.0   130.9 132.2
+Tap 4        189.8  205.6  +15.8  205.2 206.3 122.0  124.5  +2.5   131.7 130.7
+Tap 5        179.3  174.6  -4.7   204.8 212.1 115.6  107.8  -7.8   132.1 135.9
+Reader a     183.4  199.2  +15.8  205.2 204.4 118.2  123.5  +5.3   131.0 131.6
+Reader b     175.2  169.5  -5.7   205.2 206.4 114.0  101.3  -12.7  131.0 132.9
+Servo        187.2  200.2  +13.0  205.1 205.7 119.2  122.2  +3.0   130.9 130.6
 ============ ====== ====== ====== ===== ===== ====== ====== ====== ===== =====
 
 9.5 Static drop

@@ -113,8 +113,10 @@ apart from the SLVT allowance by unit, which led to the swaps above; after
 them the allowance check passes (SLVT 13,955 of 55,044 cells, 25.35%,
 every unit within its allowance), as do the floorplan, route and clock
 checks (AFE input registers +13.9 to +23.5 ps from the mean at SS). Its
-remaining checks and bad inputs on the swapped layout run in the release
-run (run 039).
+remaining checks and bad inputs then passed on the swapped layout, every
+bad input failing as it must. Its macro clock pins lie within 20 ps of
+release 2.0's arrivals apart from tap macro 1, 28.6 ps later at SS
+(integration notes, section 9.4).
 
 Release 1.x's first ``make cases`` failed one case: the reset simulation's
 bad input edited the RTL that the layout no longer reads, so the check
@@ -127,8 +129,6 @@ Not run
   started for release 1.x and stopped after 11 minutes without a result,
   to leave the machine to the release run; the stated alignment is read
   by every sign-off above.
-- The speed grade's macro clock arrivals were not compared with the
-  datasheet's 20 ps target.
 - The views were not compared arc by arc with those of the earlier
   releases.
 - ``test=switch`` with a random start at seed 7, outside the design file's

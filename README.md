@@ -143,9 +143,10 @@ Still open:
 - The macro clock pins of release 2.1's configuration miss the 20 ps
   target against release 2.0's arrivals at three pins (the reader-a
   context macro by 7.5 ps at SS, tap macros 3 and 4 by 0.5 ps at FF;
-  integration notes, section 2), and those of the speed grade's release
-  2.3 layout were not compared with the target; sign-off timing holds every
-  macro path in both.
+  integration notes, section 2), and the speed grade's tap macro 1 lies
+  28.6 ps after its release 2.0 arrival at SS, 8.6 ps past the target
+  (integration notes, section 9.4); sign-off timing holds every macro path
+  in both.
 - The static drop at the bump alignments other than the stated one was not
   read again for the release 2.3 layouts (integration notes, section 5).
 - The release 2.3 views were not compared arc by arc with those of the
