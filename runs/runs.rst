@@ -67,4 +67,8 @@ Run   Config      EQ_TAPS Stage      WNS ps  TNS ps     Hold ps  Overflow  DRC  
 038   rfe18       18      sign-off   +17.36  0          +10.03   0 short   0      23,032.49 die
 038   rfe18-power 18      sign-off   +17.42  0          +11.78   0 short   0      23,032.49 die
 038   rfe18_1600  18      sign-off   +12.11  0          +12.02   0 short   0      23,032.49 die
+039   rfe-release 20      release    +15.18  0          +12.36   0 short   0      24,943 die
+039   rfe18       18      release    +17.36  0          +10.03   0 short   0      23,032.49 die
+039   rfe18-power 18      release    +17.42  0          +11.78   0 short   0      23,032.49 die
+039   rfe18_1600  18      release    +12.11  0          +12.02   0 short   0      23,032.49 die
 ===== =========== ======= ========== ======= ========== ======== ========= ====== ============

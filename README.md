@@ -27,8 +27,8 @@ records are in `runs/`.
 
 ## Release 2.3
 
-Release 2.3 repairs the write-back of adapted taps
-in the shared RTL and lays out all four configurations again.
+Release 2.3 is commit d0bfec5. It repairs the write-back of adapted taps in
+the shared RTL and lays out all four configurations again.
 
 - **Write-back of each tap word.** A ring write to one tap word of the data
   entry in use used to disarm the write-back of the whole entry, so the
@@ -58,7 +58,14 @@ in the shared RTL and lays out all four configurations again.
   after a change of alignment delay).
 
 Each configuration's whole sign-off with `--record` ended **SIGNOFF PASS**
-(run 038, `runs/038_release_2_3_signoff.rst`). The release run of release 2.3 (run 039) is described below once it has ended.
+(run 038, `runs/038_release_2_3_signoff.rst`). The release run (run 039,
+`runs/039_release_2_3.rst`) cloned d0bfec5 into a build folder that started
+empty and ran `make release` once, to exit 0 in 151 minutes: all four
+configurations from synthesis to their hand-off views ended **SIGNOFF PASS**
+under the release bars (29 checks each, the record within 2% of run 038),
+every own check passed and every bad input failed as it must, and the four
+layouts equal those of run 038 (12 of 12 files). **Release 2.3 is signed
+off.** The commits after d0bfec5 change only documents and run records.
 
 ## Results
 
