@@ -325,12 +325,12 @@ define scan_run
 	    || { grep -E '^chain|scan shift|Error|error' $(2)/sim.log | tail -40; exit 1; }
 endef
 
-scan_sim: $(RELEASE_DIR)/final.def
+scan_sim: $(RELEASE_DIR)/final.v
 	$(call scan_run,$(RELEASE_DIR)/final.v,$(SCAN_DIR)/release)
 	@grep -E '^chain|^scan shift' $(SCAN_DIR)/release/sim.log
 
 # The final netlist with the scan inputs of two flip-flops swapped must fail.
-scan_sim_case: $(RELEASE_DIR)/final.def
+scan_sim_case: $(RELEASE_DIR)/final.v
 	@mkdir -p $(SCAN_DIR)/case
 	python3 tests/cases/scan_swap.py $(RELEASE_DIR)/final.v $(SCAN_DIR)/case/scan_swap.v
 	@if $(MAKE) --no-print-directory scan_run_case > $(SCAN_DIR)/case/run.log 2>&1; then \
