@@ -51,4 +51,7 @@ check_layouts_case`` failed on the copy with one wrong digit, as it must.
 The margin tables that the own checks regenerate equal the committed ones.
 The run took 151 minutes against 101 for run 037, because four
 configurations are now laid out and signed off where run 037 signed off one
-and rebuilt four layouts. CI was not run on this commit before landing.
+and rebuilt four layouts. CI (``bash .ci/run``) on a clean clone of
+commit 7b127f4 passed in 1,480 s with nothing else running. Its first run,
+on commit e9d069d, stopped at the shift simulation, which ran before the
+final netlist had been written; commit 7b127f4 adds that dependency.

@@ -65,7 +65,9 @@ configurations from synthesis to their hand-off views ended **SIGNOFF PASS**
 under the release bars (29 checks each, the record within 2% of run 038),
 every own check passed and every bad input failed as it must, and the four
 layouts equal those of run 038 (12 of 12 files). **Release 2.3 is signed
-off.** The commits after d0bfec5 change only documents and run records.
+off.** The commits after d0bfec5 change documents and run records, and
+make the shift simulation depend on the final netlist that it reads (commit
+7b127f4), which the release run built earlier by its order and CI did not.
 
 ## Results
 
@@ -210,8 +212,8 @@ rfe18_1600_ci`: the speed grade's bench with mutants and coverage at
 0.625 ns, its flow through detailed routing with the route check, its early
 constraint check and the equivalence proof of its final netlist. The two
 rfe18 configurations at 1.5 GHz are laid out only by `make release`.
-CI passed in 35 minutes on commit e7d419b (release 2.2.1); its time with
-release 1.x's new flow was not measured before the release.
+CI passed in 24.7 minutes (1,480 s) on a clean clone of commit 7b127f4,
+with nothing else running.
 
 `make release` builds every configuration from synthesis to its hand-off
 views, runs its whole sign-off under the release bars, its own checks and
